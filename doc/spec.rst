@@ -1,0 +1,881 @@
+=========================
+Juniata-SRE Specification
+=========================
+
+1. Design
+=========
+
+Juniata-SRE is a near-memory stream reduction engine. One engine sits in each
+of the 64 system-cache slices of a server SoC, beside the slice's data arrays,
+so that cores can have sums, maxima, minima and histograms of long streams
+computed without moving the data to them. Software programs up to four
+streams over AHB. The engine fetches each stream's 64-byte lines from the
+slice, reduces their 32-bit elements into 64-bit buckets, and at the end of
+the stream writes the merged buckets back to the slice as 512-bit lines. What
+is seen at the ports and registers, including the function, is given in the
+interface specification.
+
+The engine is built in ASAP7 for 1.1 GHz at the slow corner (SS, 0.63 V,
+100 C). It has two levels of hierarchy, listed below. The partition is
+hardened once and placed four times, and its RTL takes no parameter override
+from the top.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 14 30 16 26
+
+   * - Level
+     - Module
+     - Instances
+     - Cells
+     - Memories
+   * - Partition
+     - sre_bucket
+     - u_bucket0 to u_bucket3 in sre_top
+     - 24,000 each
+     - 4 fakeregfile_128x64
+   * - Top
+     - sre_top
+     - one
+     - 16,000 of its own
+     - none of its own
+
+The engine therefore has about 112,000 placed cells and 16 SRAMs. The cell
+counts are estimates (section 11).
+
+1.1 Targets
+-----------
+
+The design targets are listed below. Each is a limit of this specification.
+Those that the sign-off command measures stand in the sign-off limits with the
+same figures.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 66
+
+   * - Item
+     - Target
+   * - Core clock
+     - 1.1 GHz at SS, 0.63 V, 100 C (section 6)
+   * - Throughput
+     - One line a cycle, 1,000 lines committed per 1,000 cycles, 70.4 GB/s
+   * - Snoop response
+     - Within 4 cycles
+   * - MBIST
+     - A fault-free run over all 16 SRAMs within 3,000 clk_core cycles
+   * - SRAM paths
+     - 60 ps setup slack on functional paths to and from the SRAM pins, with
+       BIST and scan inserted
+   * - Partition
+     - 54% utilization, routing on M1 to M5
+   * - Top
+     - Outline about 1.4:1, signals up to M7, plain channels at most 12 um
+   * - Threshold voltage
+     - At most 25% SLVT cells at each level
+   * - Static IR drop
+     - 3% per rail in total, with 5 mW per SRAM (section 9)
+   * - Scan
+     - 16 chains of at most 1,600 flops, balanced within 5%
+   * - Port delays
+     - As in the interface specification, section 2.1
+   * - Clock uncertainty
+     - 27 ps for setup and 8 ps for hold, in every mode
+
+1.2 Status
+----------
+
+This specification is at RTL-freeze status "not frozen". RTL freeze is
+declared later, together with the south pin order. Every figure in this
+specification is derived from the planned sizes, and none comes from a run.
+Figures from runs are kept with the run records, and those that rest on the
+typical-only SRAM view are estimates.
+
+2. Units
+========
+
+The units and their homes are listed below. Every unit is built at full size
+from the first synthesis.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 20 18 9 14 27
+
+   * - Unit
+     - Module
+     - Instance
+     - Level
+     - Clock
+     - Main storage
+   * - Reset synchronizers
+     - sre_reset_sync
+     - u_core_reset, u_fabric_reset
+     - top
+     - own domain
+     - two flip-flops each
+   * - Register unit
+     - sre_regs
+     - u_regs
+     - top
+     - clk_fabric
+     - 4 descriptors, status, events, MBIST control
+   * - Clock-domain crossing
+     - sre_cdc
+     - u_cdc
+     - top
+     - both
+     - start, status and MBIST handshakes
+   * - Address generator
+     - sre_agen
+     - u_agen
+     - top
+     - clk_core
+     - descriptor copies, 2-D counters, line address per stream
+   * - In-flight tracker
+     - sre_tracker
+     - u_tracker
+     - top
+     - clk_core
+     - 32 entries of line address, stream and state
+   * - Return buffer
+     - sre_return
+     - u_return
+     - top
+     - clk_core
+     - 8 lines of 512 bits
+   * - Dispatch
+     - sre_dispatch
+     - u_dispatch
+     - top
+     - clk_core
+     - one beat register per partition
+   * - Drain and merge
+     - sre_drain
+     - u_drain
+     - top
+     - clk_core
+     - 4-to-1 reduce, result line
+   * - MBIST controller
+     - sre_mbist
+     - u_mbist
+     - top
+     - clk_core
+     - March sequencer
+   * - Bucket partition
+     - sre_bucket
+     - u_bucket0 to u_bucket3
+     - partition
+     - clk_core
+     - 4 lanes, 4-to-1 lane reduce, retire counter
+   * - Lane
+     - sre_lane
+     - g_lane[L].u_lane
+     - partition
+     - clk_core, gated
+     - pipeline, forwarding registers
+   * - SRAM wrapper and collar
+     - sre_sram
+     - u_sram in each lane
+     - partition
+     - clk_core, gated
+     - fakeregfile_128x64 (u_regfile), BIST muxes and compare
+
+SRAMs, clock gates and synchronizers are instantiated only inside their
+wrappers sre_sram, sre_clock_gate, sre_sync and sre_reset_sync.
+
+2.1 Internal interfaces
+-----------------------
+
+The main interfaces between the units are listed below. All are in clk_core
+except those of the register unit.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 76
+
+   * - From and to
+     - Signals
+   * - sre_regs and sre_cdc
+     - start_request, start_acknowledge, descriptor, mbist_request,
+       mbist_acknowledge, core_busy, done_event, mbist_done_event,
+       mbist_refused_event, mbist_result, core_reset_seen
+   * - sre_cdc and the core
+     - start_request_sync, fabric_reset_sync, start_acknowledge_core,
+       core_busy_core, done_toggle, mbist_request_sync,
+       mbist_acknowledge_core, mbist_done_toggle, mbist_refused_toggle,
+       mbist_fail_core
+   * - sre_agen to sre_tracker
+     - line_valid, line_address[33:0], line_stream, with line_ready back
+   * - sre_return and sre_tracker
+     - arrival_valid, arrival_tag, with arrival_drop, arrival_stream and
+       snoop_drop[31:0] back
+   * - sre_return to sre_dispatch
+     - head_valid, head_tag, head_stream, head_data, with head_take back
+   * - sre_dispatch to the core
+     - commit_valid, commit_tag, commit_stream
+   * - sre_agen and sre_drain
+     - init_request, init_done, drain_request, drain_done
+   * - sre_drain to sre_dispatch
+     - command_valid, command_init, command_bucket, command_op,
+       command_format, with element_dispatched back
+   * - sre_dispatch to each partition
+     - elem\_* and drn\_* beats (section 7)
+   * - Each partition to sre_drain
+     - drn_result_valid, drn_result, drn_retired
+   * - sre_mbist and the partitions
+     - bist\_* commands out, bist_fail back, any_busy and mbist_busy with
+       sre_agen
+
+3. Data Flow
+============
+
+A started stream goes through five steps.
+
+1. Init. The drain unit sends one init command per bucket of the stream, and
+   every lane writes the operation's identity into that bucket.
+2. Fetch. sre_agen generates one line address per cycle, round-robin over the
+   active streams with reissues first, and sre_tracker gives each request a
+   free tag of 32.
+3. Return. A returned line is held in sre_return for the snoop window
+   (section 4) and is then dispatched as one beat of 16 elements. Element e
+   goes to partition e / 4, lane e mod 4. Each partition receives only its own
+   128 bits of the line, with the stream's operation, format, bucket base and
+   mask beside them.
+4. Update. Each lane reads its bucket, applies the operation and writes the
+   bucket back (section 5).
+5. Drain. When every line of the stream has been committed and every committed
+   beat has retired from the lanes, sre_drain reads each bucket from all
+   lanes. Each partition reduces its four lanes to one 64-bit value, the top
+   reduces the four partitions, and eight results make one 512-bit line on the
+   result port.
+
+Each partition counts the beats and init commands that pass its write stage
+and reports each one on drn_retired. The drain of a stream starts only when,
+for every partition, the retired count has reached the number of beats and
+init commands dispatched up to the cycle in which the stream asked for its
+drain. The drain is thus ordered by count and never by an idle flag that
+lags the pipeline. Element beats and commands never share a cycle at a
+partition port, and commands go first.
+
+4. Tracker, Snoop and Return
+============================
+
+Each of the 32 tracker entries holds a line address, a stream number, a state
+and a mark. Its transitions are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 48 38
+
+   * - State
+     - Event
+     - Next state
+   * - free
+     - Request handshake
+     - issued, marked if a snoop compare in the same cycle matches
+   * - issued
+     - Snoop match
+     - issued and marked
+   * - issued
+     - Return arrives, entry neither marked nor matched in that cycle
+     - returned, line written to the buffer
+   * - issued
+     - Return arrives, entry marked or matched in that cycle
+     - reissue, line dropped, credit owed
+   * - returned
+     - First beat dispatched (commit)
+     - free, credit owed
+   * - returned
+     - Snoop match before the commit
+     - reissue, buffered line dropped, credit owed
+   * - reissue
+     - Snoop match
+     - reissue
+   * - reissue
+     - Reissue handshake
+     - issued, mark cleared, or set if a snoop compare in the same cycle
+       matches
+
+A snoop is registered at the port, compared with all 32 entries in the next
+cycle and answered through a registered response, inside the 4-cycle limit.
+The compare acts on each entry's next state, so a request handshake or a
+return arrival in the compare cycle is matched as well. Without this a return
+and a snoop for its line in the same cycle would leave the line stored while
+the response said hit, and a snoop at a reissue handshake would send the tag
+twice. The outcome at every offset is given in the interface specification,
+section 6.
+
+The snoop window is two cycles, from the edge that samples a return to the
+earliest dispatch of its line. A snoop sampled no later than the return
+itself is then compared in the return's arrival cycle or earlier, before the
+line can leave. A line leaves the set that a snoop can match when its first
+beat is dispatched. With four lanes a line is one beat, and a lane count below
+four would also need the beats of one line dispatched in consecutive cycles
+without a stall between them.
+
+Reissues go ahead of new requests, with the same tag and address, so a tag
+never has two requests in flight. Every accepted return gives back one credit
+when its buffer slot is no longer needed, whether the line was committed,
+dropped from the buffer or dropped on arrival. A return dropped on arrival
+holds no slot but has spent a credit, and without its own credit pulse eight
+snoop hits on issued tags would leave the slice with no credits and the
+engine waiting for returns.
+
+4.1 Protocol models
+-------------------
+
+The tracker protocol is checked in two Murphi models, run by rumur through
+make model outside CI, at the smallest size at which requests collide. The
+message model has two tags and two line addresses and the messages request,
+return, snoop, response and credit, and a message that a state does not
+expect is an error. The pipeline model follows the tracker and the return
+buffer cycle by cycle, with the next-state compare, the buffer, the dispatch
+and only the stalls and bypasses stated above. Both check that every issued
+line is committed exactly once, that a snoop hit always drops the data that it
+answered for, that no data older than a snoop hit is committed, that credits
+are conserved, and that there is no deadlock. Each counterexample becomes a
+directed test in the testbench.
+
+5. Lane Pipeline
+================
+
+Each lane keeps its 128 buckets in one fakeregfile_128x64, a 1R1W register
+file with separate rclk and wclk and a 218 ps read in its typical-only timing
+view. Each element passes the stages below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 90
+
+   * - Stage
+     - Work
+   * - L0
+     - Beat register at the partition port. Bucket index and value
+       extraction.
+   * - L1
+     - The index register drives the SRAM read address through the BIST
+       collar mux. The read is sampled at the end of L1.
+   * - L2
+     - SRAM read data is captured in a register with no logic before it. The
+       matches against the older writes at distances 2 and 3 are resolved.
+   * - L3
+     - Forwarding mux (the result register at distance 1, else the L2
+       selection), then add, max, min or count into the result register.
+   * - L4
+     - The result register drives the SRAM write address and data through the
+       collar mux. The write completes at the end of L4.
+
+5.1 Forwarding
+--------------
+
+Let an element's read be sampled at edge t, the end of its L1. The element d
+beats older wrote its result at the end of its own L4, which is edge
+t - d + 3. For d of 4 or more that edge lies before t, and the SRAM returns
+the new value. For d = 3 the write lands on the same edge as the read, for
+which the SRAM defines no result, and for d = 1 and d = 2 the write has not
+happened yet. So the lane keeps the result register and two delayed copies of
+its index, value and valid, and forwards the newest match among distances 1,
+2 and 3. Init writes pass the same registers, so an element that follows an
+init of its bucket within three beats sees the identity. Back-to-back updates
+of one bucket never stall at any distance.
+
+The result register feeds the forwarding mux of the next element. This
+accumulate and bypass loop is the design's only one-cycle loop, and only the
+distance-1 compare and the final mux sit in it, because the distance-2 and
+distance-3 matches are resolved a stage earlier. The collar muxes sit between
+the pipeline registers and the SRAM pins and never inside the loop. Every
+SRAM pin path therefore starts or ends at a register, which keeps the 60 ps
+slack on SRAM paths with BIST and scan inserted.
+
+Drain reads need no forwarding, since a stream's drain starts only after its
+beats have retired past the write stage (section 3).
+
+6. Clocks, Resets and Modes
+===========================
+
+The clocks are listed below. They are asynchronous to each other.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 18 18 50
+
+   * - Clock
+     - Period, func
+     - Period, shift
+     - Domain contents
+   * - clk_core
+     - 0.909 ns (1.1 GHz)
+     - 5.0 ns
+     - everything but the register unit
+   * - clk_fabric
+     - 1.25 ns (800 MHz)
+     - 5.0 ns
+     - sre_regs and the fabric side of sre_cdc
+
+clk_core is the slice clock, a quarter of the DDR5-4400 transfer rate. The
+modes are func, in which MBIST also runs, and shift, the scan shift at
+200 MHz. Setup is timed at the slow corner and hold at the fast corner, with
+5% OCV and the uncertainties of section 1.1.
+
+Each reset pin is asserted asynchronously and released through its own
+sre_reset_sync, two flip-flops in its domain. Every other flip-flop has a
+synchronous reset or none, so that it can be a scan flop. The partitions take
+the raw rst_core_n pin and synchronize it themselves, with the same release
+edge as the top. Clock gates are enabled while their domain's reset is
+asserted, so that the synchronous resets behind them take effect. What each
+reset alone does, and the first live cycle of each port after it, is given in
+the interface specification, section 12.
+
+6.1 Crossings
+-------------
+
+Every crossing uses two-flop synchronizers behind sre_sync. The crossings are
+listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 32 16 52
+
+   * - Signal
+     - Direction
+     - Scheme
+   * - start_request, start_acknowledge
+     - both
+     - Four-phase handshake per stream
+   * - descriptor
+     - fabric to core
+     - Held stable while the request is high, copied by the core
+   * - core_busy
+     - core to fabric
+     - Level per stream
+   * - done, mbist_done, mbist_refused
+     - core to fabric
+     - Toggles, edge-detected in the fabric
+   * - mbist_request, mbist_acknowledge
+     - both
+     - Four-phase handshake
+   * - mbist_fail
+     - core to fabric
+     - Held stable from the done toggle until the next request, captured
+       when the done event is seen
+   * - rst_fabric_n
+     - fabric to core
+     - Raw pin synchronized in clk_core, used to cancel starts
+   * - rst_core_n
+     - core to fabric
+     - Raw pin synchronized in clk_fabric, stretched into STATUS.core_reset
+
+The descriptor and the MBIST fail vector cross as data qualified by a
+synchronized control, and they are stable for at least two cycles of the
+receiving clock before they are used. The fabric's edge detectors load their
+reference from the synchronized value while the fabric is in reset and while
+STATUS.core_reset is 1, so that neither reset can create a done event.
+
+6.2 Start crossing
+------------------
+
+A start crosses as a four-phase handshake, with the descriptor registers held
+stable while the request is high. The fabric raises a new request only after
+the previous acknowledge has been seen low. The core copies the descriptor in
+the cycle c0 in which it first accepts the request, reserves the stream and
+waits START_WAIT cycles. If the synchronized fabric reset is seen asserted, or
+the synchronized request falls, in cycles c0 to c0 + 4, the copy is discarded
+and the stream released. Otherwise the core raises the acknowledge and runs
+the stream.
+
+The wait covers the fabric reset's own synchronizer. A fabric reset can touch
+the descriptor only at a clk_fabric edge after its assertion. If the copy at
+c0 could have caught such a change, the reset was asserted before c0, so the
+core's synchronizer holds it by c0 + 2, or by c0 + 3 when its first flop went
+metastable. Both lie inside the window. Copying first and checking afterwards
+closes the gap of one or two cycles that a wait before the copy leaves open.
+
+After a core reset the core accepts a start only when it has seen the request
+low. The fabric withdraws every pending request when it sees the core reset,
+and it ignores START and MBIST_CTRL writes while STATUS.core_reset is 1. Eight
+clk_fabric cycles (10 ns) of stretch are more than the core's release and one
+pass of the withdrawn request through its synchronizer, about five clk_core
+cycles (4.5 ns), so a START written after STATUS.core_reset falls is taken as
+usual. A start for a busy stream, or for a stream whose bucket range overlaps
+a busy stream, waits in the core without touching the running copy, and
+STATUS.busy is reloaded from the core's busy levels after a fabric reset.
+
+7. Partition Ports and Budgets
+==============================
+
+The partition's ports are listed below for LANES = 4. The partition has no
+stream number port, because op, format, base and mask travel with every
+beat.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 56 12 18
+
+   * - Group
+     - Signals
+     - Dir
+     - Pins
+   * - Elements
+     - elem_valid, elem_op[1:0], elem_format[3:0], elem_base[6:0],
+       elem_mask[3:0], elem_data[127:0]
+     - in
+     - 146
+   * - Drain commands
+     - drn_valid, drn_init, drn_bucket[6:0], drn_op[1:0], drn_format[3:0]
+     - in
+     - 15
+   * - Drain results
+     - drn_result_valid, drn_result[63:0], drn_retired
+     - out
+     - 66
+   * - BIST
+     - bist_en, bist_write, bist_read, bist_addr[6:0], bist_invert,
+       bist_checker, bist_clear
+     - in
+     - 13
+   * - BIST results
+     - bist_fail[3:0]
+     - out
+     - 4
+   * - Clock, reset and test
+     - clk_core, rst_core_n, scan_en, test_mode, scan_in[3:0]
+     - in
+     - 8
+   * - Scan out
+     - scan_out[3:0]
+     - out
+     - 4
+
+The partition has 256 pins on its east edge, which faces the spine in both
+orientations. Every input goes to a port register first, and
+every output comes from a register. With a register on both sides of every
+partition port, a path across the boundary is split as 60% of the period
+outside the partition and 40% inside. At 0.909 ns that gives 545 ps from the
+top's register to the partition pin and 364 ps from the pin to the
+partition's register, and the same split in the other direction. The 545 ps
+cover the top's clock-to-output, the spine wires and their repeaters, and the
+364 ps cover the partition's input buffering and the setup of its port
+register.
+
+The top's clock tree is balanced to the partition's own insertion delay,
+because a lag of 85 ps between the two at a registered boundary input fails
+hold at the fast corner. The split is proved by flat timing with both levels'
+extracted parasitics.
+
+8. Floorplan
+============
+
+8.1 Partition
+-------------
+
+The partition is about 100 x 81 um, which is 300 rows of 0.27 um. Its area is
+derived below from the planned cells. The scan flop is SDFHx1 (0.3645 um2),
+the average of the other cells is taken as 0.09 um2 because the platform bars
+the xp cells, and each SRAM is 8.36 x 33.6 um.
+
+=======================================  ==========
+Item                                     Area (um2)
+=======================================  ==========
+3,000 scan flops at 0.3645 um2           1,094
+21,000 other cells at 0.09 um2           1,890
+Tap cells                                70
+4 SRAMs at 281 um2                       1,124
+Sum                                      4,178
+Core needed at 54%                       7,737
+Core of 100 x 81 um                      8,100
+=======================================  ==========
+
+The estimate fills 51.6% of the 8,100 um2 core, and the remaining 2.4 points
+up to 54% hold the clock tree and repair cells. The outline is set again from
+the first scan netlist.
+
+The four lanes are columns of 25 um. Each SRAM stands at the south end of its
+column, mirrored so that its M4 pins face east into its lane's logic. The port
+registers, the element dispatch and the lane reduce are on the east edge,
+where the ports are. The partition routes on M1 to M5.
+
+8.2 Top
+-------
+
+The top is about 260 x 186 um (1.40:1). Its width holds two partitions of
+100 um and the 52 um spine, which is 252 um, and its height holds the 12 um
+south strip, two partitions of 81 um and the 10 um channel between them,
+which is 184 um. The rest is edge margin. The partitions are placed as listed
+below, in mirrored pairs, so that every partition's ports face the spine.
+
+==========  ==========  ===========
+Instance    Place       Orientation
+==========  ==========  ===========
+u_bucket0   west south  R0
+u_bucket1   west north  R0
+u_bucket2   east south  MY
+u_bucket3   east north  MY
+==========  ==========  ===========
+
+One partition netlist serves both orientations. It is timed and routed once,
+the MY copies are placed on the track grid, and flat timing covers both.
+
+The spine runs from the south edge to the north edge between the two columns.
+It holds, from south to north, the tracker and snoop logic, the return
+buffer, dispatch, drain and merge, and the MBIST controller, and it carries
+both wide buses. Its width follows from its flops. The top's own cells are
+about 9,700 scan flops (section 11) at 0.3645 um2 and 6,300 other cells at
+0.09 um2, about 4,100 um2 together. Above the strip the spine offers
+52 x 174 um, about 9,050 um2, so even with every top cell inside it the spine
+is about 45% full before clock and repair cells. At 40 um it would have been
+denser than the partitions.
+
+The south strip runs along the whole south edge under the partitions and holds
+the port buffers and port registers of the wide interfaces, about 1,160 flops
+(420 um2) in 3,120 um2. The register unit, about 900 flops, sits in the east
+end of the channel, and the AHB, clock, reset and test pins sit on the east
+edge at the channel's height. The top routes signals on M1 to M7 and crosses
+the partitions on M6 and M7.
+
+8.3 Pin order
+-------------
+
+All wide interfaces, 1,163 pins, are on the south edge, and the AHB, clock,
+reset and test pins, 133 pins, are on the east edge. The narrow interfaces
+(request, snoop, and the return and result control) sit under the spine. The
+return data and the result data spread to either side in element order, so
+that the data of partitions 0 and 1 lies west of the spine and that of
+partitions 2 and 3 east of it, and each partition's 128 bits are registered in
+the south strip before they climb the spine. The south pin order is kept in
+its own table, written by the team in the order of the abutting slice
+pipeline and frozen at RTL freeze.
+
+9. Power
+========
+
+The partition's grid is M1 and M2 rails with M5 straps, which are also its
+supply pins, and the SRAMs' M4 supply pins are strapped by M5. The top adds M6
+and M7 straps over everything, and M8 and M9 straps fed from the slice's grid
+at the points listed in its configuration.
+
+The static IR drop limit is 3% per rail in total, with 5 mW per SRAM. The
+drops of the two levels add, so the limit is shared as 0.5% for the partition
+and 2.5% for the top. At 0.63 V that is 3.2 mV and 15.8 mV of the 18.9 mV per
+rail. The partition is fed along its M5 pins and its drop is estimated near
+0.2%. The top carries about 3 W/mm2, about 145 mW over its 0.048 mm2, and
+takes the larger share.
+
+10. Test
+========
+
+10.1 Scan
+---------
+
+Scan uses ASAP7 SDFH flops, swapped in by an odb script. Each partition has
+four chains. Each of the 16 top chains is one partition chain followed by one
+sixteenth of the top's own flops. With about 3,000 flops per partition and
+9,700 at the top, a chain holds about 750 + 606 = 1,356 flops, under the limit
+of 1,600. The partition's chains differ by at most one flop and so do the top
+shares, so two chains differ by at most two flops, far inside 5%. A chain
+changes clock domain at most once, through a lockup latch, and never ends on a
+synchronizer's first stage. Clock gates are kit ICGs with their test enable
+on scan_en.
+
+10.2 MBIST
+----------
+
+The MBIST controller runs March C- with two backgrounds on all 16 SRAMs in
+parallel at clk_core. Every read and every write has its own cycle and is
+never overlapped with another access. The elements of one background b are
+listed below.
+
+=======  ==========  ============  ======
+Element  Order       Operations    Cycles
+=======  ==========  ============  ======
+M0       ascending   w b           128
+M1       ascending   r b, w ~b     256
+M2       ascending   r ~b, w b     256
+M3       descending  r b, w ~b     256
+M4       descending  r ~b, w b     256
+M5       ascending   r b           128
+=======  ==========  ============  ======
+
+One background takes 10 x 128 = 1,280 cycles. The backgrounds are solid
+(b = 0) and a checkerboard that alternates by address (0x5555_5555_5555_5555
+at even addresses and 0xAAAA_AAAA_AAAA_AAAA at odd ones). The two take
+2 x 10 x 128 = 2,560 cycles. Of the 3,000-cycle limit this leaves 440 cycles
+for the latency, which is the request's crossing (one clk_fabric cycle and up
+to three clk_core cycles), the broadcast and collar pipeline (under ten
+cycles) and the return of the done toggle (up to four clk_fabric cycles, about
+six clk_core cycles).
+
+The collar compares every read with the expected word and keeps a sticky fail
+bit per SRAM until the next run. The controller broadcasts its commands
+through registers to the partitions, and each partition returns bist_fail per
+lane.
+
+11. Throughput and Size
+=======================
+
+11.1 Throughput
+---------------
+
+With LANES = 4 a line of 16 elements is one beat, and the engine commits one
+line per cycle, 64 B x 1.1 GHz = 70.4 GB/s. This needs one request per cycle
+from sre_agen, one return per cycle from the slice, one commit per cycle, and
+lanes that never stall, which the forwarding of section 5 provides.
+
+A tag is held from its handshake until its line is committed. With a slice
+latency of L cycles from handshake to return, the return buffer's two-cycle
+window and about two cycles to hand the freed tag to a new request, a tag is
+busy for about L + 4 cycles. At one request per cycle the 32 tags therefore
+cover a slice latency of about 28 cycles, and the slice answers in about 20.
+
+A credit goes round a shorter loop. A pulse sampled at edge P lets the slice
+send a return sampled at P + 1 or P + 2, as the slice answers a credit within
+one or two cycles. The line arrives one cycle later, is committed two cycles
+after the return is sampled, and its pulse is driven in the cycle after the
+commit. The round trip is therefore 4 to 5 cycles, and the 8 credits sustain
+one line per cycle with 3 to 4 to spare, which absorb commits delayed by the
+buffer's oldest-first order. Init and drain stall commits for up to 128
+cycles, and the return port then waits for credits, so those windows lie
+outside the throughput measurement.
+
+11.2 Size
+---------
+
+The partition is estimated at 24,000 cells, about 3,000 scan flops and 21,000
+other cells, and the top at 16,000 cells of its own, including about 9,700
+flops. The top's flops are estimated below from the widths of its registers.
+
+=================================================  =====
+Group                                              Flops
+=================================================  =====
+Return port register                               518
+Return buffer, 8 lines with tag and stream         4,152
+Result output register                             553
+Request and snoop port registers                   89
+Tracker, 32 entries                                1,248
+Dispatch beat registers, 4 partitions              644
+Descriptors in the register unit and core copies   1,632
+Address generator counters                         400
+=================================================  =====
+
+These groups come to about 9,240 flops, and the drain and merge, the MBIST
+controller, the crossings and the status take the rest. The size check of the
+sign-off limits allows up to 1.5 times 48,000 cells for the partition and
+1.5 times 32,000 for the top, well above these estimates.
+
+The lane count is the package constant sre_pkg::LANES. It may lie from 2 to
+4, and it is set once after the first synthesis to the value that comes
+nearest the planned partition size. A count below 4 sends a line in two
+beats, which halves the throughput and the SRAM count, and 3 lanes cost more
+area than 2 for the same throughput. Only 4 meets every target, and LANES = 4
+is the value in use.
+
+12. Verification
+================
+
+The testbench sre_top_tb is self-checking and is written from the interface
+specification, independently of the RTL. Its runs are selected by the plusarg
++test=NAME and are listed below. Together they take under 40 seconds, and
+each has a watchdog. Every run also asserts that each snoop is answered
+within 4 cycles.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 84
+
+   * - Run
+     - Content
+   * - workload
+     - Sustained full rate, FIGURE lines_per_kcycle, activity for power
+   * - ops
+     - The four operations, signed and unsigned, K = 0 and keyed, masks,
+       negative strides, a stream with no lines
+   * - distance
+     - One bucket at distances 1 to 4, with gaps, and with two and three
+       round-robin streams
+   * - snoop
+     - Snoops at every offset from a handshake, a return and a dispatch, more
+       snoop hits on issued tags than credits, two entries on one line
+   * - drain
+     - One-line and straggler streams, result back-pressure, overlapping
+       bucket ranges held, start of a busy stream held
+   * - core_reset
+     - Core reset in mid-traffic, access in the first live cycle, core reset
+       during a start handshake
+   * - fabric_reset
+     - Fabric reset at each phase of a start handshake, including the late
+       window, and in mid-stream with the busy reload
+   * - mbist
+     - Fault-free run with FIGURE mbist_cycles, refusal while streams run,
+       start held while MBIST runs
+   * - mbist_fault
+     - A stuck-at fault in each of the 16 SRAMs, reported per instance, and a
+       coupling fault between neighbouring words
+   * - ahb
+     - Register map, reset values, ERROR responses, W1C and the interrupt
+
+The testbench's model of the register file has the LEF's pins. For a read of
+a word that is written on the same edge it returns the old word inverted, so
+that a missing bypass shows as a wrong result. Its fault settings inject a
+stuck-at bit or a coupling fault into one chosen instance. Beside the
+testbench, the Murphi models of section 4.1, a four-state reset simulation, a
+scan shift simulation through every chain and flat timing across both levels
+complete the checks.
+
+13. Decisions and Open Points
+=============================
+
+The points below were decided beyond the architecture as first planned, or
+change it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 64
+
+   * - Decision
+     - Reason
+   * - No stream number port on the partition
+     - Op, format, base and mask travel with every beat.
+   * - Per-stream ELEM_MASK register, reset to all ones
+     - Lets a stream reduce a subset of the 16 elements of each line.
+   * - Snoop compare on next state, window of 2 cycles from the port sample
+       to the earliest dispatch
+     - A snoop sampled with or before a return is compared before the line
+       can leave.
+   * - A credit for every freed slot, including returns dropped on arrival
+     - Keeps the credits conserved under snoop hits.
+   * - Drain ordered by retired count
+     - An idle flag lags the pipeline by two registers.
+   * - Descriptor copied at the first acceptance, then START_WAIT = 4 cycles
+       with cancel on a fabric reset or a falling request
+     - A wait before the copy misses a reset seen by only the first
+       synchronizer flop.
+   * - A start of a busy stream is held, and STATUS.busy is reloaded after a
+       fabric reset
+     - A restart must never replace a running stream's descriptor.
+   * - A start is held while a busy stream's bucket range overlaps
+     - Two streams never share a bucket, so init and drain need no ordering
+       against other streams.
+   * - Pending starts withdrawn on a core reset, and a start accepted only
+       after its request has been seen low
+     - A stream reported as aborted never restarts by itself.
+   * - MBIST refused while a stream is busy or a start is pending, and starts
+       held during a run
+     - The SRAMs serve either streams or the test, never both.
+   * - MBIST refused during a run, which a request can meet only after a
+       fabric reset
+     - The run in progress completes and reports once.
+   * - MBIST reads and writes in separate cycles, checkerboard alternating by
+       address
+     - Overlapped accesses and a per-word checkerboard miss coupling faults
+       that March C- must find. The cost is 2,560 cycles instead of 1,544.
+   * - An event wins over a W1C write at the same edge, and a read after a
+       write returns the written value
+     - No event is lost, and software sees its own writes.
+
+The following points remain open.
+
+- The outline of the partition is set again from the first scan netlist.
+- The south pin order is written and frozen at RTL freeze.
+- The use of test_mode inside the design is fixed when the scan chains are
+  stitched.
+- The figures of section 1.1 are confirmed by the runs, and until then the
+  derivations above stand for them.
