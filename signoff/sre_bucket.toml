@@ -1,0 +1,64 @@
+# ----------------------------------------------------------------------
+# sre_bucket.toml    Sign-off configuration of the bucket partition
+# ----------------------------------------------------------------------
+
+include = "signoff/sre_bucket.limits.toml"
+design  = "designs/sre_bucket.json"
+
+[files]
+synth = "build/sre_bucket/1_synth.v"
+odb   = "build/sre_bucket/6_final.odb"
+gds   = "build/sre_bucket/6_final.gds"
+
+# ----------------------------------------------------------------------
+# Modes
+# ----------------------------------------------------------------------
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/sre_bucket.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/sre_bucket.shift.sdc"]
+
+# ----------------------------------------------------------------------
+# Port budgets
+# ----------------------------------------------------------------------
+
+# 60% of the clk_core period outside the partition, 40% inside
+[[timing.port]]
+name      = "*"
+modes     = ["func"]
+input_ns  = [0.0, 0.545]
+output_ns = [0.0, 0.545]
+driver    = "BUFx4_ASAP7_75t_R"
+load_ff   = 4.0
+
+# ----------------------------------------------------------------------
+# Macros
+# ----------------------------------------------------------------------
+
+# The kit's Verilog for this register file has other pins
+[[macro]]
+name  = "fakeregfile_128x64"
+model = ["tb/models/sre_sram_fault_pkg.sv", "tb/models/fakeregfile_128x64.sv"]
+
+# ----------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------
+
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+reason = "scan flops are swapped in and stitched after synthesis"
+
+# ----------------------------------------------------------------------
+# Crossings
+# ----------------------------------------------------------------------
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_core_n"]
+modes  = ["func"]
+reason = "the partition takes the raw core reset pin and releases it through its own synchronizer"
