@@ -20,24 +20,76 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk_core", "period_ns": 0.909, "target_ns": 0.909},
-    {"port": "clk_fabric", "period_ns": 1.25, "target_ns": 1.25}
+    {
+      "port": "clk_core",
+      "period_ns": 0.909,
+      "target_ns": 0.909
+    },
+    {
+      "port": "clk_fabric",
+      "period_ns": 1.25,
+      "target_ns": 1.25
+    }
   ],
-  "reset": {"port": "rst_core_n", "active": "low", "sync": false},
-  "more_resets": [{"port": "rst_fabric_n", "active": "low", "sync": false}],
+  "reset": {
+    "port": "rst_core_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "rst_fabric_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
   "bench": {
     "top": "sre_top_tb",
-    "files": ["tb/sre_ref_pkg.sv", "tb/sre_top_tb.sv"],
+    "files": [
+      "tb/sre_ref_pkg.sv",
+      "tb/sre_core_if.sv",
+      "tb/sre_ahb_if.sv",
+      "tb/sre_ahb_pkg.sv",
+      "tb/sre_slice_pkg.sv",
+      "tb/sre_bench_pkg.sv",
+      "tb/sre_top_tb.sv"
+    ],
     "inc": [],
-    "seconds": 40,
-    "plusargs": ["+test=workload", "+test=ops", "+test=distance", "+test=snoop", "+test=drain",
-                 "+test=core_reset", "+test=fabric_reset", "+test=mbist", "+test=mbist_fault", "+test=ahb"]
+    "seconds": 5,
+    "plusargs": [
+      "+test=workload",
+      "+test=ops",
+      "+test=distance",
+      "+test=snoop",
+      "+test=drain",
+      "+test=core_reset",
+      "+test=fabric_reset",
+      "+test=mbist",
+      "+test=mbist_fault",
+      "+test=ahb"
+    ],
+    "timescale": "1ns/1ps"
   },
   "spec": "doc/spec.rst",
   "model": "tb/sre_ref_pkg.sv",
-  "macros": ["fakeregfile_128x64", "sre_bucket"],
+  "macros": [
+    "fakeregfile_128x64",
+    "sre_bucket"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/sre_top/setup.tcl", "sdc": ["constraints/sre_top.func.sdc", "constraints/sre_top.shift.sdc"]},
-  "goal": {"figure": "bench_lines_per_kcycle", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/sre_top/setup.tcl",
+    "sdc": [
+      "constraints/sre_top.func.sdc",
+      "constraints/sre_top.shift.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_lines_per_kcycle",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

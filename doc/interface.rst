@@ -331,8 +331,8 @@ stream's registers (section 8).
 ---------
 
 For j from 0 to count1 - 1 (outer loop) and i from 0 to count0 - 1 (inner
-loop), the stream reads the line at byte address base + i x stride0 +
-j x stride1 modulo 2^40. Both strides are sign-extended from 32 to 40 bits,
+loop), the stream reads the line at byte address B + i x stride0 +
+j x stride1 modulo 2^40, where B is the base with bits 5:0 taken as 0. Both strides are sign-extended from 32 to 40 bits,
 and bits 5:0 of every computed address are forced to 0. A stream with
 count0 = 0 or count1 = 0 reads no lines. It still initializes and drains its
 buckets, so every used slot of its result lines holds the identity.

@@ -291,9 +291,10 @@ module sre_agen
       if (accept[s])
         active[s] <= offered[s];
 
+      // Bits 5:0 of the base are stored by the register unit and not used
       if (state[s] == WAIT) begin
-        address[s]     <= active[s].base;
-        row_address[s] <= active[s].base;
+        address[s]     <= {active[s].base[ADDR_W-1:6], 6'd0};
+        row_address[s] <= {active[s].base[ADDR_W-1:6], 6'd0};
       end else if (issued[s]) begin
         if (row_end[s]) begin
           address[s]     <= next_row[s];

@@ -97,6 +97,14 @@ module sre_mbist
         mbist_acknowledge_core <= 1'b0;
       end
 
+      // A request that meets a run in progress is refused at once. It can only
+      // come from a fabric reset that withdrew the request of the running test.
+      if (state != IDLE && state != CHECK && armed && mbist_request_sync) begin
+        armed                  <= 1'b0;
+        mbist_acknowledge_core <= 1'b1;
+        mbist_refused_toggle   <= ~mbist_refused_toggle;
+      end
+
       unique case (state)
         IDLE: begin
           if (armed && mbist_request_sync) begin

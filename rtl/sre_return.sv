@@ -55,6 +55,8 @@ module sre_return
   // Slots are written and released in ring order. A line dropped by a snoop
   // stays in its slot as a dead entry until the read side reaches it and
   // skips it, so the order of the remaining lines never has to move.
+  // Snoop drops are registered before they reach the slots, and the head
+  // is masked by them in the next cycle, so a dropped line never leaves.
   logic [32*ELEMS-1:0]    slot_data   [RET_CREDITS];
   logic [TAG_W-1:0]       slot_tag    [RET_CREDITS];
   logic [1:0]             slot_stream [RET_CREDITS];
@@ -69,10 +71,12 @@ module sre_return
   logic                   arrival_dropped;
   logic [SLOT_W:0]        used_kept;
   logic [TAGS-1:0]        slot_select [RET_CREDITS];
+  logic [TAGS-1:0]        drop_held;
+  logic [RET_CREDITS-1:0] slot_dropped;
 
   assign store           = arrival_valid & ~arrival_drop;
   assign arrival_dropped = arrival_valid & arrival_drop;
-  assign release_slot    = (used != '0) & (~slot_live[read_slot] | head_take);
+  assign release_slot    = (used != '0) & (~head_valid | head_take);
 
   // The arrival decision comes late from the snoop compare, so it only
   // selects between counts prepared from the other terms.
@@ -87,13 +91,26 @@ module sre_return
     end
   end
 
-  // Live flags. The slot tags are decoded ahead, so the late drop vector
-  // passes only an AND-OR.
+  // Live flags
+  always_ff @(posedge clk_core) begin
+    if (!rst_n) begin
+      drop_held <= '0;
+    end else begin
+      drop_held <= snoop_drop;
+    end
+  end
+
   always_comb begin
     for (int i = 0; i < RET_CREDITS; i++) begin
-      slot_select[i] = '0;
+      slot_select[i]              = '0;
       slot_select[i][slot_tag[i]] = 1'b1;
-      live_next[i] = slot_live[i] & ~|(snoop_drop & slot_select[i]);
+      slot_dropped[i]             = |(drop_held & slot_select[i]);
+    end
+  end
+
+  always_comb begin
+    for (int i = 0; i < RET_CREDITS; i++) begin
+      live_next[i] = slot_live[i] & ~slot_dropped[i];
       if (release_slot & (read_slot == SLOT_W'(i))) begin
         live_next[i] = 1'b0;
       end
@@ -118,7 +135,7 @@ module sre_return
   end
 
   // Head of the buffer
-  assign head_valid  = slot_live[read_slot];
+  assign head_valid  = slot_live[read_slot] & ~slot_dropped[read_slot];
   assign head_tag    = slot_tag[read_slot];
   assign head_stream = slot_stream[read_slot];
   assign head_data   = slot_data[read_slot];

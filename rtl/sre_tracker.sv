@@ -84,17 +84,13 @@ module sre_tracker
   // Candidates picked one cycle ahead
   logic              reissue_ready;
   logic [TAGS-1:0]   reissue_held;
-  logic [TAG_W-1:0]  reissue_tag;
   logic              free_ready;
   logic [TAGS-1:0]   free_held;
-  logic [TAG_W-1:0]  free_tag;
 
   logic [TAGS-1:0]   reissue_waiting;
   logic [TAGS-1:0]   free_waiting;
   logic [TAGS-1:0]   reissue_pick;
   logic [TAGS-1:0]   free_pick;
-  logic [TAG_W-1:0]  reissue_pick_tag;
-  logic [TAG_W-1:0]  free_pick_tag;
   logic [LINE_W-1:0] reissue_line;
   logic              reissue_renew;
   logic              free_renew;
@@ -132,7 +128,7 @@ module sre_tracker
       request_held <= '0;
     end else if (request_load) begin
       req_valid    <= reissue_take | new_take;
-      req_tag      <= reissue_ready ? reissue_tag : free_tag;
+      req_tag      <= one_hot_index(reissue_ready ? reissue_held : free_held);
       request_line <= reissue_ready ? reissue_line : line_address;
       request_held <= reissue_ready ? reissue_held : (free_held & {TAGS{new_take}});
     end
@@ -147,8 +143,6 @@ module sre_tracker
   assign free_waiting     = is_free & ~request_held & ~free_held;
   assign reissue_pick     = lowest_one(reissue_waiting);
   assign free_pick        = lowest_one(free_waiting);
-  assign reissue_pick_tag = one_hot_index(reissue_pick);
-  assign free_pick_tag    = one_hot_index(free_pick);
   assign reissue_renew    = reissue_take | ~reissue_ready;
   assign free_renew       = new_take | ~free_ready;
 
@@ -170,15 +164,6 @@ module sre_tracker
     end
   end
 
-  always_ff @(posedge clk_core) begin
-    if (reissue_renew) begin
-      reissue_tag <= reissue_pick_tag;
-    end
-    if (free_renew) begin
-      free_tag <= free_pick_tag;
-    end
-  end
-
   always_comb begin
     reissue_line = '0;
     for (int t = 0; t < TAGS; t++) begin
@@ -188,11 +173,10 @@ module sre_tracker
 
   // The free candidate takes the offered line whether or not the request
   // register loads, which keeps req_ready off the wide entry enables. The
-  // entry is free, so no compare sees the early write. The enables decode
-  // free_tag to spare the fanout of the one-hot candidate.
+  // entry is free, so no compare sees the early write.
   always_ff @(posedge clk_core) begin
     for (int t = 0; t < TAGS; t++) begin
-      if (free_ready & (free_tag == TAG_W'(t)) & line_valid & ~reissue_ready) begin
+      if (free_held[t] & line_valid & ~reissue_ready) begin
         entry_line[t]   <= line_address;
         entry_stream[t] <= line_stream;
       end

@@ -1,0 +1,174 @@
+// ----------------------------------------------------------------------
+// sre_top_tb.sv    Self-checking testbench of the engine top
+// ----------------------------------------------------------------------
+
+module sre_top_tb;
+  import sre_ref_pkg::*;
+  import sre_ahb_pkg::*;
+  import sre_slice_pkg::*;
+  import sre_bench_pkg::*;
+
+  // ----------------------------------------------------------------------
+  // Clocks and resets
+  // ----------------------------------------------------------------------
+
+  real    core_period   = 0.909;
+  real    fabric_period = 1.25;
+  logic   clk_core      = 1'b0;
+  logic   clk_fabric    = 1'b0;
+  string  test          = "workload";
+  longint watchdog      = 400000;
+
+  initial begin
+    real high;
+    void'($value$plusargs("period_ns=%f", core_period));
+    high = $floor(core_period * 500.0) / 1000.0;
+    forever begin
+      #(core_period - high) clk_core = 1'b1;
+      #(high) clk_core = 1'b0;
+    end
+  end
+
+  initial begin
+    #(0.31);
+    forever begin
+      #(fabric_period / 2.0) clk_fabric = 1'b1;
+      #(fabric_period / 2.0) clk_fabric = 1'b0;
+    end
+  end
+
+  // ----------------------------------------------------------------------
+  // Engine and its ports
+  // ----------------------------------------------------------------------
+
+  logic [15:0] scan_out;
+
+  sre_core_if u_core (
+    .clk_core (clk_core)
+  );
+
+  sre_ahb_if u_ahb (
+    .clk_fabric (clk_fabric),
+    .clk_core   (clk_core)
+  );
+
+  sre_top dut (
+    .clk_core       (clk_core),
+    .clk_fabric     (clk_fabric),
+    .rst_core_n     (u_core.rst_core_n),
+    .rst_fabric_n   (u_ahb.rst_fabric_n),
+    .req_valid      (u_core.req_valid),
+    .req_ready      (u_core.req_ready),
+    .req_addr       (u_core.req_addr),
+    .req_tag        (u_core.req_tag),
+    .ret_valid      (u_core.ret_valid),
+    .ret_tag        (u_core.ret_tag),
+    .ret_data       (u_core.ret_data),
+    .ret_credit     (u_core.ret_credit),
+    .snp_valid      (u_core.snp_valid),
+    .snp_addr       (u_core.snp_addr),
+    .snp_resp_valid (u_core.snp_resp_valid),
+    .snp_resp_hit   (u_core.snp_resp_hit),
+    .res_valid      (u_core.res_valid),
+    .res_ready      (u_core.res_ready),
+    .res_addr       (u_core.res_addr),
+    .res_data       (u_core.res_data),
+    .ahb_hsel       (u_ahb.hsel),
+    .ahb_haddr      (u_ahb.haddr),
+    .ahb_htrans     (u_ahb.htrans),
+    .ahb_hwrite     (u_ahb.hwrite),
+    .ahb_hsize      (u_ahb.hsize),
+    .ahb_hburst     (u_ahb.hburst),
+    .ahb_hprot      (u_ahb.hprot),
+    .ahb_hmastlock  (u_ahb.hmastlock),
+    .ahb_hready     (u_ahb.hreadyout && !u_ahb.bus_wait),
+    .ahb_hwdata     (u_ahb.hwdata),
+    .ahb_hreadyout  (u_ahb.hreadyout),
+    .ahb_hresp      (u_ahb.hresp),
+    .ahb_hrdata     (u_ahb.hrdata),
+    .ahb_irq        (u_ahb.irq),
+    .scan_en        (1'b0),
+    .test_mode      (1'b0),
+    .scan_in        (16'd0),
+    .scan_out       (scan_out)
+  );
+
+  // ----------------------------------------------------------------------
+  // Failure and watchdog
+  // ----------------------------------------------------------------------
+
+  sre_slice      slice;
+  sre_ahb_master ahb;
+  sre_bench      bench;
+
+  function automatic void fail(string message);
+    $display("BENCH FAIL %s: %s", test, message);
+    $finish;
+  endfunction
+
+  always @(posedge clk_core)
+    if (slice != null && slice.cycle > watchdog)
+      fail($sformatf("watchdog: run not finished after %0d core cycles", watchdog));
+
+  // ----------------------------------------------------------------------
+  // Register port during and after a fabric reset
+  // ----------------------------------------------------------------------
+
+  bit fabric_reset_seen = 1'b0;
+  int fabric_low_edges  = 0;
+  int fabric_high_edges = 0;
+
+  always @(posedge clk_fabric) begin
+    if (u_ahb.rst_fabric_n !== 1'b1) begin
+      if (!fabric_reset_seen || fabric_high_edges > 0)
+        fabric_low_edges = 0;
+      fabric_low_edges++;
+      fabric_high_edges = 0;
+      fabric_reset_seen = 1'b1;
+    end
+    else if (fabric_reset_seen)
+      fabric_high_edges++;
+    if (fabric_reset_seen && ((u_ahb.rst_fabric_n !== 1'b1 && fabric_low_edges >= 2) ||
+                              (u_ahb.rst_fabric_n === 1'b1 && fabric_high_edges <= 3)))
+      assert (u_ahb.hreadyout === 1'b1 && u_ahb.hresp === 1'b0 && u_ahb.hrdata === 32'd0 && u_ahb.irq === 1'b0)
+        else fail($sformatf("register port not at reset values in fabric reset (hreadyout %b, hresp %b, hrdata %h, irq %b)",
+                            u_ahb.hreadyout, u_ahb.hresp, u_ahb.hrdata, u_ahb.irq));
+  end
+
+  // ----------------------------------------------------------------------
+  // Run selection
+  // ----------------------------------------------------------------------
+
+  initial begin
+    bit [63:0] seed;
+    seed = 64'd1;
+    void'($value$plusargs("test=%s", test));
+    void'($value$plusargs("seed=%d", seed));
+    random_seed(seed ^ 64'(test.len()) ^ {56'd0, 8'(test[0])});
+
+    case (test)
+      "workload":     watchdog = 9000;
+      "ops":          watchdog = 12000;
+      "distance":     watchdog = 9000;
+      "snoop":        watchdog = 12000;
+      "drain":        watchdog = 12000;
+      "core_reset":   watchdog = 20000;
+      "fabric_reset": watchdog = 20000;
+      "mbist":        watchdog = 12000;
+      "mbist_fault":  watchdog = 60000;
+      "ahb":          watchdog = 8000;
+      default:        fail("unknown run");
+    endcase
+
+    slice = new(u_core);
+    ahb   = new(u_ahb, test);
+    bench = new(u_core, u_ahb, slice, ahb, test, fabric_period);
+    fork
+      slice.run();
+    join_none
+    bench.run();
+    $display("BENCH PASS");
+    $finish;
+  end
+
+endmodule
