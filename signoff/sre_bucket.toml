@@ -35,6 +35,15 @@ output_ns = [0.0, 0.545]
 driver    = "BUFx4_ASAP7_75t_R"
 load_ff   = 4.0
 
+# Scan shift at 5 ns: 60% of the period outside
+[[timing.port]]
+name      = "*"
+modes     = ["shift"]
+input_ns  = [0.0, 3.0]
+output_ns = [0.0, 3.0]
+driver    = "BUFx4_ASAP7_75t_R"
+load_ff   = 4.0
+
 # ----------------------------------------------------------------------
 # Macros
 # ----------------------------------------------------------------------

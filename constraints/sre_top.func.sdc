@@ -1,0 +1,115 @@
+# ----------------------------------------------------------------------
+# sre_top.func.sdc    Engine top, functional mode (ps, fF)
+# ----------------------------------------------------------------------
+
+# ----------------------------------------------------------------------
+# Clocks
+# ----------------------------------------------------------------------
+
+create_clock -name clk_core   -period 909  [get_ports clk_core]
+create_clock -name clk_fabric -period 1250 [get_ports clk_fabric]
+set_clock_uncertainty -setup 27 [get_clocks {clk_core clk_fabric}]
+set_clock_uncertainty -hold  8  [get_clocks {clk_core clk_fabric}]
+
+# ----------------------------------------------------------------------
+# Derates
+# ----------------------------------------------------------------------
+
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late  1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late  1.05 -net_delay
+
+# The register file has a typical view only, so its own arcs carry 10%.
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeregfile_128x64]
+set_timing_derate -late  1.10 -cell_delay [get_lib_cells */fakeregfile_128x64]
+
+# ----------------------------------------------------------------------
+# Port drivers and loads
+# ----------------------------------------------------------------------
+
+set request_in   [get_ports {req_ready}]
+set request_out  [get_ports {req_valid req_addr req_tag}]
+set return_in    [get_ports {ret_valid ret_tag ret_data}]
+set return_out   [get_ports {ret_credit}]
+set snoop_in     [get_ports {snp_valid snp_addr}]
+set snoop_out    [get_ports {snp_resp_valid snp_resp_hit}]
+set result_in    [get_ports {res_ready}]
+set result_out   [get_ports {res_valid res_addr res_data}]
+set ahb_in       [get_ports {ahb_hsel ahb_haddr ahb_htrans ahb_hwrite ahb_hsize ahb_hburst ahb_hprot
+                             ahb_hmastlock ahb_hready ahb_hwdata}]
+set ahb_out      [get_ports {ahb_hreadyout ahb_hresp ahb_hrdata ahb_irq}]
+set scan_in      [get_ports {scan_in}]
+set scan_out     [get_ports {scan_out}]
+
+# The slice drives every input, the clocks too, through a BUFx4 and loads
+# every output with about 20 um of wire and a register.
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y \
+    [concat $request_in $return_in $snoop_in $result_in $ahb_in $scan_in \
+         [get_ports {scan_en test_mode clk_core clk_fabric rst_core_n rst_fabric_n}]]
+set_load 4 [concat $request_out $return_out $snoop_out $result_out $ahb_out $scan_out]
+
+source /opt/signoff/sdc.tcl
+set core_outside   [at_mean_arrival clk_core]
+set fabric_outside [at_mean_arrival clk_fabric]
+
+# ----------------------------------------------------------------------
+# clk_core interfaces: request, return, snoop, result
+# ----------------------------------------------------------------------
+
+set_input_delay  {*}$core_outside -max 355 [concat $request_in $return_in $result_in]
+set_input_delay  {*}$core_outside -min 0   [concat $request_in $return_in $result_in]
+set_output_delay {*}$core_outside -max 355 [concat $request_out $return_out $result_out]
+set_output_delay {*}$core_outside -min 0   [concat $request_out $return_out $result_out]
+
+set_input_delay  {*}$core_outside -max 400 $snoop_in
+set_input_delay  {*}$core_outside -min 0   $snoop_in
+set_output_delay {*}$core_outside -max 400 $snoop_out
+set_output_delay {*}$core_outside -min 0   $snoop_out
+
+# ----------------------------------------------------------------------
+# clk_fabric interface: AHB
+# ----------------------------------------------------------------------
+
+set_input_delay  {*}$fabric_outside -max 625 $ahb_in
+set_input_delay  {*}$fabric_outside -min 0   $ahb_in
+set_output_delay {*}$fabric_outside -max 625 $ahb_out
+set_output_delay {*}$fabric_outside -min 0   $ahb_out
+
+# ----------------------------------------------------------------------
+# Scan ports
+# ----------------------------------------------------------------------
+
+# The scan ports are held to 60% of the period outside, so the scan enable
+# tree is built and the shift paths get hold repair in this mode. Chains
+# start and end in the clk_core domain. Scan enable reaches scan flops of
+# both clocks and is timed against each.
+set_input_delay  {*}$core_outside   -max 545 [concat $scan_in [get_ports scan_en]]
+set_input_delay  {*}$core_outside   -min 0   [concat $scan_in [get_ports scan_en]]
+set_input_delay  {*}$fabric_outside -max 750 -add_delay [get_ports scan_en]
+set_input_delay  {*}$fabric_outside -min 0   -add_delay [get_ports scan_en]
+set_output_delay {*}$core_outside   -max 545 $scan_out
+set_output_delay {*}$core_outside   -min 0   $scan_out
+
+# ----------------------------------------------------------------------
+# Crossings between clk_core and clk_fabric
+# ----------------------------------------------------------------------
+
+# The clocks are asynchronous. Every crossing goes through a two-flop
+# synchronizer or is a descriptor or fail vector held stable while its
+# qualifier crosses, so each path is bounded by one clk_core period of
+# wire and logic, and has no hold check.
+set_max_delay 909 -ignore_clock_latency -from [get_clocks clk_fabric] -to [get_clocks clk_core]
+set_false_path -hold -from [get_clocks clk_fabric] -to [get_clocks clk_core]
+set_max_delay 909 -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks clk_fabric]
+set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_fabric]
+
+# ----------------------------------------------------------------------
+# Asynchronous inputs
+# ----------------------------------------------------------------------
+
+# Both reset pins are asynchronous and enter through reset synchronizers
+# (and the core's copy of the fabric reset through a two-flop
+# synchronizer), so each gets a one-period bound and no hold check.
+set_max_delay 909 -ignore_clock_latency -from [get_ports {rst_core_n rst_fabric_n}]
+set_false_path -hold -from [get_ports {rst_core_n rst_fabric_n}]
