@@ -52,37 +52,93 @@ module sre_top_tb;
     .clk_core   (clk_core)
   );
 
+  // Engine inputs
+  logic         rst_core_n;
+  logic         req_ready;
+  logic         ret_valid;
+  logic [4:0]   ret_tag;
+  logic [511:0] ret_data;
+  logic         snp_valid;
+  logic [39:0]  snp_addr;
+  logic         res_ready;
+  logic         rst_fabric_n;
+  logic         ahb_hsel;
+  logic [11:0]  ahb_haddr;
+  logic [1:0]   ahb_htrans;
+  logic         ahb_hwrite;
+  logic [2:0]   ahb_hsize;
+  logic [2:0]   ahb_hburst;
+  logic [3:0]   ahb_hprot;
+  logic         ahb_hmastlock;
+  logic [31:0]  ahb_hwdata;
+  logic         bus_wait;
+
+  // The classes drive the interfaces, and these processes copy every engine
+  // input from them in the same time step. Verilator 5.046 evaluates a
+  // continuous assignment whose only inputs are written through a virtual
+  // interface at time zero alone, and netlists are made of such assignments.
+  // A copy in always_comb or in always @(signal) is merged back into them, so
+  // each process copies first and then waits on its event control.
+  initial forever begin
+    rst_core_n = u_core.rst_core_n;
+    req_ready  = u_core.req_ready;
+    ret_valid  = u_core.ret_valid;
+    ret_tag    = u_core.ret_tag;
+    ret_data   = u_core.ret_data;
+    snp_valid  = u_core.snp_valid;
+    snp_addr   = u_core.snp_addr;
+    res_ready  = u_core.res_ready;
+    @(u_core.rst_core_n, u_core.req_ready, u_core.ret_valid, u_core.ret_tag, u_core.ret_data, u_core.snp_valid,
+      u_core.snp_addr, u_core.res_ready);
+  end
+
+  initial forever begin
+    rst_fabric_n  = u_ahb.rst_fabric_n;
+    ahb_hsel      = u_ahb.hsel;
+    ahb_haddr     = u_ahb.haddr;
+    ahb_htrans    = u_ahb.htrans;
+    ahb_hwrite    = u_ahb.hwrite;
+    ahb_hsize     = u_ahb.hsize;
+    ahb_hburst    = u_ahb.hburst;
+    ahb_hprot     = u_ahb.hprot;
+    ahb_hmastlock = u_ahb.hmastlock;
+    ahb_hwdata    = u_ahb.hwdata;
+    bus_wait      = u_ahb.bus_wait;
+    @(u_ahb.rst_fabric_n, u_ahb.hsel, u_ahb.haddr, u_ahb.htrans, u_ahb.hwrite, u_ahb.hsize, u_ahb.hburst, u_ahb.hprot,
+      u_ahb.hmastlock, u_ahb.hwdata, u_ahb.bus_wait);
+  end
+
   sre_top dut (
     .clk_core       (clk_core),
     .clk_fabric     (clk_fabric),
-    .rst_core_n     (u_core.rst_core_n),
-    .rst_fabric_n   (u_ahb.rst_fabric_n),
+    .rst_core_n     (rst_core_n),
+    .rst_fabric_n   (rst_fabric_n),
     .req_valid      (u_core.req_valid),
-    .req_ready      (u_core.req_ready),
+    .req_ready      (req_ready),
     .req_addr       (u_core.req_addr),
     .req_tag        (u_core.req_tag),
-    .ret_valid      (u_core.ret_valid),
-    .ret_tag        (u_core.ret_tag),
-    .ret_data       (u_core.ret_data),
+    .ret_valid      (ret_valid),
+    .ret_tag        (ret_tag),
+    .ret_data       (ret_data),
     .ret_credit     (u_core.ret_credit),
-    .snp_valid      (u_core.snp_valid),
-    .snp_addr       (u_core.snp_addr),
+    .snp_valid      (snp_valid),
+    .snp_addr       (snp_addr),
     .snp_resp_valid (u_core.snp_resp_valid),
     .snp_resp_hit   (u_core.snp_resp_hit),
     .res_valid      (u_core.res_valid),
-    .res_ready      (u_core.res_ready),
+    .res_ready      (res_ready),
     .res_addr       (u_core.res_addr),
     .res_data       (u_core.res_data),
-    .ahb_hsel       (u_ahb.hsel),
-    .ahb_haddr      (u_ahb.haddr),
-    .ahb_htrans     (u_ahb.htrans),
-    .ahb_hwrite     (u_ahb.hwrite),
-    .ahb_hsize      (u_ahb.hsize),
-    .ahb_hburst     (u_ahb.hburst),
-    .ahb_hprot      (u_ahb.hprot),
-    .ahb_hmastlock  (u_ahb.hmastlock),
-    .ahb_hready     (u_ahb.hreadyout && !u_ahb.bus_wait),
-    .ahb_hwdata     (u_ahb.hwdata),
+    .ahb_hsel       (ahb_hsel),
+    .ahb_haddr      (ahb_haddr),
+    .ahb_htrans     (ahb_htrans),
+    .ahb_hwrite     (ahb_hwrite),
+    .ahb_hsize      (ahb_hsize),
+    .ahb_hburst     (ahb_hburst),
+    .ahb_hprot      (ahb_hprot),
+    .ahb_hmastlock  (ahb_hmastlock),
+    .ahb_hready     (u_ahb.hreadyout && !bus_wait),
+    .ahb_hwdata     (ahb_hwdata),
     .ahb_hreadyout  (u_ahb.hreadyout),
     .ahb_hresp      (u_ahb.hresp),
     .ahb_hrdata     (u_ahb.hrdata),
