@@ -90,22 +90,20 @@ module sre_dispatch
     end
   end
 
-  // Partition p takes elements LANES*p to LANES*p+LANES-1
+  // The payload registers load every cycle and are qualified by the valids
+  // alone, which keeps line_take off six hundred enables. Partition p takes
+  // elements LANES*p to LANES*p+LANES-1.
   always_ff @(posedge clk_core) begin
     for (int p = 0; p < PARTS; p++) begin
-      if (line_take) begin
-        elem_op[p]     <= line_op;
-        elem_format[p] <= line_format;
-        elem_base[p]   <= line_base;
-        elem_mask[p]   <= line_mask[LANES*p +: LANES];
-        elem_data[p]   <= head_data[32*LANES*p +: 32*LANES];
-      end
-      if (command_valid) begin
-        drn_init[p]   <= command_init;
-        drn_bucket[p] <= command_bucket;
-        drn_op[p]     <= command_op;
-        drn_format[p] <= command_format;
-      end
+      elem_op[p]     <= line_op;
+      elem_format[p] <= line_format;
+      elem_base[p]   <= line_base;
+      elem_mask[p]   <= line_mask[LANES*p +: LANES];
+      elem_data[p]   <= head_data[32*LANES*p +: 32*LANES];
+      drn_init[p]    <= command_init;
+      drn_bucket[p]  <= command_bucket;
+      drn_op[p]      <= command_op;
+      drn_format[p]  <= command_format;
     end
   end
 

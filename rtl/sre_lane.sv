@@ -205,10 +205,7 @@ module sre_lane
   logic                l3_min;
   logic                l3_load;
   logic                l3_signed;
-  logic                l3_extend;
   logic [ACC_W-1:0]    l3_operand;
-  logic [31:0]         l3_addend;
-  logic                l3_carry_in;
   logic [2:0]          source_add;
   logic [2:0]          source_keep;
   logic [ACC_W-1:0]    forward_value;
@@ -237,10 +234,7 @@ module sre_lane
   always_ff @(posedge lane_clk) begin
     l3_bucket     <= l2_bucket;
     l3_signed     <= l2_signed;
-    l3_extend     <= l2_extend;
     l3_operand    <= next_operand;
-    l3_addend     <= next_compare ? ~l2_value : l2_value;
-    l3_carry_in   <= next_compare;
     forward_value <= match_distance2 ? result_value : prior_value;
   end
 
@@ -257,6 +251,9 @@ module sre_lane
   assign source_value[2] = read_data;
 
   for (genvar s = 0; s < 3; s++) begin : g_source
+    logic [31:0] addend;
+    logic        carry_in;
+    logic        extend;
     logic [31:0] bucket_high;
     logic [32:0] low_sum;
     logic        carry;
@@ -274,25 +271,35 @@ module sre_lane
     logic        pick_no_carry;
     logic        pick_bucket;
 
+    // Operand registers of this unit
+    // Each unit has its own copy, kept from merging, so that each copy can
+    // sit beside its own adder instead of one register driving all three.
+    (* keep *)
+    always_ff @(posedge lane_clk) begin
+      addend   <= next_compare ? ~l2_value : l2_value;
+      carry_in <= next_compare;
+      extend   <= l2_extend;
+    end
+
     assign bucket_high = source_value[s][ACC_W-1:32];
 
     // Low word
-    assign low_sum = {1'b0, source_value[s][31:0]} + {1'b0, l3_addend} + {32'd0, l3_carry_in};
+    assign low_sum = {1'b0, source_value[s][31:0]} + {1'b0, addend} + {32'd0, carry_in};
     assign carry   = low_sum[32];
 
     // The operand is a 32-bit value extended to 64 bits, so the high word of
     // a sum is the old high word, one more or one less, formed beside the low add.
     assign high_increment = bucket_high + 32'd1;
     assign high_decrement = bucket_high - 32'd1;
-    assign high_carry     = l3_extend ? bucket_high : high_increment;
-    assign high_no_carry  = l3_extend ? high_decrement : bucket_high;
+    assign high_carry     = extend ? bucket_high : high_increment;
+    assign high_no_carry  = extend ? high_decrement : bucket_high;
 
     // Compare: the high word decides unless it equals the operand's
     // extension, and then the low words settle it.
     assign high_zero    = ~|bucket_high;
     assign high_ones    = &bucket_high;
-    assign high_equal   = l3_extend ? high_ones : high_zero;
-    assign high_less    = l3_signed & bucket_high[31] & !(l3_extend & high_ones);
+    assign high_equal   = extend ? high_ones : high_zero;
+    assign high_less    = l3_signed & bucket_high[31] & !(extend & high_ones);
     assign bucket_less  = high_less | (high_equal & !carry);
     assign take_operand = l3_load | (l3_max & bucket_less) | (l3_min & !bucket_less);
 

@@ -176,7 +176,7 @@ module sre_tracker
   // entry is free, so no compare sees the early write.
   always_ff @(posedge clk_core) begin
     for (int t = 0; t < TAGS; t++) begin
-      if (free_held[t] & line_valid & ~reissue_ready) begin
+      if (free_held[t] & line_valid) begin
         entry_line[t]   <= line_address;
         entry_stream[t] <= line_stream;
       end
