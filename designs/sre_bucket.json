@@ -2,7 +2,6 @@
   "top": "sre_bucket",
   "files": [
     "rtl/sre_pkg.sv",
-    "rtl/sre_sync.sv",
     "rtl/sre_reset_sync.sv",
     "rtl/sre_clock_gate.sv",
     "rtl/sre_sram.sv",
@@ -26,6 +25,7 @@
     "top": "sre_top_tb",
     "instance": "dut.u_bucket0",
     "files": [
+      "rtl/sre_sync.sv",
       "rtl/sre_regs.sv",
       "rtl/sre_cdc.sv",
       "rtl/sre_agen.sv",

@@ -421,7 +421,9 @@ edge at which both are 1. The slice may drive req_ready at any time, and the
 engine can present one request in every cycle.
 
 Tags are 0 to 31. A tag is presented for a new request only when the slice
-holds no accepted and unreturned request with that tag. After a snoop hit
+holds no accepted and unreturned request with that tag. The engine keeps up to
+32 requests in flight, one for each tag, and while the slice holds back every
+return it presents new lines until all 32 tags are in flight. After a snoop hit
 (section 6) the engine requests the line again with the same tag and address.
 Such a reissue goes ahead of new requests.
 
@@ -908,13 +910,14 @@ reset runs to its end. So after a fabric reset in the middle of a start,
 either the stream does not run, or it runs with the descriptor that software
 wrote, never with a descriptor that the reset has touched.
 
-Running streams and an MBIST run in progress continue. A stream that
-completes after E3 sets EVENT.done[s], and a run that completes after E3 sets
-EVENT.mbist_done and loads MBIST_RESULT. A completion that reaches the fabric
-before E3 is not recorded. STATUS.busy is reloaded from the core's busy levels
-within 4 clk_fabric cycles of E3, so software sees streams that are still
-running. A START written for such a stream waits until it is done
-(section 9.1).
+Running streams and an MBIST run in progress continue. An MBIST request that
+the core has not acknowledged when it sees the reset is dropped, refused or
+run in full as in section 10. A stream that completes after E3 sets
+EVENT.done[s], and a run that completes after E3 sets EVENT.mbist_done and
+loads MBIST_RESULT. A completion that reaches the fabric before E3 is not
+recorded. STATUS.busy is reloaded from the core's busy levels within 4
+clk_fabric cycles of E3, so software sees streams that are still running. A
+START written for such a stream waits until it is done (section 9.1).
 
 12.3 First live cycle
 ---------------------

@@ -18,6 +18,9 @@ package sre_bench_pkg;
 
     int                 starts_ran;
     int                 starts_cancelled;
+    int                 sweep_runs;
+    int                 sweep_streams;
+    int                 sweep_dropped;
     int                 region_count;
     int                 result_areas;
 
@@ -44,6 +47,12 @@ package sre_bench_pkg;
     function void clear_start_counts();
       starts_ran       = 0;
       starts_cancelled = 0;
+    endfunction
+
+    function void clear_sweep_counts();
+      sweep_runs    = 0;
+      sweep_streams = 0;
+      sweep_dropped = 0;
     endfunction
 
     // ----------------------------------------------------------------------
@@ -268,6 +277,20 @@ package sre_bench_pkg;
         memory_write(lines[i], data[i]);
     endfunction
 
+    // Keyed lines in which the bucket of every lane takes one of the
+    // sequences, one value at each distance. Lane e follows sequence
+    // (e + rotation) mod 3 and uses keys e, e + 16, e + 32 and e + 48 in turn.
+    function void write_sequences(stream_t d, int distance, bit [15:0] sequences [3][5], int rotation);
+      line_t lines [$];
+      data_t data;
+      stream_lines(d, lines);
+      foreach (lines[n]) begin
+        for (int e = 0; e < 16; e++)
+          data[32*e +: 32] = {16'(e + 16 * (n % distance)), sequences[(e + rotation) % 3][n / distance]};
+        memory_write(lines[n], data);
+      end
+    endfunction
+
     // ----------------------------------------------------------------------
     // Run: workload
     // ----------------------------------------------------------------------
@@ -412,11 +435,16 @@ package sre_bench_pkg;
       d[3].result = d[3].result | 40'h1f;
       run_batch(d, 4'b1111, "ops batch 7");
 
-      // Addresses wrap at 2^40, through line address 0
+      // Addresses wrap at 2^40, through line address 0, and result lines
+      // carry into the high half of the line address
       d[0] = make_stream(OP_ADD, SIGNED | 4'd0, 7'd0, 6, 1, 64);
       d[0].base = 40'hff_ffff_ff40;
       d[1] = make_stream(OP_MIN, 4'd0, 7'd1, 5, 1, -64);
-      run_batch(d, 4'b0011, "ops batch 8");
+      d[2] = make_stream(OP_COUNT, 4'd5, 7'd64, 4, 1, 64);
+      d[2].result = 40'hff_ffff_ff80;
+      d[3] = make_stream(OP_MAX, 4'd4, 7'd32, 3, 1, 64);
+      d[3].result = 40'h12_347f_ffc0;
+      run_batch(d, 4'b1111, "ops batch 8");
 
       // Base bits 5:0 are not used, also with a stride shorter than a line
       d[0] = make_stream(OP_ADD, 4'd0, 7'd0, 12, 2, 32);
@@ -480,6 +508,32 @@ package sre_bench_pkg;
       d[2] = make_stream(OP_ADD, SIGNED | 4'd1, 7'd80, 120, 1, 64);
       d[3] = make_stream(OP_COUNT, 4'd0, 7'd90, 120, 1, 64);
       run_batch(d, 4'b1111, "distance, four streams");
+
+      // Max and min at distances 1, 2 and 4, with rising, falling and zigzag
+      // values around the sign and with small steps
+      slice.latency_min = 6;
+      slice.latency_max = 6;
+      for (int k = 0; k < 36; k++) begin
+        bit        is_signed;
+        int        distance;
+        bit [15:0] sequences [3][5];
+        is_signed = (k / 3) % 2;
+        distance  = 1 << ((k / 6) % 3);
+        if (is_signed)
+          sequences = '{'{16'h8000, 16'hfff6, 16'hfffb, 16'h0003, 16'h7fff},
+                        '{16'h7fff, 16'h0003, 16'hfffb, 16'hfff6, 16'h8000},
+                        '{16'hfff6, 16'hfff5, 16'hfffb, 16'hfffa, 16'h0003}};
+        else
+          sequences = '{'{16'h0001, 16'h7ffe, 16'h7fff, 16'h8000, 16'hffff},
+                        '{16'hffff, 16'h8000, 16'h7fff, 16'h7ffe, 16'h0001},
+                        '{16'h7fff, 16'h7ffe, 16'h8001, 16'h8000, 16'hffff}};
+        d[0] = make_stream(k < 18 ? OP_MAX : OP_MIN, (is_signed ? SIGNED : 4'd0) | 4'(4 + (k / 6) % 3), 7'd64,
+                           5 * distance, 1, 64);
+        write_sequences(d[0], distance, sequences, k % 3);
+        launch(0, d[0], -1, job[0]);
+        wait_done_event(0, job[0], 2000);
+      end
+      settle("distance, max and min sequences");
     endtask
 
     // ----------------------------------------------------------------------
@@ -549,25 +603,28 @@ package sre_bench_pkg;
       check_count("snoop hits on reissue states", slice.snoop_hits - hits, 16);
       settle("snoop offsets");
 
-      // More hits on issued tags than there are credits
+      // Every tag in flight while the returns are held back, then more hits
+      // on issued tags than there are credits
       slice.ready_mode   = READY_ALWAYS;
       slice.latency_min  = 3;
       slice.latency_max  = 5;
       slice.hold_returns = 1'b1;
-      d = make_stream(OP_ADD, 4'd0, 7'd3, 20, 1, 64);
+      d = make_stream(OP_ADD, 4'd0, 7'd3, 40, 1, 64);
       drops    = slice.dropped_on_arrival;
       reissues = slice.requests_reissued;
       launch(3, d, -1, job);
-      while (slice.job_next[job] < 20)
-        @(posedge core.clk_core);
+      wait_started(job, 400);
+      wait_core(80);
+      check_count("requests accepted with every return held back", slice.job_next[job], 32);
+      check_count("tags in flight with every return held back", slice.tags_in_flight(), 32);
       sampled = slice.cycle + 4;
-      for (int i = 0; i < 20; i++)
+      for (int i = 0; i < 32; i++)
         slice.schedule_snoop(sampled + i, line_of(d, i));
-      wait_core(30);
+      wait_core(40);
       slice.hold_returns = 1'b0;
       wait_done_event(3, job, 3000);
-      check_count("returns dropped on arrival after hits on issued tags", slice.dropped_on_arrival - drops, 20);
-      check_count("reissues after hits on issued tags", slice.requests_reissued - reissues, 20);
+      check_count("returns dropped on arrival after hits on issued tags", slice.dropped_on_arrival - drops, 32);
+      check_count("reissues after hits on issued tags", slice.requests_reissued - reissues, 32);
 
       // Several entries on one line (stride 0)
       slice.snoop_changes_data = 1'b0;
@@ -1026,6 +1083,78 @@ package sre_bench_pkg;
       ahb.write(EVENT, 32'h100);
       wait_done_event(2, job, 4000);
       settle("after MBIST");
+
+      mbist_reset_sweep();
+      settle("after MBIST requests cut by fabric resets");
+    endtask
+
+    task started_within(input int job, input longint limit, output bit started);
+      longint start;
+      start = slice.cycle;
+      while (!slice.job_started(job) && slice.cycle - start < limit)
+        @(posedge core.clk_core);
+      started = slice.job_started(job);
+    endtask
+
+    // START and MBIST_CTRL written back to back, with a fabric reset a
+    // fraction of a cycle after the MBIST_CTRL write. The stream runs or is
+    // cancelled, and the MBIST request is dropped, refused or run. A run that
+    // goes ahead holds the next start and must pass.
+    task mbist_reset_sweep();
+      stream_t   d;
+      int        job;
+      int        s;
+      bit        started;
+      bit [31:0] status;
+      bit [31:0] value;
+      longint    found;
+
+      clear_sweep_counts();
+      slice.latency_min = 20;
+      slice.latency_max = 20;
+      for (int i = 0; i < 12; i++) begin
+        s = 1 + i % 3;
+        d = make_stream(OP_ADD, 4'd0, 7'(8 * s), 1, 1, 64);
+        prepare(s, d, -1, job);
+        ahb.cycles(i % 3);
+        ahb.start_stream(s);
+        ahb.write(MBIST_CTRL, 32'd1);
+        #(0.03 + 0.04 * (i % 8));
+        ahb.reset(6.0 * fabric_period, status);
+        if (status[7:4] != 0 || status[8])
+          fail($sformatf("STATUS 0x%08h after a fabric reset: pending or mbist_busy not cleared", status));
+
+        wait_core(150);
+        if (slice.job_started(job)) begin
+          sweep_streams++;
+          wait_done_event(s, job, 2000);
+        end
+        else begin
+          slice.cancel_job(job);
+          ahb.check(EVENT, 32'h0, 32'h1ff, "EVENT after a start cancelled by a fabric reset");
+        end
+
+        // A run in progress holds the next start until it ends
+        d = make_stream(OP_MIN, 4'd0, 7'(8 * s), 1, 1, 64);
+        launch(s, d, -1, job);
+        started_within(job, 300, started);
+        if (started) begin
+          sweep_dropped++;
+          ahb.check(EVENT, 32'h0, 32'h100, "EVENT.mbist_done without an MBIST run");
+        end
+        else begin
+          sweep_runs++;
+          ahb.poll(EVENT, 32'h100, 3000, found, value);
+          ahb.check(MBIST_RESULT, 32'h0, 32'hffff_ffff,
+                    $sformatf("MBIST_RESULT of a run requested next to a fabric reset, attempt %0d", i));
+        end
+        wait_done_event(s, job, 4000);
+        ahb.write(EVENT, 32'h300);
+      end
+      $display("mbist: fabric reset after START and MBIST_CTRL, %0d MBIST runs, %0d streams ran, %0d requests dropped or refused",
+               sweep_runs, sweep_streams, sweep_dropped);
+      if (sweep_runs == 0 || sweep_dropped == 0)
+        fail("the sweep did not reach both a run and a dropped MBIST request next to a fabric reset");
     endtask
 
     // ----------------------------------------------------------------------

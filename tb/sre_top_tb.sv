@@ -205,12 +205,12 @@ module sre_top_tb;
     case (test)
       "workload":     watchdog = 9000;
       "ops":          watchdog = 12000;
-      "distance":     watchdog = 9000;
+      "distance":     watchdog = 20000;
       "snoop":        watchdog = 12000;
       "drain":        watchdog = 12000;
       "core_reset":   watchdog = 20000;
       "fabric_reset": watchdog = 20000;
-      "mbist":        watchdog = 12000;
+      "mbist":        watchdog = 45000;
       "mbist_fault":  watchdog = 60000;
       "ahb":          watchdog = 8000;
       default:        fail("unknown run");
