@@ -52,6 +52,9 @@ module sre_return
   // Line buffer
   // ----------------------------------------------------------------------
 
+  localparam int GROUPS  = 8;
+  localparam int GROUP_W = 32 * ELEMS / GROUPS;
+
   // Slots are written and released in ring order. A line dropped by a snoop
   // stays in its slot as a dead entry until the read side reaches it and
   // skips it, so the order of the remaining lines never has to move.
@@ -138,7 +141,32 @@ module sre_return
   assign head_valid  = slot_live[read_slot] & ~slot_dropped[read_slot];
   assign head_tag    = slot_tag[read_slot];
   assign head_stream = slot_stream[read_slot];
-  assign head_data   = slot_data[read_slot];
+
+  // Each 64-bit group of the head data has its own one-hot copy of the read
+  // slot, kept from merging, so that no register drives the select of all
+  // 512 bits across the spine. Every copy steps with read_slot.
+  for (genvar g = 0; g < GROUPS; g++) begin : g_group
+    logic [RET_CREDITS-1:0] group_select;
+    logic [GROUP_W-1:0]     group_data;
+
+    (* keep *)
+    always_ff @(posedge clk_core) begin
+      if (!rst_n) begin
+        group_select <= RET_CREDITS'(1);
+      end else if (release_slot) begin
+        group_select <= {group_select[RET_CREDITS-2:0], group_select[RET_CREDITS-1]};
+      end
+    end
+
+    always_comb begin
+      group_data = '0;
+      for (int i = 0; i < RET_CREDITS; i++) begin
+        group_data = group_data | ({GROUP_W{group_select[i]}} & slot_data[i][GROUP_W*g +: GROUP_W]);
+      end
+    end
+
+    assign head_data[GROUP_W*g +: GROUP_W] = group_data;
+  end
 
   // ----------------------------------------------------------------------
   // Credits

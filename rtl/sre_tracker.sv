@@ -62,6 +62,11 @@ module sre_tracker
   logic [TAGS-1:0]   is_returned;
   logic [TAGS-1:0]   is_reissue;
 
+  // Handshake of the last edge
+  logic              launch_valid;
+  logic [TAGS-1:0]   launch_held;
+  logic [TAGS-1:0]   launched;
+
   always_comb begin
     for (int t = 0; t < TAGS; t++) begin
       is_free[t]     = entry_state[t] == FREE;
@@ -72,28 +77,80 @@ module sre_tracker
   end
 
   // ----------------------------------------------------------------------
+  // New line queue
+  // ----------------------------------------------------------------------
+
+  // New lines wait here without a tag, so the address generator sees a
+  // registered ready and req_ready never reaches its counters.
+  localparam int QUEUE_DEPTH = 2;
+
+  logic [LINE_W-1:0] queue_line   [QUEUE_DEPTH];
+  logic [1:0]        queue_stream [QUEUE_DEPTH];
+  logic [1:0]        queue_count;
+  logic              queue_write;
+  logic              queue_read;
+  logic              queue_push;
+  logic              offered_valid;
+  logic [LINE_W-1:0] offered_line;
+  logic [1:0]        offered_stream;
+  logic              new_take;
+
+  assign line_ready = queue_count != 2'(QUEUE_DEPTH);
+  assign queue_push = line_valid & line_ready;
+
+  always_ff @(posedge clk_core) begin
+    if (queue_push) begin
+      queue_line[queue_write]   <= line_address;
+      queue_stream[queue_write] <= line_stream;
+    end
+  end
+
+  always_ff @(posedge clk_core) begin
+    if (!rst_n) begin
+      queue_count <= '0;
+      queue_write <= 1'b0;
+      queue_read  <= 1'b0;
+    end else begin
+      queue_count <= queue_count + 2'(queue_push) - 2'(new_take);
+      queue_write <= queue_write ^ queue_push;
+      queue_read  <= queue_read ^ new_take;
+    end
+  end
+
+  assign offered_valid  = queue_count != '0;
+  assign offered_line   = queue_line[queue_read];
+  assign offered_stream = queue_stream[queue_read];
+
+  // ----------------------------------------------------------------------
   // Request register
   // ----------------------------------------------------------------------
 
   logic              request_load;
   logic [LINE_W-1:0] request_line;
   logic [TAGS-1:0]   request_held;
-  logic              reissue_take;
-  logic              new_take;
+  logic              reissue_renew;
+  logic              free_renew;
 
   // Candidates picked one cycle ahead
   logic              reissue_ready;
   logic [TAGS-1:0]   reissue_held;
   logic              free_ready;
   logic [TAGS-1:0]   free_held;
-
   logic [TAGS-1:0]   reissue_waiting;
   logic [TAGS-1:0]   free_waiting;
-  logic [TAGS-1:0]   reissue_pick;
-  logic [TAGS-1:0]   free_pick;
   logic [LINE_W-1:0] reissue_line;
-  logic              reissue_renew;
-  logic              free_renew;
+
+  // Everything that req_ready selects is prepared from registers and kept
+  // as a net, so that synthesis applies req_ready in the last gate before
+  // each flop instead of folding it into the picks and the line mux.
+  (* keep *) logic              next_valid;
+  (* keep *) logic [TAG_W-1:0]  next_tag;
+  (* keep *) logic [LINE_W-1:0] next_line;
+  (* keep *) logic [TAGS-1:0]   next_held;
+  (* keep *) logic              reissue_found;
+  (* keep *) logic [TAGS-1:0]   reissue_pick;
+  (* keep *) logic              free_found;
+  (* keep *) logic [TAGS-1:0]   free_pick;
 
   function automatic logic [TAGS-1:0] lowest_one(input logic [TAGS-1:0] request);
     logic [TAGS-1:0] below;
@@ -113,12 +170,14 @@ module sre_tracker
     return index;
   endfunction
 
-  assign request_load = ~req_valid | req_ready;
+  // Next request, reissues first
+  assign next_valid = reissue_ready | (free_ready & offered_valid);
+  assign next_tag   = one_hot_index(reissue_ready ? reissue_held : free_held);
+  assign next_line  = reissue_ready ? reissue_line : offered_line;
+  assign next_held  = reissue_ready ? reissue_held : (free_held & {TAGS{offered_valid}});
 
-  // Reissues go first
-  assign reissue_take = request_load & reissue_ready;
-  assign new_take     = request_load & ~reissue_ready & free_ready & line_valid;
-  assign line_ready   = new_take;
+  assign request_load = ~req_valid | req_ready;
+  assign new_take     = request_load & ~reissue_ready & free_ready & offered_valid;
 
   always_ff @(posedge clk_core) begin
     if (!rst_n) begin
@@ -127,10 +186,10 @@ module sre_tracker
       request_line <= '0;
       request_held <= '0;
     end else if (request_load) begin
-      req_valid    <= reissue_take | new_take;
-      req_tag      <= one_hot_index(reissue_ready ? reissue_held : free_held);
-      request_line <= reissue_ready ? reissue_line : line_address;
-      request_held <= reissue_ready ? reissue_held : (free_held & {TAGS{new_take}});
+      req_valid    <= next_valid;
+      req_tag      <= next_tag;
+      request_line <= next_line;
+      request_held <= next_held;
     end
   end
 
@@ -138,13 +197,16 @@ module sre_tracker
 
   // A candidate stays until the request register takes it. The next one
   // skips the tags in the request register and the current candidate, since
-  // either may be loaded at this edge.
-  assign reissue_waiting  = is_reissue & ~request_held & ~reissue_held;
-  assign free_waiting     = is_free & ~request_held & ~free_held;
-  assign reissue_pick     = lowest_one(reissue_waiting);
-  assign free_pick        = lowest_one(free_waiting);
-  assign reissue_renew    = reissue_take | ~reissue_ready;
-  assign free_renew       = new_take | ~free_ready;
+  // either may be loaded at this edge, and the tag launched at the last
+  // edge, whose entry is still free or reissue in this cycle.
+  assign reissue_waiting = is_reissue & ~request_held & ~reissue_held & ~launch_held;
+  assign free_waiting    = is_free & ~request_held & ~free_held & ~launch_held;
+  assign reissue_found   = |reissue_waiting;
+  assign free_found      = |free_waiting;
+  assign reissue_pick    = lowest_one(reissue_waiting);
+  assign free_pick       = lowest_one(free_waiting);
+  assign reissue_renew   = request_load | ~reissue_ready;
+  assign free_renew      = new_take | ~free_ready;
 
   always_ff @(posedge clk_core) begin
     if (!rst_n) begin
@@ -154,11 +216,11 @@ module sre_tracker
       free_held     <= '0;
     end else begin
       if (reissue_renew) begin
-        reissue_ready <= |reissue_waiting;
+        reissue_ready <= reissue_found;
         reissue_held  <= reissue_pick;
       end
       if (free_renew) begin
-        free_ready <= |free_waiting;
+        free_ready <= free_found;
         free_held  <= free_pick;
       end
     end
@@ -176,9 +238,9 @@ module sre_tracker
   // entry is free, so no compare sees the early write.
   always_ff @(posedge clk_core) begin
     for (int t = 0; t < TAGS; t++) begin
-      if (free_held[t] & line_valid) begin
-        entry_line[t]   <= line_address;
-        entry_stream[t] <= line_stream;
+      if (free_held[t] & offered_valid) begin
+        entry_line[t]   <= offered_line;
+        entry_stream[t] <= offered_stream;
       end
     end
   end
@@ -191,12 +253,12 @@ module sre_tracker
   logic [LINE_W-1:0] snoop_line;
   logic              compare_valid;
   logic [TAGS-1:0]   address_hit;
-  logic [TAGS-1:0]   handshake_hit;
   logic [TAGS-1:0]   arrival_hit;
   logic [TAGS-1:0]   commit_hit;
   logic [TAGS-1:0]   occupied_next;
   logic [TAGS-1:0]   match;
   logic [TAGS-1:0]   match_held;
+  logic              launch_marked;
 
   // Snoop port register
   always_ff @(posedge clk_core) begin
@@ -214,7 +276,6 @@ module sre_tracker
   always_comb begin
     for (int t = 0; t < TAGS; t++) begin
       address_hit[t]   = snoop_valid & (entry_line[t] == snoop_line);
-      handshake_hit[t] = req_ready & request_held[t];
       arrival_hit[t]   = arrival_valid & (arrival_tag == TAG_W'(t));
       commit_hit[t]    = commit_valid & (commit_tag == TAG_W'(t));
     end
@@ -223,9 +284,12 @@ module sre_tracker
   // Compare on the next state. A line that leaves the buffer in the compare
   // cycle is committed and misses. Its drop bit is still raised, and the
   // return buffer lets the commit win, which keeps the commit off this path.
+  // A new request handshaked in the compare cycle is matched through
+  // launch_marked below, and one handshaked at the edge before through
+  // launched.
   always_comb begin
     for (int t = 0; t < TAGS; t++) begin
-      occupied_next[t] = is_issued[t] | is_reissue[t] | (is_returned[t] & ~commit_hit[t]) | (is_free[t] & handshake_hit[t]);
+      occupied_next[t] = is_issued[t] | is_reissue[t] | (is_returned[t] & ~commit_hit[t]) | (is_free[t] & launched[t]);
       match[t]         = address_hit[t] & occupied_next[t];
       snoop_drop[t]    = address_hit[t] & is_returned[t];
     end
@@ -233,6 +297,26 @@ module sre_tracker
 
   assign arrival_drop   = arrival_valid & (entry_marked[arrival_tag] | address_hit[arrival_tag]);
   assign arrival_stream = entry_stream[arrival_tag];
+
+  // The handshake is registered, and the entry table takes it one edge
+  // later, so that req_ready reaches one flop here instead of every entry.
+  // A return for the tag arrives two cycles after the handshake at the
+  // earliest, so the late update never meets it. A snoop compared in the
+  // handshake cycle leaves its match in launch_marked.
+  always_ff @(posedge clk_core) begin
+    if (!rst_n) begin
+      launch_valid <= 1'b0;
+    end else begin
+      launch_valid <= req_valid & req_ready;
+    end
+  end
+
+  always_ff @(posedge clk_core) begin
+    launch_held   <= request_held;
+    launch_marked <= |(address_hit & request_held);
+  end
+
+  assign launched = launch_held & {TAGS{launch_valid}};
 
   // Response two registers after the compare
   always_ff @(posedge clk_core) begin
@@ -245,7 +329,7 @@ module sre_tracker
       compare_valid  <= snoop_valid;
       match_held     <= match;
       snp_resp_valid <= compare_valid;
-      snp_resp_hit   <= |match_held;
+      snp_resp_hit   <= (|match_held) | (launch_valid & launch_marked);
     end
   end
 
@@ -259,9 +343,9 @@ module sre_tracker
       marked_next[t] = entry_marked[t];
       case (entry_state[t])
         FREE, REISSUE: begin
-          if (handshake_hit[t]) begin
+          if (launched[t]) begin
             state_next[t]  = ISSUED;
-            marked_next[t] = address_hit[t];
+            marked_next[t] = launch_marked | address_hit[t];
           end
         end
         ISSUED: begin
