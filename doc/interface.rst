@@ -242,11 +242,13 @@ after scan insertion.
 2.1 Port timing
 ---------------
 
-Every output is driven directly by a flip-flop. Every input goes to a
-flip-flop before any other logic, with two exceptions. The AHB address and
-control inputs are sampled by the address-phase registers, and req_ready and
-res_ready also decide whether the request and result output registers hold,
-so they pass through a little logic before a flip-flop.
+Every output but ahb_hrdata is driven directly by a flip-flop. ahb_hrdata is
+a read multiplexer in the data phase, selected by registers loaded in the
+address phase. Every input goes to a flip-flop before any other logic, with
+two exceptions. The AHB address and control inputs are sampled by the
+address-phase registers, and req_ready and res_ready also decide whether the
+request and result output registers hold, so they pass through a little logic
+before a flip-flop.
 
 The delays outside the engine are given below for functional mode. An input
 delay is the time after the launching edge at which the input is valid at the

@@ -113,6 +113,7 @@ module sre_drain
   logic [LINE_W/2-1:0]        following_high;
   logic                       move;
   logic                       accept;
+  logic                       accept_delayed;
   logic                       last_line;
 
   // ----------------------------------------------------------------------
@@ -203,7 +204,8 @@ module sre_drain
 
   // Read index i goes to line i / 8 and slot i mod 8. Reads of a line start
   // only while at most one older line is unaccepted, so the assembly line
-  // and the output register can always absorb every result in flight.
+  // and the output register, a two-entry queue, can always absorb every
+  // result in flight.
   assign issue_line   = {1'b0, issue_index[BUCKET_W-1:3]};
   assign read_allowed = (issue_line - lines_accepted) < 5'd2;
   assign issue_now    = !issue_finished && ((state == INIT) || (state == DRAIN && read_allowed));
@@ -237,7 +239,7 @@ module sre_drain
         DRAIN: begin
           if (issue_now && issue_index == last_index)
             issue_finished <= 1'b1;
-          if (accept && last_line)
+          if (accept_delayed && last_line)
             state <= IDLE;
         end
       endcase
@@ -374,18 +376,25 @@ module sre_drain
   // Line assembly and result port
   // ----------------------------------------------------------------------
 
+  // The output register takes a line only while it is empty, so res_ready
+  // reaches res_valid and one delay flop but none of the 552 port flops.
+  // The line count, the done pulse and the end of the job follow one cycle
+  // after the acceptance, and a line waiting behind an accepted one goes
+  // out one cycle later.
   assign line_complete = merged_valid && ((receive_index[2:0] == 3'd7) || (receive_index == last_index));
   assign accept        = res_valid && res_ready;
-  assign move          = assembly_full && (!res_valid || res_ready);
+  assign move          = assembly_full && !res_valid;
   assign last_line     = (lines_accepted == lines_total - 5'd1);
 
   always_ff @(posedge clk_core) begin
     if (!rst_n) begin
       assembly_full  <= 1'b0;
       res_valid      <= 1'b0;
+      accept_delayed <= 1'b0;
       drain_done     <= '0;
     end else begin
-      drain_done <= '0;
+      accept_delayed <= accept;
+      drain_done     <= '0;
 
       if (line_complete)
         assembly_full <= 1'b1;
@@ -397,7 +406,7 @@ module sre_drain
       else if (accept)
         res_valid <= 1'b0;
 
-      if (accept && last_line)
+      if (accept_delayed && last_line)
         drain_done[job_stream] <= 1'b1;
     end
   end
@@ -409,7 +418,7 @@ module sre_drain
     end else begin
       if (merged_valid)
         receive_index <= receive_index + 1'b1;
-      if (accept)
+      if (accept_delayed)
         lines_accepted <= lines_accepted + 5'd1;
     end
   end

@@ -66,6 +66,7 @@ module sre_regs
   localparam logic [3:0] REG_ELEM_MASK    = 4'd8;
   localparam logic [3:0] REG_START        = 4'd9;
   localparam int         STREAM_REGISTERS = 10;
+  localparam int         COMMON_REGISTERS = 7;
 
   localparam logic [31:0] ID_VALUE        = 32'h5352_4501;
   localparam logic [31:0] CONFIG_VALUE    = {8'(SRAMS), 8'(RET_CREDITS), 8'(TAGS), 4'(PARTS), 4'(LANES)};
@@ -91,23 +92,47 @@ module sre_regs
     return (size == 3'd2) & (address[1:0] == 2'd0) & mapped;
   endfunction
 
-  logic       transfer_taken;
-  logic       write_active;
-  logic [6:0] write_address;
+  logic                                       transfer_taken;
+  logic                                       transfer_legal;
+  logic                                       read_taken;
+  logic                                       write_active;
+  logic [6:0]                                 transfer_address;
+  logic [COMMON_REGISTERS-1:0]                read_common;
+  logic [STREAMS-1:0][STREAM_REGISTERS-1:0]   read_stream;
 
   assign transfer_taken = ahb_hsel & ahb_hready & ahb_htrans[1];
+  assign transfer_legal = legal_transfer(ahb_haddr, ahb_hsize);
+  assign read_taken     = transfer_taken & transfer_legal & ~ahb_hwrite;
 
   always_ff @(posedge clk_fabric) begin
     if (!rst_fabric_n) begin
       write_active <= 1'b0;
     end else begin
-      write_active <= transfer_taken & legal_transfer(ahb_haddr, ahb_hsize) & ahb_hwrite;
+      write_active <= transfer_taken & transfer_legal & ahb_hwrite;
+    end
+  end
+
+  // A read is registered as one select per register, so that the data
+  // phase mux needs neither a decode nor a buffer tree on its selects.
+  always_ff @(posedge clk_fabric) begin
+    if (!rst_fabric_n) begin
+      read_common <= '0;
+      read_stream <= '0;
+    end else begin
+      for (int r = 0; r < COMMON_REGISTERS; r++) begin
+        read_common[r] <= read_taken & (ahb_haddr[8:2] == 7'(r));
+      end
+      for (int s = 0; s < STREAMS; s++) begin
+        for (int r = 0; r < STREAM_REGISTERS; r++) begin
+          read_stream[s][r] <= read_taken & (ahb_haddr[8:2] == {1'b1, 2'(s), 4'(r)});
+        end
+      end
     end
   end
 
   always_ff @(posedge clk_fabric) begin
     if (transfer_taken) begin
-      write_address <= ahb_haddr[8:2];
+      transfer_address <= ahb_haddr[8:2];
     end
   end
 
@@ -119,7 +144,7 @@ module sre_regs
     end else if (!ahb_hreadyout) begin
       ahb_hreadyout <= 1'b1;
       ahb_hresp     <= 1'b1;
-    end else if (transfer_taken && !legal_transfer(ahb_haddr, ahb_hsize)) begin
+    end else if (transfer_taken && !transfer_legal) begin
       ahb_hreadyout <= 1'b0;
       ahb_hresp     <= 1'b1;
     end else begin
@@ -136,15 +161,14 @@ module sre_regs
   logic write_irq_enable;
   logic write_mbist_ctrl;
 
-  assign write_event      = write_active & (write_address == {1'b0, REG_EVENT});
-  assign write_irq_enable = write_active & (write_address == {1'b0, REG_IRQ_ENABLE});
-  assign write_mbist_ctrl = write_active & (write_address == {1'b0, REG_MBIST_CTRL});
+  assign write_event      = write_active & (transfer_address == {1'b0, REG_EVENT});
+  assign write_irq_enable = write_active & (transfer_address == {1'b0, REG_IRQ_ENABLE});
+  assign write_mbist_ctrl = write_active & (transfer_address == {1'b0, REG_MBIST_CTRL});
 
   // ----------------------------------------------------------------------
   // Descriptors
   // ----------------------------------------------------------------------
 
-  descriptor_t        descriptor_next [STREAMS];
   logic [STREAMS-1:0] start_pending;
   logic [STREAMS-1:0] start_write;
 
@@ -153,7 +177,7 @@ module sre_regs
     descriptor_t                 written;
 
     for (genvar r = 0; r < STREAM_REGISTERS; r++) begin : g_register
-      assign register_write[r] = write_active & (write_address == {1'b1, 2'(s), 4'(r)});
+      assign register_write[r] = write_active & (transfer_address == {1'b1, 2'(s), 4'(r)});
     end
 
     assign start_write[s] = register_write[REG_START];
@@ -194,8 +218,6 @@ module sre_regs
         end
       end
     end
-
-    assign descriptor_next[s] = written;
 
     always_ff @(posedge clk_fabric) begin
       if (!rst_fabric_n) begin
@@ -258,7 +280,6 @@ module sre_regs
   logic mbist_active;
   logic mbist_active_next;
   logic mbist_busy;
-  logic mbist_busy_next;
 
   assign mbist_busy         = mbist_active | mbist_pending;
   assign mbist_accept       = write_mbist_ctrl & ahb_hwdata[0] & ~mbist_busy & ~core_reset_seen;
@@ -266,7 +287,6 @@ module sre_regs
   assign mbist_pending_next = ((mbist_pending & ~mbist_handshake) | mbist_accept) & ~core_reset_seen;
   assign mbist_active_next  = ((mbist_active & ~mbist_done_event & ~mbist_refused_event) | mbist_accept) &
                               ~core_reset_seen;
-  assign mbist_busy_next    = mbist_active_next | mbist_pending_next;
   assign mbist_result_clear = mbist_accept;
 
   always_ff @(posedge clk_fabric) begin
@@ -321,51 +341,63 @@ module sre_regs
   // Read data
   // ----------------------------------------------------------------------
 
-  // Read data is taken from the next state, so a read right behind a write
-  // returns the written value.
-  logic [31:0]  read_data;
-  logic [31:0]  status_next;
-  descriptor_t  read_descriptor;
+  // The read mux is driven in the data phase by the registered selects. The
+  // previous transfer's write lands at the edge that starts this data phase,
+  // so a read right behind a write returns the written value without a bypass.
+  // STATUS.core_reset is read from a copy one cycle late, because busy and
+  // pending are cleared one edge after core_reset_seen rises.
+  logic        core_reset_status;
+  logic [31:0] common_value [COMMON_REGISTERS];
+  logic [31:0] stream_value [STREAMS][STREAM_REGISTERS];
 
-  assign status_next     = {22'd0, core_reset_seen, mbist_busy_next, start_pending_next, busy_next};
-  assign read_descriptor = descriptor_next[ahb_haddr[7:6]];
+  always_ff @(posedge clk_fabric) begin
+    core_reset_status <= core_reset_seen;
+  end
 
   always_comb begin
-    read_data = '0;
-    if (ahb_haddr[8]) begin
-      case (ahb_haddr[5:2])
-        REG_BASE_LO:   read_data = read_descriptor.base[31:0];
-        REG_BASE_HI:   read_data = {24'd0, read_descriptor.base[39:32]};
-        REG_STRIDE0:   read_data = read_descriptor.stride0;
-        REG_STRIDE1:   read_data = read_descriptor.stride1;
-        REG_COUNT:     read_data = {read_descriptor.count1, read_descriptor.count0};
-        REG_OPERATION: read_data = {17'd0, read_descriptor.bucket_base, read_descriptor.format, 2'd0,
-                                    read_descriptor.op};
-        REG_RESULT_LO: read_data = read_descriptor.result[31:0];
-        REG_RESULT_HI: read_data = {24'd0, read_descriptor.result[39:32]};
-        REG_ELEM_MASK: read_data = {16'd0, read_descriptor.mask};
-        default:       read_data = '0;
-      endcase
-    end else begin
-      case (ahb_haddr[7:2])
-        REG_ID:           read_data = ID_VALUE;
-        REG_CONFIG:       read_data = CONFIG_VALUE;
-        REG_STATUS:       read_data = status_next;
-        REG_EVENT:        read_data = {22'd0, event_next};
-        REG_IRQ_ENABLE:   read_data = {22'd0, irq_enable_next};
-        REG_MBIST_RESULT: read_data = {16'd0, mbist_result & ~{SRAMS{mbist_result_clear}}};
-        default:          read_data = '0;
+    for (int r = 0; r < COMMON_REGISTERS; r++) begin
+      case (6'(r))
+        REG_ID:           common_value[r] = ID_VALUE;
+        REG_CONFIG:       common_value[r] = CONFIG_VALUE;
+        REG_STATUS:       common_value[r] = {22'd0, core_reset_status, mbist_busy, start_pending, busy};
+        REG_EVENT:        common_value[r] = {22'd0, event_flags};
+        REG_IRQ_ENABLE:   common_value[r] = {22'd0, irq_enable};
+        REG_MBIST_RESULT: common_value[r] = {16'd0, mbist_result};
+        default:          common_value[r] = '0;
       endcase
     end
   end
 
-  always_ff @(posedge clk_fabric) begin
-    if (!rst_fabric_n) begin
-      ahb_hrdata <= '0;
-    end else if (transfer_taken && legal_transfer(ahb_haddr, ahb_hsize) && !ahb_hwrite) begin
-      ahb_hrdata <= read_data;
-    end else begin
-      ahb_hrdata <= '0;
+  always_comb begin
+    for (int s = 0; s < STREAMS; s++) begin
+      for (int r = 0; r < STREAM_REGISTERS; r++) begin
+        case (4'(r))
+          REG_BASE_LO:   stream_value[s][r] = descriptor[s].base[31:0];
+          REG_BASE_HI:   stream_value[s][r] = {24'd0, descriptor[s].base[39:32]};
+          REG_STRIDE0:   stream_value[s][r] = descriptor[s].stride0;
+          REG_STRIDE1:   stream_value[s][r] = descriptor[s].stride1;
+          REG_COUNT:     stream_value[s][r] = {descriptor[s].count1, descriptor[s].count0};
+          REG_OPERATION: stream_value[s][r] = {17'd0, descriptor[s].bucket_base, descriptor[s].format, 2'd0,
+                                               descriptor[s].op};
+          REG_RESULT_LO: stream_value[s][r] = descriptor[s].result[31:0];
+          REG_RESULT_HI: stream_value[s][r] = {24'd0, descriptor[s].result[39:32]};
+          REG_ELEM_MASK: stream_value[s][r] = {16'd0, descriptor[s].mask};
+          default:       stream_value[s][r] = '0;
+        endcase
+      end
+    end
+  end
+
+  // AND-OR of the selected register, 0 when no read is in its data phase
+  always_comb begin
+    ahb_hrdata = '0;
+    for (int r = 0; r < COMMON_REGISTERS; r++) begin
+      ahb_hrdata = ahb_hrdata | ({32{read_common[r]}} & common_value[r]);
+    end
+    for (int s = 0; s < STREAMS; s++) begin
+      for (int r = 0; r < STREAM_REGISTERS; r++) begin
+        ahb_hrdata = ahb_hrdata | ({32{read_stream[s][r]}} & stream_value[s][r]);
+      end
     end
   end
 
