@@ -19,7 +19,8 @@ YOSYS      := yosys -q
 export BLOCK
 export BUILD_DIR := $(BUILD)
 
-.PHONY: all synth scan floorplan pdn place check image clean FORCE
+.PHONY: all synth scan floorplan pdn place stitch clock global-route route final gds views layout \
+        check check-scan check-clock scan-sim scan-sim-fault image clean FORCE
 
 all: place check image
 
@@ -69,6 +70,14 @@ scan:      $(BUILD)/1_scan.odb
 floorplan: $(BUILD)/2_floorplan.odb
 pdn:       $(BUILD)/3_pdn.odb
 place:     $(BUILD)/4_place.odb
+stitch:    $(BUILD)/4_stitch.odb
+clock:     $(BUILD)/5_clock.odb
+global-route: $(BUILD)/5_1_global_route.odb
+route:     $(BUILD)/5_route.odb
+final:     $(BUILD)/6_final.odb
+gds:       $(BUILD)/6_final.gds
+views:     $(VIEWS)
+layout:    gds views $(BUILD)/6_final.png
 
 $(STAMPS)/synth.sha: FORCE
 	$(call stamp,$(RTL_FILES) flow/synth.tcl flow/common/platform.tcl,$(RTL_FILES) $(CLOCK_PERIOD_PS) $(SYNTH_VT))
@@ -100,6 +109,75 @@ $(STAMPS)/place.sha: $(BUILD)/3_pdn.odb FORCE
 $(BUILD)/4_place.odb: $(STAMPS)/place.sha
 	time $(OPENROAD) flow/$(BLOCK)/place.tcl > $(LOGS)/4_place.log
 
+$(STAMPS)/stitch.sha: $(BUILD)/4_place.odb FORCE
+	$(call stamp,$< flow/$(BLOCK)/scan_stitch.tcl flow/common/scan.tcl $(COMMON) $(SDC))
+
+$(BUILD)/4_stitch.odb: $(STAMPS)/stitch.sha
+	time $(OPENROAD) flow/$(BLOCK)/scan_stitch.tcl > $(LOGS)/4_stitch.log
+
+$(STAMPS)/clock.sha: $(BUILD)/4_stitch.odb FORCE
+	$(call stamp,$< flow/$(BLOCK)/clock.tcl flow/common/clock.tcl $(COMMON) $(SDC))
+
+$(BUILD)/5_clock.odb: $(STAMPS)/clock.sha
+	time $(OPENROAD) flow/$(BLOCK)/clock.tcl > $(LOGS)/5_clock.log
+
+$(STAMPS)/global_route.sha: $(BUILD)/5_clock.odb FORCE
+	$(call stamp,$< flow/$(BLOCK)/global_route.tcl $(COMMON) $(SDC))
+
+$(BUILD)/5_1_global_route.odb: $(STAMPS)/global_route.sha
+	time $(OPENROAD) flow/$(BLOCK)/global_route.tcl > $(LOGS)/5_1_global_route.log
+
+# Detailed routing may take 8 threads when it has the machine to itself.
+ROUTE_THREADS ?= $(THREADS)
+export ROUTE_THREADS
+
+$(STAMPS)/route.sha: $(BUILD)/5_1_global_route.odb FORCE
+	$(call stamp,$< flow/$(BLOCK)/route.tcl $(COMMON))
+
+$(BUILD)/5_route.odb: $(STAMPS)/route.sha
+	time $(OPENROAD) flow/$(BLOCK)/route.tcl > $(LOGS)/5_route.log
+
+$(STAMPS)/final.sha: $(BUILD)/5_route.odb FORCE
+	$(call stamp,$< flow/$(BLOCK)/finish.tcl $(COMMON) $(SDC))
+
+$(BUILD)/6_final.odb $(BUILD)/6_final.def $(BUILD)/6_final.v &: $(STAMPS)/final.sha
+	time $(OPENROAD) flow/$(BLOCK)/finish.tcl > $(LOGS)/6_final.log
+
+# ----------------------------------------------------------------------
+# Hand-off views
+# ----------------------------------------------------------------------
+
+# The register file has no layout, so it stays an empty cell in the GDS.
+# The LEFs are named by absolute path, so every signal via is streamed
+# whatever folder the DEF is in.
+GDS_LEFS  = $(shell tclsh <<< 'source flow/common/platform.tcl; puts [concat $$tech_lef $$cell_lefs $$macro_lefs]')
+GDS_CELLS = $(shell tclsh <<< 'source flow/common/platform.tcl; puts $$cell_gds')
+GDS_EMPTY = fakeregfile_.*
+
+$(STAMPS)/gds.sha: $(BUILD)/6_final.def FORCE
+	$(call stamp,$< flow/common/stream_gds.py flow/common/platform.tcl)
+
+$(BUILD)/6_final.gds: $(STAMPS)/gds.sha
+	$(PYTHON_EXE) flow/common/stream_gds.py --def $(BUILD)/6_final.def --top $(BLOCK) --out $@ \
+	    --lef $(GDS_LEFS) --gds $(GDS_CELLS) --allow-empty '$(GDS_EMPTY)' 2>&1 | tee $(LOGS)/6_gds.log
+
+# Abstract and timing views, each corner in a session of its own, from the
+# views constraints, which leave out the driving cell.
+VIEW_DIR     := $(BUILD)/views
+VIEW_CORNERS := slow typical fast
+VIEWS        := $(VIEW_DIR)/$(BLOCK).lef $(VIEW_CORNERS:%=$(VIEW_DIR)/$(BLOCK)_%.lib)
+
+$(STAMPS)/views.sha: $(BUILD)/6_final.odb FORCE
+	$(call stamp,$< flow/$(BLOCK)/views.tcl constraints/$(BLOCK).views.sdc $(LIBRARY))
+
+$(VIEW_DIR)/$(BLOCK).lef: $(STAMPS)/views.sha
+	@mkdir -p $(VIEW_DIR)
+	VIEW=abstract $(OPENROAD) flow/$(BLOCK)/views.tcl > $(LOGS)/views_abstract.log
+
+$(VIEW_DIR)/$(BLOCK)_%.lib: $(STAMPS)/views.sha
+	@mkdir -p $(VIEW_DIR)
+	VIEW=timing CORNER=$* $(OPENROAD) flow/$(BLOCK)/views.tcl > $(LOGS)/views_$*.log
+
 # ----------------------------------------------------------------------
 # Checks and pictures
 # ----------------------------------------------------------------------
@@ -111,6 +189,69 @@ export CHECK_DB
 check: $(CHECK_DB)
 	$(OPENROAD) flow/check_floorplan.tcl 2>&1 | tee $(LOGS)/check_floorplan.log
 
+# Scan chains and clock tree of the final layout by default
+SCAN_CHAINS ?= 4
+SCAN_DB     ?= $(BUILD)/6_final.odb
+CLOCK_DB    ?= $(BUILD)/6_final.odb
+SCAN_REPORT := $(BUILD)/reports/scan_chains.txt
+
+check-scan: $(SCAN_DB)
+	CHECK_DB=$(SCAN_DB) SCAN_CHAINS=$(SCAN_CHAINS) $(OPENROAD) flow/check_scan.tcl 2>&1 | tee $(LOGS)/check_scan.log
+
+check-clock: $(CLOCK_DB)
+	@failed=0; \
+	for corner in slow typical fast; do \
+	  CHECK_DB=$(CLOCK_DB) CORNER=$$corner $(OPENROAD) flow/check_clock.tcl > $(LOGS)/check_clock_$$corner.log 2>&1 || failed=1; \
+	  sed -n '/^Corner/,$$p' $(LOGS)/check_clock_$$corner.log; \
+	done; \
+	[ $$failed -eq 0 ]
+
+# Scan shift simulation of the final netlist: Liberty functions for the
+# kit's cells, a latch model for the clock gate and the project's register
+# file model. The chain lengths come from check-scan.
+SCAN_SIM       := $(BUILD)/scan_sim
+SCAN_NETLIST   ?= $(BUILD)/6_final.v
+SCAN_BENCH     := tests/scan/$(BLOCK)_scan_tb.sv
+SCAN_MODELS    := tb/models/sre_sram_fault_pkg.sv tb/models/fakeregfile_128x64.sv
+SCAN_FLAGS     := --binary --timing -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps -j $(THREADS)
+SCAN_LENGTHS    = $(shell awk '/^chain/ { printf "+length%d=%d ", $$2, $$3 }' $(SCAN_REPORT))
+
+$(SCAN_SIM)/cells.v: flow/common/cell_models.tcl flow/common/platform.tcl
+	@mkdir -p $(@D)
+	CELL_MODELS=$@ $(YOSYS) -c flow/common/cell_models.tcl
+
+$(SCAN_SIM)/clock_gate.sv: Makefile
+	@mkdir -p $(@D)
+	@printf '%s\n' \
+	  '// clock_gate.sv    Generated by the Makefile, kit clock gate for simulation' \
+	  'module ICGx1_ASAP7_75t_R (output logic GCLK, input logic ENA, input logic SE, input logic CLK);' \
+	  '  logic enable;' \
+	  '  always_latch if (!CLK) enable = ENA | SE;' \
+	  '  assign GCLK = CLK & enable;' \
+	  'endmodule' > $@
+
+# Builds and runs the bench on netlist $(1) in folder $(2)
+define scan_run
+	verilator $(SCAN_FLAGS) --top-module $(BLOCK)_scan_tb --Mdir $(2)/obj -o scan_tb \
+	  $(SCAN_BENCH) $(1) $(SCAN_SIM)/cells.v $(SCAN_SIM)/clock_gate.sv $(SCAN_MODELS) > $(2)/verilator.log 2>&1 || \
+	  { tail -n 20 $(2)/verilator.log; exit 1; }
+	$(2)/obj/scan_tb $(SCAN_LENGTHS) > $(2)/scan.log 2>&1; tail -n 8 $(2)/scan.log
+endef
+
+scan-sim: $(SCAN_NETLIST) $(SCAN_SIM)/cells.v $(SCAN_SIM)/clock_gate.sv check-scan
+	@mkdir -p $(SCAN_SIM)/final
+	$(call scan_run,$(SCAN_NETLIST),$(SCAN_SIM)/final)
+	@[ "$$(tail -n 1 $(SCAN_SIM)/final/scan.log)" = "BENCH PASS" ]
+
+# The same bench on a copy of the netlist whose first scan input is tied
+# low must fail.
+scan-sim-fault: $(SCAN_NETLIST) $(SCAN_SIM)/cells.v $(SCAN_SIM)/clock_gate.sv check-scan
+	@mkdir -p $(SCAN_SIM)/fault
+	sed "0,/\.SI([^)]*)/s//.SI(1'b0)/" $(SCAN_NETLIST) > $(SCAN_SIM)/fault/netlist.v
+	! cmp -s $(SCAN_NETLIST) $(SCAN_SIM)/fault/netlist.v
+	$(call scan_run,$(SCAN_SIM)/fault/netlist.v,$(SCAN_SIM)/fault)
+	@grep -q "^BENCH FAIL" $(SCAN_SIM)/fault/scan.log && echo "scan-sim-fault: the broken chain fails, as it must"
+
 image: $(BUILD)/4_place.png
 
 $(STAMPS)/image.sha: $(BUILD)/4_place.odb FORCE
@@ -118,6 +259,9 @@ $(STAMPS)/image.sha: $(BUILD)/4_place.odb FORCE
 
 $(BUILD)/4_place.png: $(STAMPS)/image.sha
 	$(PYTHON_EXE) flow/common/layout_image.py $(BUILD)/4_place.def $@
+
+$(BUILD)/6_final.png: $(BUILD)/6_final.gds flow/common/gds_image.py
+	$(PYTHON_EXE) flow/common/gds_image.py $< $@
 
 clean:
 	rm -rf $(BUILD)

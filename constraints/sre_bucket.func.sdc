@@ -24,6 +24,24 @@ set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeregfile_128x64]
 set_timing_derate -late  1.10 -cell_delay [get_lib_cells */fakeregfile_128x64]
 
 # ----------------------------------------------------------------------
+# Mode
+# ----------------------------------------------------------------------
+
+# Scan enable is static in both modes, and functional operation holds it
+# low. The implementation flow sets scan_enable_free before it reads this
+# file, so that the shift paths stay live and get hold repair with the
+# functional clocks. Only the enable's own setup is dropped there: against
+# the clock gates' early clock it would ask 200 ps that a static pin never
+# needs.
+if {[info exists ::scan_enable_free] && $::scan_enable_free} {
+    # Static enable, timed for hold only in the flow
+    set_false_path -setup -from [get_ports scan_en]
+} else {
+    # Functional operation holds scan enable low
+    set_case_analysis 0 [get_ports scan_en]
+}
+
+# ----------------------------------------------------------------------
 # Port drivers and loads
 # ----------------------------------------------------------------------
 
@@ -42,8 +60,7 @@ set_load 4 $outputs
 
 # 60% of the period is outside the partition (545 ps), measured from the
 # mean clock arrival at the partition's registers. The scan ports are held
-# to the same budget, so the scan enable tree is built and the shift paths
-# get hold repair in this mode. test_mode reaches no register here.
+# to the same budget. test_mode reaches no register here.
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk_core]
 

@@ -25,6 +25,14 @@ set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeregfile_128x64]
 set_timing_derate -late  1.10 -cell_delay [get_lib_cells */fakeregfile_128x64]
 
 # ----------------------------------------------------------------------
+# Mode
+# ----------------------------------------------------------------------
+
+# Functional operation holds scan enable low. The shift mode holds it high
+# and times its paths, so the enable keeps no single value across modes.
+set_case_analysis 0 [get_ports scan_en]
+
+# ----------------------------------------------------------------------
 # Port drivers and loads
 # ----------------------------------------------------------------------
 
@@ -80,16 +88,13 @@ set_output_delay {*}$fabric_outside -min 0   $ahb_out
 # Scan ports
 # ----------------------------------------------------------------------
 
-# The scan ports are held to 60% of the period outside, so the scan enable
-# tree is built and the shift paths get hold repair in this mode. Chains
-# start and end in the clk_core domain. Scan enable reaches scan flops of
-# both clocks and is timed against each.
-set_input_delay  {*}$core_outside   -max 545 [concat $scan_in [get_ports scan_en]]
-set_input_delay  {*}$core_outside   -min 0   [concat $scan_in [get_ports scan_en]]
-set_input_delay  {*}$fabric_outside -max 750 -add_delay [get_ports scan_en]
-set_input_delay  {*}$fabric_outside -min 0   -add_delay [get_ports scan_en]
-set_output_delay {*}$core_outside   -max 545 $scan_out
-set_output_delay {*}$core_outside   -min 0   $scan_out
+# The scan data ports and test_mode carry no functional data and are held
+# to 60% of the period outside, as at the partition. Chains start and end
+# in the clk_core domain.
+set_input_delay  {*}$core_outside -max 545 [concat $scan_in [get_ports test_mode]]
+set_input_delay  {*}$core_outside -min 0   [concat $scan_in [get_ports test_mode]]
+set_output_delay {*}$core_outside -max 545 $scan_out
+set_output_delay {*}$core_outside -min 0   $scan_out
 
 # ----------------------------------------------------------------------
 # Crossings between clk_core and clk_fabric
@@ -108,8 +113,15 @@ set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_fabric]
 # Asynchronous inputs
 # ----------------------------------------------------------------------
 
-# Both reset pins are asynchronous and enter through reset synchronizers
-# (and the core's copy of the fabric reset through a two-flop
-# synchronizer), so each gets a one-period bound and no hold check.
+# Each reset pin is sampled as data only by the other domain's two-flop
+# synchronizer. Without an arrival at that clock, check_setup counts the
+# synchronizer's first stage as unconstrained. The arrival is 0, since the
+# bound below replaces the clock relation.
+set_input_delay 0 -clock clk_fabric [get_ports rst_core_n]
+set_input_delay 0 -clock clk_core   [get_ports rst_fabric_n]
+
+# Both reset pins are asynchronous and enter their own domain through a
+# reset synchronizer and the other through a two-flop synchronizer, so each
+# path from them is bounded by one clk_core period and has no hold check.
 set_max_delay 909 -ignore_clock_latency -from [get_ports {rst_core_n rst_fabric_n}]
 set_false_path -hold -from [get_ports {rst_core_n rst_fabric_n}]

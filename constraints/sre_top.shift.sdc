@@ -71,7 +71,15 @@ set_output_delay {*}$fabric_outside -min 0    $fabric_out
 # Asynchronous inputs
 # ----------------------------------------------------------------------
 
-# Both reset pins are asynchronous and enter through reset synchronizers,
-# so each gets a one-period bound and no hold check.
+# Each reset pin is sampled as data only by the other domain's two-flop
+# synchronizer. Without an arrival at that clock, check_setup counts the
+# synchronizer's first stage as unconstrained. The arrival is 0, since the
+# bound below replaces the clock relation.
+set_input_delay 0 -clock clk_fabric [get_ports rst_core_n]
+set_input_delay 0 -clock clk_core   [get_ports rst_fabric_n]
+
+# Both reset pins are asynchronous and enter their own domain through a
+# reset synchronizer and the other through a two-flop synchronizer, so each
+# path from them gets a one-period bound and no hold check.
 set_max_delay 5000 -ignore_clock_latency -from [get_ports {rst_core_n rst_fabric_n}]
 set_false_path -hold -from [get_ports {rst_core_n rst_fabric_n}]

@@ -34,9 +34,10 @@ The findings of the first review are listed below.
        shared edge, and two round-robin streams summing ones lose half the
        count.
      - high
-     - The lane keeps the result register and two delayed copies, init
-       writes included, and forwards the newest match at distances 1 to 3
-       (the specification, section 5.1).
+     - The lane compares each element with the element ahead of it, the
+       result register and one delayed copy of it, init writes included, and
+       forwards the newest match at distances 1 to 3 (the specification,
+       section 5.1).
      - testbench run distance
    * - R2
      - A return dropped on arrival after a snoop hit gave no credit back.

@@ -373,22 +373,32 @@ beats older wrote its result at the end of its own L4, which is edge
 t - d + 3. For d of 4 or more that edge lies before t, and the SRAM returns
 the new value. For d = 3 the write lands on the same edge as the read, for
 which the SRAM defines no result, and for d = 1 and d = 2 the write has not
-happened yet. So the lane keeps the result register and two delayed copies of
-its index, value and valid, and forwards the newest match among distances 1,
-2 and 3. Init writes pass the same registers, so an element that follows an
-init of its bucket within three beats sees the identity. Back-to-back updates
-of one bucket never stall at any distance.
+happened yet. In L2 the element's bucket is compared with the element in L3
+(distance 1), the result register (distance 2) and one delayed copy of the
+result register with its bucket and valid bit (distance 3). The newest match
+wins. The distance-2 or distance-3 value and a one-hot choice of the source
+(result register, forwarded value or read data) are registered at the end of
+L2. Init writes pass the same registers, so an element that follows an init
+of its bucket within three beats sees the identity. Back-to-back updates of
+one bucket never stall at any distance.
 
-The result register feeds the forwarding mux of the next element. This
-accumulate and bypass loop is the design's only one-cycle loop, and only the
-distance-1 compare and the final mux sit in it, because the distance-2 and
-distance-3 matches are resolved a stage earlier. The collar muxes sit between
-the pipeline registers and the SRAM pins and never inside the loop. Every
-SRAM pin path therefore starts or ends at a register, which keeps the 60 ps
-slack on SRAM paths with BIST and scan inserted.
+L3 holds three accumulate units side by side, one on each source, and a
+one-hot AND-OR picks the one that the registered choice names. Each unit adds
+the low 32 bits and picks the high word among the old high word, one more and
+one less, formed beside the low add, since the operand is a 32-bit value
+extended to 64 bits. Max and min reuse the low adder for the compare. Each
+unit has its own copy of the operand registers. The result register feeds the
+distance-1 source of the next element. This accumulate and bypass loop is the
+design's only one-cycle loop, and only an adder, the high-word pick and the
+final AND-OR sit in it. The collar muxes sit between the pipeline registers
+and the SRAM pins and never inside the loop. Every SRAM pin path therefore
+starts or ends at a register, which keeps the 60 ps slack on SRAM paths with
+BIST and scan inserted.
 
-Drain reads need no forwarding, since a stream's drain starts only after its
-beats have retired past the write stage (section 3).
+Drain reads pass the same compares and sources as element updates, so a drain
+read directly behind an update of its bucket still returns the updated value.
+The drain is also ordered by the retired-beat count (section 3), which the
+lane therefore does not depend on.
 
 6. Clocks, Resets and Modes
 ===========================

@@ -71,3 +71,25 @@ scheme = "reset"
 from   = ["rst_core_n"]
 modes  = ["func"]
 reason = "the partition takes the raw core reset pin and releases it through its own synchronizer"
+
+# The reset synchronizer's flops are no scan flops, so shift leaves the
+# reset's path as it is in functional mode.
+[[crossing]]
+scheme = "reset"
+from   = ["rst_core_n"]
+modes  = ["shift"]
+reason = "in shift the raw core reset pin still reaches only its own synchronizer, which is not on a chain"
+
+# ----------------------------------------------------------------------
+# Structure
+# ----------------------------------------------------------------------
+
+[[allow]]
+what   = "unread_input"
+names  = ["test_mode"]
+reason = "the partition has no test logic beyond its scan chains, and the port matches the top's connection"
+
+[[allow]]
+what   = "unread_input"
+names  = ["drn_format[0]", "drn_format[1]", "drn_format[2]"]
+reason = "a drain read needs only the format's signedness bit, and the key width bits come with the command as the interface defines it"

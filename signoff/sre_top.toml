@@ -34,6 +34,25 @@ name    = "*"
 driver  = "BUFx4_ASAP7_75t_R"
 load_ff = 4.0
 
+# Scan and test ports in functional mode: 60% of the clk_core period outside
+[[timing.port]]
+name      = "scan_*"
+modes     = ["func"]
+input_ns  = [0.0, 0.545]
+output_ns = [0.0, 0.545]
+
+[[timing.port]]
+name     = "test_mode"
+modes    = ["func"]
+input_ns = [0.0, 0.545]
+
+# Scan shift at 5 ns: 60% of the period outside
+[[timing.port]]
+name      = "*"
+modes     = ["shift"]
+input_ns  = [0.0, 3.0]
+output_ns = [0.0, 3.0]
+
 # ----------------------------------------------------------------------
 # Macros
 # ----------------------------------------------------------------------

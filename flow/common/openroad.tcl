@@ -38,6 +38,15 @@ proc read_timing_views {} {
     }
 }
 
+# One corner alone, for checks and timing views
+proc read_corner_views {corner} {
+    global macro_libs
+    define_corners $corner
+    foreach lib [concat [cell_libs $corner] $macro_libs] {
+        read_liberty -corner $corner $lib
+    }
+}
+
 # Scan flops may be resized once they are in; the rest of the list holds.
 proc apply_dont_use {} {
     global dont_use_patterns dont_use_except
@@ -241,6 +250,8 @@ proc split_by_location {entries size} {
 # every cluster of loads a buffer at its centre, and the new buffers are the
 # loads of the next level, up to one root buffer at the centre of all.
 # Buffers are named by level, leaves first; the last one serves the rest.
+# Nets take a prefix of their own, since insert_buffer numbers both names
+# and an instance that shares a net's name stops Verilator.
 proc build_fanout_tree {net_name buffers size} {
     set unit [[ord::get_db_block] getDbUnitsPerMicron]
     set level 0
@@ -261,7 +272,7 @@ proc build_fanout_tree {net_name buffers size} {
             set y [expr {[tcl::mathop::+ {*}[lmap entry $cluster {lindex $entry 1}]] / [llength $cluster]}]
             insert_buffer -buffer_cell $buffer -net $net_name -load_pins [lmap entry $cluster {lindex $entry 2}] \
                 -location [list [expr {$x / double($unit)}] [expr {$y / double($unit)}]] \
-                -buffer_name ${net_name}_tree${level}_$index -net_name ${net_name}_tree${level}_$index
+                -buffer_name ${net_name}_tree${level}_$index -net_name ${net_name}_tree${level}_net$index
             incr index
         }
         puts "Fanout tree of $net_name: level $level has $index buffers"
@@ -350,6 +361,9 @@ proc vt_mix {} {
     set total 0
     foreach inst [[ord::get_db_block] getInsts] {
         set master [[$inst getMaster] getName]
+        if {[regexp {^(TAPCELL|FILLER|DECAP)} $master]} {
+            continue
+        }
         if {[regexp {_ASAP7_75t_(R|L|SL)$} $master -> tag]} {
             incr count($tag)
             incr total
@@ -363,12 +377,14 @@ proc report_timing_stage {stage corner} {
     global report_dir
     set path $report_dir/${stage}_timing.rpt
     set handle [open $path w]
+    set scene [sta::find_scene $corner]
     puts $handle "Corner $corner, [vt_mix]"
-    puts $handle [format "WNS %.1f ps  TNS %.1f ps  setup violations %d  worst hold %.1f ps" \
-                      [sta::time_sta_ui [sta::worst_slack_cmd max]] \
-                      [sta::time_sta_ui [sta::total_negative_slack_scene_cmd [sta::find_scene $corner] max]] \
+    puts $handle [format "WNS %.1f ps  TNS %.1f ps  setup violations %d  worst hold %.1f ps  (hold TNS %.1f ps)" \
+                      [sta::time_sta_ui [sta::worst_slack_scene $scene max]] \
+                      [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $scene max]] \
                       [sta::endpoint_violation_count max] \
-                      [sta::time_sta_ui [sta::worst_slack_cmd min]]]
+                      [sta::time_sta_ui [sta::worst_slack_scene $scene min]] \
+                      [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $scene min]]]
     close $handle
     report_checks -scenes $corner -path_delay max -group_path_count 10 -endpoint_path_count 1 \
         -format summary >> $path

@@ -11,10 +11,13 @@ set lef_dir      $platform_dir/lef
 set vt_tags {R L SL}
 
 # Corners
-# Only the typical Liberty exists for the register file, so both corners read it.
+# Only the typical Liberty exists for the register file, so every corner
+# reads it. The flow repairs at the slow and fast corners, and the typical one
+# serves views and checks.
 set corners {slow fast}
-set corner_code(slow) SS
-set corner_code(fast) FF
+set corner_code(slow)    SS
+set corner_code(typical) TT
+set corner_code(fast)    FF
 
 proc cell_libs {corner} {
     global lib_dir vt_tags corner_code
@@ -37,11 +40,16 @@ set macro_masters {fakeregfile_128x64}
 set macro_libs    [list $lib_dir/fakeregfile_128x64.lib]
 set macro_lefs    [list $lef_dir/fakeregfile_128x64.lef]
 
-# Physical views
+# Physical views and extraction rules
 set tech_lef  $lef_dir/asap7_tech_1x_201209.lef
+set rcx_rules $platform_dir/rcx_patterns.rules
 set cell_lefs {}
 foreach tag $vt_tags {
     lappend cell_lefs $lef_dir/asap7sc7p5t_28_${tag}_1x_220121a.lef
+}
+set cell_gds {}
+foreach tag $vt_tags {
+    lappend cell_gds $platform_dir/gds/asap7sc7p5t_28_${tag}_220121a.gds
 }
 set site_name asap7sc7p5t
 set row_height 0.270
@@ -52,6 +60,14 @@ set dont_use_patterns {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
 set dont_use_except   {ICGx1_ASAP7_75t_R}
 
 # Special cells
+# Fill and decap cells of the platform, in every flavour: a gap beside a
+# cell takes fill of the same threshold implant.
+set fill_masters {}
+foreach tag $vt_tags {
+    foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+        lappend fill_masters ${cell}_ASAP7_75t_$tag
+    }
+}
 set tap_master      TAPCELL_ASAP7_75t_R
 set tie_high        {TIEHIx1_ASAP7_75t_R H}
 set tie_low         {TIELOx1_ASAP7_75t_R L}

@@ -61,10 +61,15 @@ set m5_offset_nm   12
 # Margins, strip, spine and channel (minimum sizes before rounding to the grids)
 # The west column stands at the core's edge, so the x margin is a multiple of
 # the origin step.
+# The spine is 64 um wide. At 52 um the placed top cells took 8,922 um2,
+# 61.5% of the 14,514 um2 that the partitions leave free, the spine's 4.32 um
+# bins averaged 65% with peaks of 81%, and the placer raised its target from
+# 0.70 to 0.84. The wider spine adds 2,325 um2 where the tracker, return
+# buffer and drain sit, and brings the die to 1.42:1.
 set margin_x_nm    [expr {3 * $origin_x_nm}]
 set margin_y_nm    1080
 set strip_min_nm   11500
-set spine_min_nm   52000
+set spine_min_nm   64000
 set channel_min_nm 9500
 
 set width_nm  [nm $partition_width]
@@ -131,10 +136,10 @@ set east_clearance   0.500
 # ----------------------------------------------------------------------
 
 # Rails and straps: layer, width, spacing, pitch, offset (um)
-# The M5 offset keeps the last pair 3 um inside the core's east edge. At an
-# offset of 1.08 it fell in the east partitions' halo at the edge, and pdngen
-# left it whole across them. The M8 and M9 offsets centre their pairs on the
-# core, so that no edge lies more than 10 um from a pair.
+# At an M5 offset of 1.08 the last pair fell in the east partitions' halo at
+# the core's edge, and pdngen left it whole across them. At 2.16 it stays
+# clear. The M8 and M9 offsets centre their pairs on the core, 4.6 to 7.6 um
+# from each edge.
 set rail_width   0.018
 set rail_pitch   0.540
 set strap_table {
@@ -142,7 +147,7 @@ set strap_table {
     M6  0.288  0.096   4.320  1.080
     M7  0.544  0.128   8.640  2.160
     M8  1.600  1.000  21.600  8.400
-    M9  1.600  1.000  21.600 10.200
+    M9  1.600  1.000  21.600  5.400
 }
 
 # Via arrays between wide straps
@@ -154,10 +159,11 @@ set cut_pitch(M8) 0.114
 # Routing and placement
 # ----------------------------------------------------------------------
 
+# The placer raises a density target below the cells' share of the free
+# area. With their padding the cells took 72% of it with the 64 um spine.
 set signal_layers M2-M7
 set clock_layers  M4-M7
-set top_layer     M7
-set place_density 0.70
+set place_density 0.75
 set tap_distance  25
 
 # ----------------------------------------------------------------------

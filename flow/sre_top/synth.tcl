@@ -12,8 +12,14 @@ set period_ps $::env(CLOCK_PERIOD_PS)
 file mkdir $build_dir/reports
 
 # Liberty views
-# The partition comes in as a cell of its slow Liberty, like the register file.
-set libs [concat [cell_libs slow] $macro_libs [list $partition_lib(slow)]]
+# The partition comes in as a cell of its slow Liberty, like the register
+# file. The early netlist for constraint checks is made before any views
+# exist, and keeps the partition a black box with its RTL's ports.
+set partition_black_box [expr {[info exists ::env(PARTITION_BLACK_BOX)] && $::env(PARTITION_BLACK_BOX)}]
+set libs [concat [cell_libs slow] $macro_libs]
+if {!$partition_black_box} {
+    lappend libs $partition_lib(slow)
+}
 foreach lib $libs {
     read_liberty -overwrite -setattr liberty_cell -lib $lib
 }
@@ -24,16 +30,37 @@ foreach pattern $dont_use_patterns {
 }
 
 # Elaboration
-# The partition's own source is left out, so that its Liberty cell stands
-# in for every instance.
+# With views, the partition's own source is left out, so that its Liberty
+# cell stands in for every instance.
 set blackboxes {}
 foreach master $macro_masters {
     lappend blackboxes --blackboxed-module $master
 }
-set rtl_files [lsearch -all -inline -not -glob $::env(RTL_FILES) */$partition_master.sv]
+if {$partition_black_box} {
+    lappend blackboxes --blackboxed-module $partition_master
+    set rtl_files $::env(RTL_FILES)
+} else {
+    set rtl_files [lsearch -all -inline -not -glob $::env(RTL_FILES) */$partition_master.sv]
+}
 read_slang -D SYNTHESIS --compat=vcs --ignore-assertions --top $top {*}$blackboxes {*}$rtl_files
 setattr -unset init
 hierarchy -check -top $top
+
+# The elaborator gives each black-box instance the partition's local
+# parameters and loop indices, which a netlist reader takes for overrides,
+# so they are dropped.
+if {$partition_black_box} {
+    tee -q -o $build_dir/partition_cells.il dump t:$partition_master
+    set handle [open $build_dir/partition_cells.il]
+    set names {}
+    foreach {line name} [regexp -all -inline -line {^\s*parameter \\(\S+)} [read $handle]] {
+        lappend names $name
+    }
+    close $handle
+    foreach name [lsort -unique $names] {
+        setparam -unset $name t:$partition_master
+    }
+}
 
 # Generic synthesis
 # The stock full-adder map is left out: the carry chains map faster as

@@ -1,0 +1,55 @@
+========
+Run List
+========
+
+Every run that decided something is listed below with the stage it reached.
+Slack figures are at the slow corner (SS, 0.63 V, 100 C) with 5% derates and
+27 ps setup uncertainty, clk_core at 0.909 ns. Placement figures use
+placement parasitics and ideal clocks. Figures that involve the register
+file rest on its typical-only view and are estimates. A dash means the stage
+did not produce the figure.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 14 10 12 10 10 8 14
+
+   * - Run
+     - Stage
+     - WNS (ps)
+     - TNS (ps)
+     - Hold (ps)
+     - Overflow
+     - DRC
+     - Cell area (um2)
+   * - bucket_01_size
+     - synthesis
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - 3,802
+   * - bucket_02_scan_enable, before
+     - placement
+     - -747.5
+     - -720,718
+     - -6.5
+     - \-
+     - \-
+     - \-
+   * - bucket_02_scan_enable, after
+     - placement
+     - +8.0
+     - 0
+     - -6.5
+     - \-
+     - \-
+     - 2,996 (cells and taps)
+   * - bucket_03_lane_operands
+     - placement
+     - +124.1
+     - 0
+     - -6.5
+     - \-
+     - \-
+     - \-
