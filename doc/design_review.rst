@@ -232,3 +232,29 @@ The cases of the second review are listed below.
      - The fabric withdraws pending requests when it sees the core reset,
        and the core accepts a start only after it has seen the request low.
      - testbench run core_reset, reset during a start handshake
+
+5. Findings from Runs
+=====================
+
+The following case was found by a run after the plan was fixed. It changed
+the floorplan, so it is recorded with its fix in the same form.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 36 9 27 22
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - P1
+     - The top's own logic came to about 61,000 cells and 8,800 um2 after the
+       scan swap, not the 16,000 cells and 4,100 um2 of the plan. In a 52 um
+       spine the placed cells filled about 89% of it, and the die was
+       263 x 194 um, an aspect of 1.35.
+     - medium
+     - The spine is 64 um, which gives a die of about 275 x 194 um (1.42:1)
+       with the channel and the south strip unchanged. The cell count is
+       reported against the estimate and not cut.
+     - top placement density map and the top floorplan check

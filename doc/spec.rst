@@ -607,11 +607,15 @@ where the ports are. The partition routes on M1 to M5.
 8.2 Top
 -------
 
-The top is about 260 x 186 um (1.40:1). Its width holds two partitions of
-100 um and the 52 um spine, which is 252 um, and its height holds the 12 um
-south strip, two partitions of 81 um and the 10 um channel between them,
-which is 184 um. The rest is edge margin. The partitions are placed as listed
-below, in mirrored pairs, so that every partition's ports face the spine.
+The top is about 275 x 194 um (1.42:1). Its width holds two partitions of
+104.3 um (their die, with their own 2.16 um margin ring) and the 64 um spine,
+and its height holds the 11.9 um south strip, two partitions of 85.3 um and
+the 9.7 um channel between them. The rest is edge margin. The plan's 52 um
+spine gave a die of 263 x 194 um (1.35:1) and was filled to about 89% by the
+top's own cells, which came to about four times the estimate below, so the
+spine was widened (the design review, section 5). The partitions are placed
+as listed below, in mirrored pairs, so that every partition's ports face the
+spine.
 
 ==========  ==========  ===========
 Instance    Place       Orientation
@@ -630,10 +634,11 @@ It holds, from south to north, the tracker and snoop logic, the return
 buffer, dispatch, drain and merge, and the MBIST controller, and it carries
 both wide buses. Its width follows from its flops. The top's own cells are
 about 9,700 scan flops (section 11) at 0.3645 um2 and 6,300 other cells at
-0.09 um2, about 4,100 um2 together. Above the strip the spine offers
-52 x 174 um, about 9,050 um2, so even with every top cell inside it the spine
-is about 45% full before clock and repair cells. At 40 um it would have been
-denser than the partitions.
+0.09 um2, about 4,100 um2 together. Above the strip a 52 um spine offers
+about 9,050 um2, so by this estimate the spine would be about 45% full before
+clock and repair cells. The synthesized top has 11,530 flip-flops and about
+61,000 cells of about 8,800 um2 after the scan swap, which is why the spine is
+64 um.
 
 The south strip runs along the whole south edge under the partitions and holds
 the port buffers and port registers of the wide interfaces, about 1,160 flops
