@@ -53,3 +53,27 @@ did not produce the figure.
      - \-
      - \-
      - \-
+   * - top_01_spine, 52 um spine
+     - placement
+     - -376
+     - -3,445,000
+     - \-
+     - \-
+     - \-
+     - 8,922 (cells)
+   * - top_01_spine, 64 um spine
+     - placement
+     - -4.1
+     - -4.1
+     - +30.2
+     - 0 (estimate)
+     - \-
+     - \-
+   * - bucket_04_route
+     - detailed route, sign-off
+     - -3.6
+     - -3.6
+     - -4.4 (FF)
+     - 0
+     - 0
+     - 3,252

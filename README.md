@@ -12,12 +12,15 @@ hardened once and placed four times, and the top `sre_top`.
 
 The picture shows the placed partition: the four register files (red) at the
 south ends of their lane columns, each lane's logic in its own colour, and the
-port registers along the east edge.
+port registers along the east edge. The routed partition is in
+`runs/sre_bucket_route.png` and the placed top in `runs/sre_top_place.png`.
 
-**The design is not signed off.** Both levels are placed. The partition has
-been taken further (clock tree, routing) as the runs below record. The top has
-not been routed, and no whole sign-off run has passed at either level. Every
-miss stands in `signoff/pending` with its figure.
+**The design is not signed off.** The partition is routed, and its first whole
+sign-off run passed 24 checks and missed four by small margins (slack, slew,
+drop and the run record). The top is placed on a 64 um spine around a
+stand-in abstract of the partition and has not been routed, so flat timing,
+the top's scan chains and its clock tree are not done. Every miss stands in
+`signoff/pending` with its figure.
 
 ## Targets and results
 
@@ -26,19 +29,26 @@ file's typical-only timing view are estimates.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock, slow corner | 0.909 ns | partition placed: WNS +124.1 ps | runs/bucket_03_lane_operands.rst |
+| Core clock, partition, routed, SS | 0.909 ns, slack >= 0 | setup -3.6 ps (1 endpoint), hold -4.4 ps at FF | runs/bucket_04_route.rst |
+| Core clock, top, placed, SS | 0.909 ns | WNS -4.1 ps, hold +30.2 ps (estimate: stand-in partition) | runs/top_01_spine.rst |
 | Throughput | 1,000 lines / 1,000 cycles | 1,000 | testbench run workload |
 | MBIST, fault-free, all 16 SRAMs | 3,000 cycles | 2,585 | testbench run mbist |
 | Snoop response | 4 cycles | 3 (assertion in every run) | testbench, all runs |
-| Partition cells | 24,000 (estimate) | 22,531 | runs/bucket_01_size.rst |
-| Top cells of its own | 16,000 (estimate) | 60,835 | runs/bucket_01_size.rst |
-| Partition utilization | 54% | 50.9% placed | runs/bucket_02_scan_enable.rst |
-| SLVT share | 25% per level | partition 0% placed | runs/bucket_03_lane_operands.rst |
+| Partition cells | 24,000 (estimate) | 22,527 synthesized, 24,712 placed | runs/bucket_04_route.rst |
+| Top cells of its own | 16,000 (estimate) | 61,486 synthesized | runs/top_01_spine.rst |
+| Partition utilization | 54% | 54.6% routed | runs/bucket_04_route.rst |
+| Top aspect | about 1.4:1 | 1.417 (275.4 x 194.4 um) | runs/top_01_spine.rst |
+| Top channels | 12 um at most | 9.72 um | runs/top_01_spine.rst |
+| SLVT share | 25% per level | partition 0%, top 0% placed | runs/bucket_03_lane_operands.rst, runs/top_01_spine.rst |
+| Static IR drop, partition share | 0.5% | 0.505% (VDD) | runs/bucket_04_route.rst |
+| Static IR drop, top share | 2.5% | not measured | |
 | Functional SRAM paths | 60 ps setup slack | partition placed: +346 ps in, +592 ps out (estimate) | runs/bucket_02_scan_enable.rst |
+| Scan chains | 16 of at most 1,600, within 5% | partition: 4 chains of 781 to 782; top not stitched | runs/bucket_04_route.rst |
 | Mutants (top) | 26 of 30, 14 of 20 | 28 of 30, 17 of 20 | CI |
 | Mutants (partition) | 26 of 30, 14 of 20 | 27 of 30, 15 of 20 | CI |
 | Coverage (top) | 90% lines and branches | 100%, 100% | CI |
-| Coverage (partition) | 90% lines and branches | 99.1%, 98.6% | CI |
+| Coverage (partition) | 90% lines and branches | 100%, 100% | runs/bucket_04_route.rst |
+| Flat timing, both levels | setup and hold met | not run | |
 
 ## Layout of the repository
 
