@@ -1,6 +1,6 @@
-=====================================================
+========================================================
 Partition size at the first synthesis and the lane count
-=====================================================
+========================================================
 
 The first synthesis of ``sre_bucket`` at full size (LANES = 4, flat, ASAP7
 RVT and LVT at the slow corner) gave 22,541 cells, 22,537 standard cells and

@@ -1,6 +1,6 @@
-====================================================
+=============================================================
 Partition placement: the scan enable as a placer-buffered net
-====================================================
+=============================================================
 
 The first placement of ``sre_bucket`` with scan flops and clock gates missed
 the slow corner by far::

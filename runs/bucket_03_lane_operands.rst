@@ -1,6 +1,6 @@
-=================================================
+=============================================================
 Partition placement: one operand register per accumulate unit
-=================================================
+=============================================================
 
 In the placed partition the accumulate loop's operand register
 ``l3_addend`` drove the adders of all three accumulate units (fanout 8 on an

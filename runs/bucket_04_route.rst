@@ -1,6 +1,6 @@
-==============================================
+=================================================
 Partition routed and the first whole sign-off run
-==============================================
+=================================================
 
 The partition was taken from placement through scan stitching (four chains
 by location), the clock tree, timing repair at the slow and fast corners,

@@ -1,6 +1,6 @@
-======================================================
+=======================================================
 Top placement: spine width and the top's own port paths
-======================================================
+=======================================================
 
 The first top placement used the plan's 52 um spine around a stand-in
 abstract of the partition (its outline and east-edge pins, with budget arcs
