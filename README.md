@@ -84,3 +84,24 @@ the checks lock, design, bench, coverage and mutants at both levels, takes the
 partition through global placement with the floorplan check, and runs
 `signoff run --early` on the placed partition and on the top's synthesized
 netlist.
+
+## Known weaknesses
+
+These were found by reasoning, by probes on copies of the design, or by the
+mutant runs, and are not yet answered by a test.
+
+- The start crossing's rule that the core needs a request seen low after a
+  core reset is not observable at the ports, because the fabric's withdrawal
+  of the request reaches the core before its first live edge. Removing the
+  rule passes every run.
+- The ordering of a drain by retired beats is redundant in the lane, since
+  drain reads pass the lane's forwarding. A drain started early passes every
+  run, and its counter leaves a surviving mutant.
+- The testbench never reads a register in the transfer directly after a
+  write to the same register, and a STATUS.core_reset read one cycle early
+  passes every run.
+- The checkerboard background's odd-address bit can be inverted without a
+  failing run, because the register-file model's stuck-at and coupling faults
+  are found with either background.
+- Surviving mutants that change only clock-gate enables, the MBIST settle
+  count or a partition's reset release are listed in each CI run's output.
