@@ -250,9 +250,10 @@ the floorplan, so it is recorded with its fix in the same form.
      - Covered by
    * - P1
      - The top's own logic came to about 61,000 cells and 8,800 um2 after the
-       scan swap, not the 16,000 cells and 4,100 um2 of the plan. In a 52 um
-       spine the placed cells filled about 89% of it, and the die was
-       263 x 194 um, an aspect of 1.35.
+       scan swap, not the 16,000 cells and 4,100 um2 of the plan. With a 52 um
+       spine the placed cells took 61.5% of the free area, the spine's
+       density bins averaged 65% (peak 81%), and the die was 263 x 194 um,
+       an aspect of 1.35.
      - medium
      - The spine is 64 um, which gives a die of about 275 x 194 um (1.42:1)
        with the channel and the south strip unchanged. The cell count is

@@ -611,9 +611,10 @@ The top is about 275 x 194 um (1.42:1). Its width holds two partitions of
 104.3 um (their die, with their own 2.16 um margin ring) and the 64 um spine,
 and its height holds the 11.9 um south strip, two partitions of 85.3 um and
 the 9.7 um channel between them. The rest is edge margin. The plan's 52 um
-spine gave a die of 263 x 194 um (1.35:1) and was filled to about 89% by the
-top's own cells, which came to about four times the estimate below, so the
-spine was widened (the design review, section 5). The partitions are placed
+spine gave a die of 263 x 194 um (1.35:1). The top's own cells, about four
+times the estimate below, took 61.5% of the area the partitions leave free,
+its 4.32 um density bins in the spine averaged 65% with a peak of 81%, and the
+placer raised its density target from 0.70 to 0.84, so the spine was widened (the design review, section 5). The partitions are placed
 as listed below, in mirrored pairs, so that every partition's ports face the
 spine.
 

@@ -69,6 +69,14 @@ did not produce the figure.
      - 0 (estimate)
      - \-
      - \-
+   * - top_01_spine, real partition views
+     - placement
+     - -62.1
+     - -225.4
+     - -8.5 (FF)
+     - 0
+     - \-
+     - 8,861 (cells and taps)
    * - bucket_04_route
      - detailed route, sign-off
      - -3.6

@@ -7,7 +7,8 @@ abstract of the partition (its outline and east-edge pins, with budget arcs
 of 364 ps). The die was 263.3 x 194.4 um, an aspect of 1.354. The top's own
 logic synthesized to 60,835 cells (11,347 flip-flops), 8,757 um2 after the
 scan swap, against the 4,100 um2 that the plan derived. Placed cells covered
-67% of the free area, and the spine about 89% of its own.
+61.5% of the free area, the spine's 4.32 um density bins averaged 65% (peak
+81%), and the placer raised its density target from 0.70 to 0.84.
 
 Placed at the slow corner::
 
@@ -46,6 +47,22 @@ The one failing endpoint is the ``ahb_hrdata[6]`` output from its read select
 into the return buffer's credit and slot flags (+8.5 ps). Placement
 utilization was 70.1% at a target density of 0.75.
 
-Not run: the top with the partition's routed views, its clock tree and
-routing. The stand-in abstract's budget arcs stand in for the partition's
-boundary paths, so the boundary figures are estimates.
+The third placement used the routed partition's own abstract and per-corner
+Liberty in place of the stand-in, with ideal clocks::
+
+    WNS -62.1 ps  TNS -225.4 ps  6 failing endpoints   (slow)
+    worst hold -8.5 ps  (fast, hold TNS -601 ps)
+
+This misses the aim of -45 ps. The failing setup paths are ``scan_in[4..7]``
+into ``u_bucket1``, where the partition model's 193.6 ps internal clock delay
+lands on the capture side while the top's clocks are ideal (-62.1 to -39.3
+ps). These direct port-to-partition paths go away once the top's chains are
+stitched. ``ahb_hrdata[6]`` and ``[0]`` miss by 7.3 and 3.4 ps through four
+gates between the read registers and the port buffer. The fast hold misses
+run from the partitions into ``u_drain.result_in``, where the fast view gives
+-1.39 ps clock to output against ideal top clocks. Both the scan-input and
+the hold misses are to be judged again after the top's clock tree. Cells and
+taps took 52.6% of the free area, and global routing on M2 to M7 had no
+overflow (21.4% usage).
+
+Not run: the top's clock tree, scan stitching and routing.

@@ -17,8 +17,9 @@ port registers along the east edge. The routed partition is in
 
 **The design is not signed off.** The partition is routed, and its first whole
 sign-off run passed 24 checks and missed four by small margins (slack, slew,
-drop and the run record). The top is placed on a 64 um spine around a
-stand-in abstract of the partition and has not been routed, so flat timing,
+drop and the run record). The top is placed on a 64 um spine with the
+partition's own views, misses the slow corner by 62.1 ps at placement, and has
+not been routed, so flat timing,
 the top's scan chains and its clock tree are not done. Every miss stands in
 `signoff/pending` with its figure.
 
@@ -30,7 +31,7 @@ file's typical-only timing view are estimates.
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Core clock, partition, routed, SS | 0.909 ns, slack >= 0 | setup -3.6 ps (1 endpoint), hold -4.4 ps at FF | runs/bucket_04_route.rst |
-| Core clock, top, placed, SS | 0.909 ns | WNS -4.1 ps, hold +30.2 ps (estimate: stand-in partition) | runs/top_01_spine.rst |
+| Core clock, top, placed, SS | 0.909 ns | WNS -62.1 ps, hold -8.5 ps at FF (partition's own views, ideal clocks) | runs/top_01_spine.rst |
 | Throughput | 1,000 lines / 1,000 cycles | 1,000 | testbench run workload |
 | MBIST, fault-free, all 16 SRAMs | 3,000 cycles | 2,585 | testbench run mbist |
 | Snoop response | 4 cycles | 3 (assertion in every run) | testbench, all runs |
