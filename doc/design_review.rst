@@ -236,8 +236,8 @@ The cases of the second review are listed below.
 5. Findings from Runs
 =====================
 
-The following case was found by a run after the plan was fixed. It changed
-the floorplan, so it is recorded with its fix in the same form.
+The following cases were found by runs after the plan was fixed. They changed
+the floorplan, so they are recorded with their fixes in the same form.
 
 .. list-table::
    :header-rows: 1
@@ -259,3 +259,14 @@ the floorplan, so it is recorded with its fix in the same form.
        with the channel and the south strip unchanged. The cell count is
        reported against the estimate and not cut.
      - top placement density map and the top floorplan check
+   * - P2
+     - With every SRAM at the west edge of its lane's column, the placer put
+       part of a lane's logic in the space west of its SRAM. No layer of the
+       partition crosses an SRAM from east to west, so those wires went round
+       the SRAM's north end, and global route missed the slow corner by
+       176 ps after repair.
+     - high
+     - The SRAMs stand in back-to-back pairs, each facing its pins into the
+       space that its lane shares with one neighbour (the specification,
+       section 8.1).
+     - run bucket_05_file_pairs and the partition floorplan check

@@ -599,10 +599,16 @@ The estimate fills 51.6% of the 8,100 um2 core, and the remaining 2.4 points
 up to 54% hold the clock tree and repair cells. The outline is set again from
 the first scan netlist.
 
-The four lanes are columns of 25 um. Each SRAM stands at the south end of its
-column, mirrored so that its M4 pins face east into its lane's logic. The port
-registers, the element dispatch and the lane reduce are on the east edge,
-where the ports are. The partition routes on M1 to M5.
+The four lanes are columns of 25 um, and each SRAM stands at the south end of
+its column. The SRAMs block M1 to M4, and M5 runs north and south, so no
+layer of the partition crosses an SRAM from east to west. The SRAMs therefore
+stand in back-to-back pairs: lane 0's at the west edge of its column, mirrored
+so that its M4 pins face east, and lane 1's at the east edge of its column,
+unmirrored, with its pins facing west. Lanes 2 and 3 repeat the pattern. Each
+pair of lanes shares the 31 um between its two SRAMs, and no lane has an SRAM
+between its logic and its own SRAM's pins. The port registers, the element
+dispatch and the lane reduce are on the east edge, where the ports are, and
+the ports begin north of lane 3's SRAM. The partition routes on M1 to M5.
 
 8.2 Top
 -------
@@ -664,8 +670,10 @@ pipeline and frozen at RTL freeze.
 9. Power
 ========
 
-The partition's grid is M1 and M2 rails with M5 straps, which are also its
-supply pins, and the SRAMs' M4 supply pins are strapped by M5. The top adds M6
+The partition's grid is M1 and M2 rails with M5 strap pairs every 3.312 um,
+which are also its supply pins, and the SRAMs' M4 supply pins are strapped by
+M5. The rails end at each SRAM's keep-out, so the straps are set so that no
+rail end lies more than 1 um from a strap. The top adds M6
 and M7 straps over everything, and M8 and M9 straps fed from the slice's grid
 at the points listed in its configuration.
 

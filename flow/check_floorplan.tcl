@@ -17,7 +17,8 @@ set target_utilization 54.0
 set lane_count         4
 set lane_width         25.0
 set sram_master        fakeregfile_128x64
-set sram_orient        MY
+set sram_sides         {west east west east}
+set sram_orients       {MY R0 MY R0}
 set keep_out           1.0
 set pin_edge           east
 set top_layer          M5
@@ -100,12 +101,19 @@ foreach inst $macros {
     }
     lappend found $lane
     set box [$inst getBBox]
+    set side [lindex $sram_sides $lane]
     set column [expr {[um [$core xMin]] + $lane * $width / $lane_count}]
-    set ok [expr {[$inst getOrient] eq $sram_orient}]
-    verdict orientation $ok "$name [$inst getOrient], plan $sram_orient"
-    set ok [expr {abs([um [$box xMin]] - $column) < 0.1 && [$box yMin] == [$core yMin]}]
-    verdict position $ok [format "%s at (%.3f, %.3f), column of lane %d starts at %.3f" \
-                              $name [um [$box xMin]] [um [$box yMin]] $lane $column]
+    set edge [um [$box xMin]]
+    if {$side eq "east"} {
+        set column [expr {$column + $width / $lane_count}]
+        set edge [um [$box xMax]]
+    }
+    set orient [lindex $sram_orients $lane]
+    set ok [expr {[$inst getOrient] eq $orient}]
+    verdict orientation $ok "$name [$inst getOrient], plan $orient"
+    set ok [expr {abs($edge - $column) < 0.1 && [$box yMin] == [$core yMin]}]
+    verdict position $ok [format "%s %s edge at (%.3f, %.3f), %s edge of the column of lane %d at %.3f" \
+                              $name $side $edge [um [$box yMin]] $side $lane $column]
 }
 verdict sram [expr {[lsort -integer $found] eq {0 1 2 3}}] "register files of lanes [lsort -integer $found]"
 

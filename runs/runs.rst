@@ -85,3 +85,19 @@ did not produce the figure.
      - 0
      - 0
      - 3,252
+   * - bucket_05_file_pairs, files by column
+     - global route
+     - -176.0
+     - -4,964
+     - -60.3 (FF)
+     - 0
+     - \-
+     - \-
+   * - bucket_05_file_pairs, files in pairs
+     - global route
+     - +14.4
+     - 0
+     - +11.7 (FF)
+     - 0
+     - \-
+     - \-

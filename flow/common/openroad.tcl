@@ -175,8 +175,9 @@ proc ports_in_order {names} {
 }
 
 # Ports of each group in order along one edge, on the layer's tracks,
-# spread over the core's span with four empty slots between groups
-proc place_edge_pins {edge layer groups} {
+# spread over the core's span, or from start (um) to its end, with four
+# empty slots between groups
+proc place_edge_pins {edge layer groups {start {}}} {
     set block [ord::get_db_block]
     set die [$block getDieArea]
     set core [$block getCoreArea]
@@ -199,6 +200,9 @@ proc place_edge_pins {edge layer groups} {
     } else {
         set low [$core xMin]
         set high [$core xMax]
+    }
+    if {$start ne ""} {
+        set low [expr {max($low, round($start * $unit))}]
     }
     set first [lsearch -bisect -integer $grid $low]
     set last [lsearch -bisect -integer $grid $high]

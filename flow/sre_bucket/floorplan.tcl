@@ -31,7 +31,11 @@ foreach inst [$block getInsts] {
         error "$name has no lane in its path"
     }
     set x [expr {$core_x0 + $lane * $lane_width}]
-    place_macro -macro_name $name -location [list $x $core_y0] -orientation $sram_orient -exact
+    if {[lindex $sram_sides $lane] eq "east"} {
+        set width [expr {[[$inst getMaster] getWidth] / double([$block getDbUnitsPerMicron])}]
+        set x [expr {$x + floor(($lane_width - $width) / $site_width) * $site_width}]
+    }
+    place_macro -macro_name $name -location [list $x $core_y0] -orientation [lindex $sram_orients $lane] -exact
     $inst setPlacementStatus FIRM
     lappend placed $lane
 }
@@ -51,7 +55,10 @@ tapcell -distance 25 -tapcell_master $tap_master -endcap_master $tap_master \
     -halo_width_x $sram_halo -halo_width_y $sram_halo
 
 # Ports
-place_edge_pins east $pin_layer $pin_groups
+# Lane 3's file stands at the east edge, so the ports start north of its
+# keep-out.
+set sram_top [expr {$core_y0 + [[[ord::get_db] findMaster $sram_master] getHeight] / double([$block getDbUnitsPerMicron]) + $sram_halo}]
+place_edge_pins east $pin_layer $pin_groups $sram_top
 foreach bterm [$block getBTerms] {
     if {[$bterm getFirstPinPlacementStatus] ni {PLACED FIRM LOCKED}} {
         error "port [$bterm getName] is in no pin group"

@@ -31,10 +31,13 @@ estimate_parasitics -global_routing
 report_timing_stage 5_1_global_route_before_repair slow
 
 # Setup keeps 25 ps in hand for what legalising the repair's buffers and
-# routing their nets again takes back.
+# routing their nets again takes back. Routed wires around the register
+# files came out longer than their global routes, which left 23 pins of
+# lane 0 over the 320 ps slew limit and four scan inputs 4 ps short of hold
+# at the fast corner (run bucket_04_route), so slew and hold keep a margin too.
 set setup_margin 25
-set hold_margin  15
-repair_design
+set hold_margin  20
+repair_design -slew_margin 15
 estimate_parasitics -global_routing
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100
 repair_timing -hold -hold_margin $hold_margin

@@ -26,14 +26,16 @@ set core_width   [expr {$lane_count * $lane_width}]
 set core_height  [expr {$core_rows * $row_height}]
 
 # Register files
-# Each stands at the south end of its lane's column, mirrored so that its
-# west-edge pins face east into the lane.
+# The files stand at the south ends of their columns in back-to-back pairs:
+# lane 0's at the west edge of its column and lane 1's at the east edge,
+# and the same for lanes 2 and 3. Each faces its pins into its own lane,
+# and lanes 0 and 1 share the space between their files, as do lanes 2
+# and 3. No horizontal layer crosses a file below M6, so a lane that had
+# cells on both sides of its file detoured around it.
 set sram_master   fakeregfile_128x64
 set sram_pattern  {g_lane\[([0-9]+)\]\.u_lane\.u_sram\.u_regfile}
-set sram_orient   MY
-if {[info exists ::env(SRAM_ORIENT)] && $::env(SRAM_ORIENT) ne ""} {
-    set sram_orient $::env(SRAM_ORIENT)
-}
+set sram_sides    {west east west east}
+set sram_orients  {MY R0 MY R0}
 set sram_halo     1.0
 
 # Ports on the east edge, south to north, by interface
@@ -49,12 +51,13 @@ set pin_groups {
 # Power grid
 # ----------------------------------------------------------------------
 
-# M5 straps at 84 tracks, offset so that two pairs lie wholly over every
-# register file and none ends on its edge.
+# M5 straps at 69 tracks (3.312 um), offset so that none ends on a
+# register file's edge, at least two pairs lie wholly over each file, and
+# no rail runs more than 1 um from a strap beside a file's keep-out.
 set strap_width  0.120
 set strap_space  0.072
-set strap_pitch  4.032
-set strap_offset 3.408
+set strap_pitch  3.312
+set strap_offset 0.384
 
 # ----------------------------------------------------------------------
 # Routing and placement
