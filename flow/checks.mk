@@ -1,0 +1,216 @@
+# ----------------------------------------------------------------------
+# checks.mk    Own target checks, flat timing and four-state simulation
+# ----------------------------------------------------------------------
+
+CHECKS_BUILD := build/checks
+CHECKS_LOGS  := $(CHECKS_BUILD)/logs
+
+# Final files of both levels
+# CORNER in a SPEF path stands for the corner's name.
+BUCKET_FINAL_DB      ?= build/sre_bucket/6_final.odb
+BUCKET_FINAL_NETLIST ?= build/sre_bucket/6_final.v
+BUCKET_FINAL_SPEF    ?= build/sre_bucket/6_final.spef
+TOP_FINAL_NETLIST    ?= build/sre_top/6_final.v
+TOP_FINAL_SPEF       ?= build/sre_top/6_final_CORNER.spef
+
+# Sign-off runs whose static drop reports are read
+IR_BUCKET_RUN ?= build/signoff/sre_bucket
+IR_TOP_RUN    ?= build/signoff/sre_top
+
+BUCKET_ENV := BLOCK=sre_bucket BUILD_DIR=$(CHECKS_BUILD)/sre_bucket
+
+.PHONY: targets-check targets-check-fault target-slvt target-sram-paths target-ir target-utilization \
+        target-snoop snoop-run flat-timing flat-timing-fault four-state four-state-sre_bucket four-state-sre_top \
+        four-state-fault
+
+# Runs command $(1) with its output in log $(2) and shows the verdict lines
+# that match $(3)
+define show_verdict
+	@mkdir -p $(CHECKS_LOGS)
+	@$(1) > $(2) 2>&1; status=$$?; grep -E '$(3)' $(2) || tail -n 5 $(2); exit $$status
+endef
+
+# Runs command $(1), which must fail with a line matching $(3), into log $(2)
+define expect_failure
+	@mkdir -p $(CHECKS_LOGS)
+	@if $(1) > $(2) 2>&1; then \
+	  tail -n 5 $(2); echo "$(notdir $(2)): passed on a bad input"; exit 1; \
+	fi; \
+	if ! grep -q -E '$(3)' $(2); then \
+	  tail -n 5 $(2); echo "$(notdir $(2)): failed, but not on the bad input"; exit 1; \
+	fi; \
+	grep -m 1 -E '$(3)' $(2); echo "$(notdir $(2)): fails on the bad input, as it must"
+endef
+
+# ----------------------------------------------------------------------
+# Targets that the sign-off command does not measure
+# ----------------------------------------------------------------------
+
+# Every check runs, and the target fails if any of them fails.
+targets-check:
+	@$(MAKE) --no-print-directory -k target-slvt target-sram-paths target-ir target-utilization target-snoop
+
+target-slvt:
+	@status=0; \
+	$(PYTHON_EXE) flow/checks/slvt_share.py sre_bucket $(BUCKET_FINAL_NETLIST) || status=1; \
+	$(PYTHON_EXE) flow/checks/slvt_share.py sre_top $(TOP_FINAL_NETLIST) || status=1; \
+	exit $$status
+
+target-sram-paths:
+	$(call show_verdict,$(BUCKET_ENV) CHECK_DB=$(BUCKET_FINAL_DB) CHECK_SPEF=$(BUCKET_FINAL_SPEF) \
+	  $(OPENROAD) flow/checks/sram_paths.tcl,$(CHECKS_LOGS)/sram_paths.log,^(sram-paths|    ))
+
+target-ir:
+	@$(PYTHON_EXE) flow/checks/ir_split.py $(IR_BUCKET_RUN) $(IR_TOP_RUN)
+
+target-utilization:
+	$(call show_verdict,CHECK_DB=$(BUCKET_FINAL_DB) $(OPENROAD) flow/checks/utilization.tcl,\
+	  $(CHECKS_LOGS)/utilization.log,^utilization)
+
+# The snoop run of the testbench is built in a folder of its own, and its
+# old log goes first, so that a failed build cannot leave a passing log.
+snoop-run:
+	@mkdir -p $(CHECKS_LOGS)
+	@rm -f $(CHECKS_BUILD)/tb/snoop.log
+	-@$(MAKE) --no-print-directory TB_BUILD=$(CHECKS_BUILD)/tb sim-one TEST=snoop > $(CHECKS_LOGS)/snoop_run.log 2>&1
+
+target-snoop: snoop-run
+	@$(PYTHON_EXE) flow/checks/snoop_response.py tb $(CHECKS_BUILD)/tb/snoop.log
+
+# ----------------------------------------------------------------------
+# The same checks on bad inputs
+# ----------------------------------------------------------------------
+
+FAULT := $(CHECKS_BUILD)/fault
+
+# A partition netlist with every RVT cell made SLVT, a slack limit and a
+# utilization target out of reach, a partition drop report raised above
+# its share, and a snoop limit below the asserted latency
+targets-check-fault: snoop-run
+	@mkdir -p $(FAULT)
+	sed -E 's/_ASAP7_75t_R([ (])/_ASAP7_75t_SL\1/g' $(BUCKET_FINAL_NETLIST) > $(FAULT)/slvt.v
+	$(call expect_failure,$(PYTHON_EXE) flow/checks/slvt_share.py sre_bucket $(FAULT)/slvt.v,\
+	  $(FAULT)/slvt.log,^slvt .* FAIL SLVT)
+	$(call expect_failure,$(BUCKET_ENV) CHECK_DB=$(BUCKET_FINAL_DB) CHECK_SPEF=$(BUCKET_FINAL_SPEF) SRAM_SLACK_LIMIT_PS=1000 \
+	  $(OPENROAD) flow/checks/sram_paths.tcl,$(FAULT)/sram_paths.log,^sram-paths .* FAIL worst setup slack)
+	$(PYTHON_EXE) flow/checks/ir_split.py --raise $(IR_BUCKET_RUN) $(FAULT)/ir_bucket
+	$(call expect_failure,$(PYTHON_EXE) flow/checks/ir_split.py $(FAULT)/ir_bucket $(IR_TOP_RUN),\
+	  $(FAULT)/ir.log,^ir-drop +sre_bucket +FAIL V(DD|SS) static drop)
+	$(call expect_failure,CHECK_DB=$(BUCKET_FINAL_DB) UTIL_LIMIT_PCT=40 $(OPENROAD) flow/checks/utilization.tcl,\
+	  $(FAULT)/utilization.log,^utilization .* FAIL [0-9.]+% of the core)
+	$(call expect_failure,SNOOP_LIMIT_CYCLES=2 $(PYTHON_EXE) flow/checks/snoop_response.py tb $(CHECKS_BUILD)/tb/snoop.log,\
+	  $(FAULT)/snoop.log,^snoop .* FAIL response)
+
+# ----------------------------------------------------------------------
+# Flat timing
+# ----------------------------------------------------------------------
+
+# Both levels flat by default. FLAT_DESIGN=sre_bucket times the partition
+# alone with its own constraints.
+FLAT_DESIGN  ?= sre_top
+FLAT_CORNERS := slow fast
+FLAT_MODES   := func shift
+FLAT_DIR     := $(CHECKS_BUILD)/flat
+
+# Times design $(1) in every mode and corner, from partition netlist $(2)
+# and SPEF $(3), top netlist $(4) and SPEF $(5), into folder $(6)
+define flat_run
+	@mkdir -p $(6)
+	@failed=0; \
+	for mode in $(FLAT_MODES); do \
+	  for corner in $(FLAT_CORNERS); do \
+	    log=$(6)/$${mode}_$$corner.log; \
+	    FLAT_DESIGN=$(1) CORNER=$$corner MODE=$$mode PARTITION_NETLIST=$(2) \
+	    PARTITION_SPEF=$(subst CORNER,$$corner,$(3)) TOP_NETLIST=$(4) TOP_SPEF=$(subst CORNER,$$corner,$(5)) \
+	    FLAT_REPORT=$(6)/$${mode}_$$corner.rpt sta -no_init -no_splash -threads $(THREADS) -exit flow/flat_timing.tcl \
+	      > $$log 2>&1 || failed=1; \
+	    grep -E '^(FLAT TIMING|$(1) )' $$log || { tail -n 5 $$log; failed=1; }; \
+	    if grep -E 'Warning.* not found|Error' $$log; then failed=1; fi; \
+	  done; \
+	done; \
+	[ $$failed -eq 0 ]
+endef
+
+flat-timing:
+	$(call flat_run,$(FLAT_DESIGN),$(BUCKET_FINAL_NETLIST),$(BUCKET_FINAL_SPEF),$(TOP_FINAL_NETLIST),$(TOP_FINAL_SPEF),$(FLAT_DIR)/$(FLAT_DESIGN))
+
+# A missing SPEF, a netlist with one cell of no library, and a SPEF without
+# its first net between two cells must each stop the partition's flat run.
+flat-timing-fault:
+	@mkdir -p $(FAULT)
+	$(call expect_failure,FLAT_DESIGN=sre_bucket CORNER=slow MODE=func PARTITION_NETLIST=$(BUCKET_FINAL_NETLIST) \
+	  PARTITION_SPEF=$(FAULT)/missing.spef FLAT_REPORT=$(FAULT)/flat_missing.rpt \
+	  sta -no_init -no_splash -exit flow/flat_timing.tcl,$(FAULT)/flat_missing.log,^FLAT TIMING FAIL missing file)
+	sed -E '0,/INVx1_ASAP7_75t_R/s//INVx1_ASAP7_75t_X/' $(BUCKET_FINAL_NETLIST) > $(FAULT)/flat_unlinked.v
+	$(call expect_failure,FLAT_DESIGN=sre_bucket CORNER=slow MODE=func PARTITION_NETLIST=$(FAULT)/flat_unlinked.v \
+	  PARTITION_SPEF=$(BUCKET_FINAL_SPEF) FLAT_REPORT=$(FAULT)/flat_unlinked.rpt \
+	  sta -no_init -no_splash -threads $(THREADS) -exit flow/flat_timing.tcl,\
+	  $(FAULT)/flat_unlinked.log,^FLAT TIMING FAIL 1 cells without a Liberty view)
+	awk '/^\*D_NET/ { inside = 1; block = ""; cells = 0 } \
+	     inside { block = block $$0 "\n"; if (/^\*I /) cells++; \
+	              if (/^\*END/) { inside = 0; if (!done && cells >= 2) done = 1; else printf "%s", block }; next } \
+	     { print }' $(BUCKET_FINAL_SPEF) > $(FAULT)/flat_unannotated.spef
+	$(call expect_failure,FLAT_DESIGN=sre_bucket CORNER=slow MODE=func PARTITION_NETLIST=$(BUCKET_FINAL_NETLIST) \
+	  PARTITION_SPEF=$(FAULT)/flat_unannotated.spef FLAT_REPORT=$(FAULT)/flat_unannotated.rpt \
+	  sta -no_init -no_splash -threads $(THREADS) -exit flow/flat_timing.tcl,\
+	  $(FAULT)/flat_unannotated.log,^FLAT TIMING FAIL [0-9]+ drivers without extracted parasitics)
+
+# ----------------------------------------------------------------------
+# Four-state simulation
+# ----------------------------------------------------------------------
+
+# The kit's gate-level cell Verilog, read in place, with LVT and SLVT
+# aliases. Icarus skips the cells' specify blocks and says so for each
+# conditional edge path; the run is zero delay.
+FOUR_STATE      := $(CHECKS_BUILD)/four_state
+KIT_VERILOG      = $(sort $(wildcard $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_*_RVT_TT_*.v))
+FOUR_STATE_SRAM := tb/models/sre_sram_fault_pkg.sv tb/models/fakeregfile_128x64.sv
+
+$(FOUR_STATE)/cell_aliases.v: flow/checks/cell_aliases.py
+	@mkdir -p $(@D)
+	$(PYTHON_EXE) flow/checks/cell_aliases.py $@ $(KIT_VERILOG)
+
+# Builds and runs the bench of level $(1) on netlists $(2) in folder $(3)
+define four_state_run
+	@mkdir -p $(3)
+	@rm -f $(3)/sim.log
+	@for netlist in $(2); do \
+	  [ -f $$netlist ] || { printf "%-12s %-11s FAIL no final netlist %s\n" four-state $(1) $$netlist; exit 1; }; \
+	done; \
+	iverilog -g2012 -o $(3)/bench.vvp -s $(1)_four_state_tb tests/four_state/$(1)_four_state_tb.sv \
+	  $(2) $(KIT_VERILOG) $(FOUR_STATE)/cell_aliases.v $(FOUR_STATE_SRAM) > $(3)/iverilog.log 2>&1 || \
+	  { grep -v 'sorry: ifnone' $(3)/iverilog.log | tail -n 20; exit 1; }; \
+	vvp -n $(3)/bench.vvp > $(3)/sim.log 2>&1; \
+	grep -E '^(UNKNOWN|FIGURE|BENCH)' $(3)/sim.log | tail -n 6
+endef
+
+four-state:
+	@status=0; \
+	$(MAKE) --no-print-directory four-state-sre_bucket || status=1; \
+	$(MAKE) --no-print-directory four-state-sre_top || status=1; \
+	exit $$status
+
+four-state-sre_bucket: $(FOUR_STATE)/cell_aliases.v
+	$(call four_state_run,sre_bucket,$(BUCKET_FINAL_NETLIST),$(FOUR_STATE)/sre_bucket)
+	@if [ "$$(grep -E '^BENCH' $(FOUR_STATE)/sre_bucket/sim.log)" = "BENCH PASS" ]; then \
+	  echo "four-state   sre_bucket  pass control outputs known from the first edge in reset on"; \
+	else \
+	  echo "four-state   sre_bucket  FAIL (see $(FOUR_STATE)/sre_bucket/sim.log)"; exit 1; \
+	fi
+
+four-state-sre_top: $(FOUR_STATE)/cell_aliases.v
+	$(call four_state_run,sre_top,$(TOP_FINAL_NETLIST) $(BUCKET_FINAL_NETLIST),$(FOUR_STATE)/sre_top)
+	@if [ "$$(grep -E '^BENCH' $(FOUR_STATE)/sre_top/sim.log)" = "BENCH PASS" ]; then \
+	  echo "four-state   sre_top     pass control outputs known from the first edge in reset on"; \
+	else \
+	  echo "four-state   sre_top     FAIL (see $(FOUR_STATE)/sre_top/sim.log)"; exit 1; \
+	fi
+
+# A partition netlist whose drn_result_valid flop takes its own output in
+# place of its reset logic must fail.
+four-state-fault: $(FOUR_STATE)/cell_aliases.v
+	@mkdir -p $(FOUR_STATE)/fault
+	$(PYTHON_EXE) flow/checks/cut_reset.py $(BUCKET_FINAL_NETLIST) $(FOUR_STATE)/fault/netlist.v drn_result_valid
+	$(call four_state_run,sre_bucket,$(FOUR_STATE)/fault/netlist.v,$(FOUR_STATE)/fault)
+	@grep -q "^BENCH FAIL" $(FOUR_STATE)/fault/sim.log && \
+	  echo "four-state-fault: the cut reset leaves drn_result_valid unknown and the bench fails, as it must"
