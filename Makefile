@@ -19,7 +19,7 @@ YOSYS      := yosys -q
 export BLOCK
 export BUILD_DIR := $(BUILD)
 
-.PHONY: all synth scan floorplan pdn place stitch clock global-route route final gds views layout \
+.PHONY: all synth scan floorplan pdn place stitch clock global-route route eco final gds views layout \
         check check-scan check-clock scan-sim scan-sim-fault image clean FORCE
 
 all: place check image
@@ -45,9 +45,10 @@ COMMON   := $(LIBRARY) flow/$(BLOCK)/setup.tcl
 SDC      := constraints/$(BLOCK).func.sdc constraints/$(BLOCK).shift.sdc
 TOOLS    := $(shell yosys -V; openroad -version 2>/dev/null | tail -1; echo $(FLOW_HOME))
 
-# Settings that may be given on the command line go into the stamps.
-SETTINGS := SRAM_ORIENT=$(SRAM_ORIENT)
-export SRAM_ORIENT
+# Hand-off views of the level, written from its final layout
+VIEW_DIR     := $(BUILD)/views
+VIEW_CORNERS := slow typical fast
+VIEWS        := $(VIEW_DIR)/$(BLOCK).lef $(VIEW_CORNERS:%=$(VIEW_DIR)/$(BLOCK)_%.lib)
 
 # ----------------------------------------------------------------------
 # Content stamps
@@ -57,7 +58,7 @@ export SRAM_ORIENT
 # alone: the stamp is rewritten only when its content differs.
 define stamp
 	@mkdir -p $(@D) $(LOGS)
-	@{ sha256sum $(1); echo '$(TOOLS) $(SETTINGS) $(2)'; } > $@.new
+	@{ sha256sum $(1); echo '$(TOOLS) $(2)'; } > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
@@ -74,6 +75,7 @@ stitch:    $(BUILD)/4_stitch.odb
 clock:     $(BUILD)/5_clock.odb
 global-route: $(BUILD)/5_1_global_route.odb
 route:     $(BUILD)/5_route.odb
+eco:       $(BUILD)/5_2_eco.odb
 final:     $(BUILD)/6_final.odb
 gds:       $(BUILD)/6_final.gds
 views:     $(VIEWS)
@@ -137,7 +139,13 @@ $(STAMPS)/route.sha: $(BUILD)/5_1_global_route.odb FORCE
 $(BUILD)/5_route.odb: $(STAMPS)/route.sha
 	time $(OPENROAD) flow/$(BLOCK)/route.tcl > $(LOGS)/5_route.log
 
-$(STAMPS)/final.sha: $(BUILD)/5_route.odb FORCE
+$(STAMPS)/eco.sha: $(BUILD)/5_route.odb FORCE
+	$(call stamp,$< flow/$(BLOCK)/eco.tcl $(COMMON) $(SDC))
+
+$(BUILD)/5_2_eco.odb: $(STAMPS)/eco.sha
+	time $(OPENROAD) flow/$(BLOCK)/eco.tcl > $(LOGS)/5_2_eco.log
+
+$(STAMPS)/final.sha: $(BUILD)/5_2_eco.odb FORCE
 	$(call stamp,$< flow/$(BLOCK)/finish.tcl $(COMMON) $(SDC))
 
 $(BUILD)/6_final.odb $(BUILD)/6_final.def $(BUILD)/6_final.v &: $(STAMPS)/final.sha
@@ -163,10 +171,6 @@ $(BUILD)/6_final.gds: $(STAMPS)/gds.sha
 
 # Abstract and timing views, each corner in a session of its own, from the
 # views constraints, which leave out the driving cell.
-VIEW_DIR     := $(BUILD)/views
-VIEW_CORNERS := slow typical fast
-VIEWS        := $(VIEW_DIR)/$(BLOCK).lef $(VIEW_CORNERS:%=$(VIEW_DIR)/$(BLOCK)_%.lib)
-
 $(STAMPS)/views.sha: $(BUILD)/6_final.odb FORCE
 	$(call stamp,$< flow/$(BLOCK)/views.tcl constraints/$(BLOCK).views.sdc $(LIBRARY))
 
