@@ -28,9 +28,19 @@ set_timing_derate -late  1.10 -cell_delay [get_lib_cells */fakeregfile_128x64]
 # Mode
 # ----------------------------------------------------------------------
 
-# Functional operation holds scan enable low. The shift mode holds it high
-# and times its paths, so the enable keeps no single value across modes.
-set_case_analysis 0 [get_ports scan_en]
+# Scan enable is static in both modes, and functional operation holds it
+# low. The implementation flow sets scan_enable_free before it reads this
+# file once the chains are stitched, so that the shift paths stay live and
+# get hold repair with the functional clocks. The enable itself is timed
+# for hold only, against both clocks, since it reaches flops and clock
+# gates of both domains.
+if {[info exists ::scan_enable_free] && $::scan_enable_free} {
+    # Static enable, timed for hold only in the flow
+    set_false_path -setup -from [get_ports scan_en]
+} else {
+    # Functional operation holds scan enable low
+    set_case_analysis 0 [get_ports scan_en]
+}
 
 # ----------------------------------------------------------------------
 # Port drivers and loads
@@ -89,12 +99,20 @@ set_output_delay {*}$fabric_outside -min 0   $ahb_out
 # ----------------------------------------------------------------------
 
 # The scan data ports and test_mode carry no functional data and are held
-# to 60% of the period outside, as at the partition. Chains start and end
-# in the clk_core domain.
-set_input_delay  {*}$core_outside -max 545 [concat $scan_in [get_ports test_mode]]
-set_input_delay  {*}$core_outside -min 0   [concat $scan_in [get_ports test_mode]]
-set_output_delay {*}$core_outside -max 545 $scan_out
-set_output_delay {*}$core_outside -min 0   $scan_out
+# to 60% of the clk_core period outside, as at the partition. Chains start
+# in the clk_fabric domain and end in the partitions, which are on
+# clk_core, so scan_in counts from clk_fabric.
+set_input_delay  {*}$fabric_outside -max 545 $scan_in
+set_input_delay  {*}$fabric_outside -min 0   $scan_in
+set_input_delay  {*}$core_outside   -max 545 [get_ports test_mode]
+set_input_delay  {*}$core_outside   -min 0   [get_ports test_mode]
+set_output_delay {*}$core_outside   -max 545 $scan_out
+set_output_delay {*}$core_outside   -min 0   $scan_out
+
+if {[info exists ::scan_enable_free] && $::scan_enable_free} {
+    set_input_delay {*}$core_outside   -min 0 [get_ports scan_en]
+    set_input_delay {*}$fabric_outside -min 0 -add_delay [get_ports scan_en]
+}
 
 # ----------------------------------------------------------------------
 # Crossings between clk_core and clk_fabric

@@ -39,11 +39,11 @@ set_case_analysis 1 [get_ports scan_en]
 # Port drivers and loads
 # ----------------------------------------------------------------------
 
-set core_in    [get_ports {req_ready ret_valid ret_tag ret_data snp_valid snp_addr res_ready scan_in test_mode}]
+set core_in    [get_ports {req_ready ret_valid ret_tag ret_data snp_valid snp_addr res_ready test_mode}]
 set core_out   [get_ports {req_valid req_addr req_tag ret_credit snp_resp_valid snp_resp_hit res_valid res_addr
                            res_data scan_out}]
 set fabric_in  [get_ports {ahb_hsel ahb_haddr ahb_htrans ahb_hwrite ahb_hsize ahb_hburst ahb_hprot
-                           ahb_hmastlock ahb_hready ahb_hwdata}]
+                           ahb_hmastlock ahb_hready ahb_hwdata scan_in}]
 set fabric_out [get_ports {ahb_hreadyout ahb_hresp ahb_hrdata ahb_irq}]
 
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y \

@@ -76,8 +76,14 @@ proc note {text} {
 set found [clock_arrivals]
 set arrivals [dict get $found registers]
 set unclocked [dict get $found unclocked]
-verdict propagated [expr {[llength [all_clocks]] && [get_property [lindex [all_clocks] 0] is_propagated]}] \
-    "clocks [get_full_name [all_clocks]] propagated through the built tree"
+set propagated [llength [get_clocks *]]
+foreach clock [get_clocks *] {
+    if {![get_property $clock is_propagated]} {
+        set propagated 0
+    }
+}
+verdict propagated $propagated \
+    "clocks [lmap clock [get_clocks *] {get_full_name $clock}] propagated through the built tree"
 verdict clocked [expr {[dict size $arrivals] && ![llength $unclocked]}] \
     "[dict size $arrivals] register clock pins reached, [llength $unclocked] not [lrange $unclocked 0 4]"
 if {![dict size $arrivals]} {
@@ -95,6 +101,62 @@ note [format "Worst setup skew, clock gates and macros included (report_clock_sk
 note [format "Worst hold skew, clock gates and macros included (report_clock_skew):  %.1f" \
           [sta::time_sta_ui [sta::worst_clk_skew_cmd min false]]]
 note ""
+
+# ----------------------------------------------------------------------
+# Partitions
+# ----------------------------------------------------------------------
+
+# At the top, each partition's registers sit behind its own tree. Its view
+# gives their earliest and latest arrival from its clock pin (min and max
+# clock tree path), and their midpoint, added to the arrival at the pin,
+# must lie within the port spread of the mean arrival at the top's own
+# registers of the same clock.
+proc view_insertion {path} {
+    set text [read_file $path]
+    foreach side {min max} {
+        if {![regexp "timing_type : ${side}_clock_tree_path;\\s*cell_rise\\(scalar\\)\\s*.\\s*values\\(\"(\[-0-9.e\]+)\"\\)" \
+                  $text -> value($side)]} {
+            error "$path has no $side clock tree path"
+        }
+    }
+    return [expr {($value(min) + $value(max)) / 2.0}]
+}
+
+if {[info exists partition_master]} {
+    set partition_insts {}
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] getName] eq $partition_master} {
+            lappend partition_insts $inst
+        }
+    }
+    verdict partitions [expr {[llength $partition_insts] > 0}] "[llength $partition_insts] instances of $partition_master"
+    set insertion [view_insertion $partition_lib($corner)]
+    set latencies [::clock_arrival::latencies [::clock_arrival::macros]]
+    foreach clock [lsort [dict keys $latencies]] {
+        set values [lmap {pin corners} [dict get $latencies $clock] {
+            sta::time_sta_ui [lindex [dict values $corners] 0]}]
+        set clock_mean($clock) [mean $values]
+        note [format "%-14s %6d registers, mean %.1f, earliest %.1f, latest %.1f, spread %.1f" $clock \
+                  [llength $values] $clock_mean($clock) [tcl::mathfunc::min {*}$values] \
+                  [tcl::mathfunc::max {*}$values] \
+                  [expr {[tcl::mathfunc::max {*}$values] - [tcl::mathfunc::min {*}$values]}]]
+    }
+    note [format "Partition registers behind the clock pin (view): %.1f" $insertion]
+    foreach inst $partition_insts {
+        set name [$inst getName]
+        set pin [get_pins $name/clk_core]
+        set arrival [clock_arrival $pin]
+        if {$arrival eq "" || ![info exists clock_mean(clk_core)]} {
+            verdict balance-$name 0 "no clk_core arrival at $name/clk_core or at the top's registers"
+            continue
+        }
+        set offset [expr {$arrival + $insertion - $clock_mean(clk_core)}]
+        verdict balance-$name [expr {abs($offset) <= $port_spread_limit}] \
+            [format "clock pin %.1f, registers %.1f, %+.1f ps from the top's clk_core mean, limit %.1f ps" \
+                 $arrival [expr {$arrival + $insertion}] $offset $port_spread_limit]
+    }
+    note ""
+}
 
 # ----------------------------------------------------------------------
 # Registers at the ports
@@ -188,6 +250,18 @@ foreach bterm [$block getBTerms] {
     }
 }
 
+# Each register is measured from the mean of its own clock where there
+# are several.
+set clock_of {}
+set clock_means {}
+dict for {clock pins} [::clock_arrival::latencies [::clock_arrival::macros]] {
+    dict set clock_means $clock [mean [dict values [dict map {pin corners} $pins {
+        sta::time_sta_ui [lindex [dict values $corners] 0]}]]]
+    foreach pin [dict keys $pins] {
+        dict set clock_of [get_full_name $pin] $clock
+    }
+}
+
 set worst 0.0
 set worst_name ""
 set counted 0
@@ -197,7 +271,11 @@ dict for {name arrival} $arrivals {
         continue
     }
     incr counted
-    set off [expr {abs($arrival - $mean)}]
+    set reference $mean
+    if {[dict exists $clock_of $name]} {
+        set reference [dict get $clock_means [dict get $clock_of $name]]
+    }
+    set off [expr {abs($arrival - $reference)}]
     if {$off > $worst} {
         set worst $off
         set worst_name $cell

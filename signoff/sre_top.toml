@@ -86,3 +86,12 @@ scheme = "reset"
 from   = ["rst_core_n", "rst_fabric_n"]
 modes  = ["func"]
 reason = "each reset pin is released through its own synchronizer"
+
+# ----------------------------------------------------------------------
+# Structure
+# ----------------------------------------------------------------------
+
+[[allow]]
+what   = "latch"
+names  = ["scan_lockup_*"]
+reason = "each scan chain passes from its clk_fabric flops to clk_core through one lockup latch, transparent while clk_fabric is low"

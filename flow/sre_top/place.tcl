@@ -107,6 +107,14 @@ foreach tie [list $tie_low $tie_high] {
     repair_tie_fanout -separation 2 [lindex [get_lib_pins */[join $tie /]] 0]
 }
 
+# Setup repair
+# The scan inputs still run straight into the partitions until the chains
+# are stitched, and the stitch replaces those paths, so they are left out
+# of this repair.
+set_false_path -from [get_ports scan_in]
+estimate_parasitics -placement
+repair_timing -setup -setup_margin 10 -repair_tns 100
+
 # Detailed placement
 detailed_placement
 optimize_mirroring

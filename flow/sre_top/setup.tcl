@@ -11,9 +11,10 @@ set partition_views  build/sre_bucket/views
 if {[info exists ::env(PARTITION_VIEWS)]} {
     set partition_views $::env(PARTITION_VIEWS)
 }
-set partition_lef       $partition_views/sre_bucket.lef
-set partition_lib(slow) $partition_views/sre_bucket_slow.lib
-set partition_lib(fast) $partition_views/sre_bucket_fast.lib
+set partition_lef           $partition_views/sre_bucket.lef
+set partition_lib(slow)     $partition_views/sre_bucket_slow.lib
+set partition_lib(fast)     $partition_views/sre_bucket_fast.lib
+set partition_lib(typical)  $partition_views/sre_bucket_typical.lib
 
 proc read_partition_views {} {
     global corners partition_lib

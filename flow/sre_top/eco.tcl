@@ -1,0 +1,88 @@
+# ----------------------------------------------------------------------
+# eco.tcl    Top repair with extracted parasitics
+# ----------------------------------------------------------------------
+
+source [file dirname [info script]]/../common/openroad.tcl
+source [file dirname [info script]]/setup.tcl
+
+open_stage 5_route
+read_partition_views
+set block [ord::get_db_block]
+set ::scan_enable_free 1
+set ::clock_tree_built 1
+read_constraints $sdc_func
+set_routing_layers -signal $signal_layers -clock $clock_layers
+
+# Wire resistance and capacitance for the nets that the repair makes
+source $platform_dir/setRC.tcl
+set_wire_rc -clock -layer M5
+
+# Routed parasitics, one extraction read by each corner
+define_process_corner -ext_model_index 0 rcx
+extract_parasitics -ext_model_file $rcx_rules
+write_spef $build_dir/5_route.spef
+foreach corner $corners {
+    read_spef -corner $corner $build_dir/5_route.spef
+}
+report_timing_stage 5_2_eco_before_slow slow
+report_timing_stage 5_2_eco_before_fast fast
+
+# Cells as routed, to find what the repair changes
+set before {}
+foreach inst [$block getInsts] {
+    dict set before [$inst getName] [[$inst getMaster] getName]
+}
+
+# ----------------------------------------------------------------------
+# Repair
+# ----------------------------------------------------------------------
+
+remove_fillers
+global_route -start_incremental
+
+set setup_margin 5
+set hold_margin  10
+repair_design -slew_margin 10
+repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_margin
+
+# Only new and resized cells move: the rest stay locked where they were
+# routed while the new ones are legalised.
+set locked {}
+set moved 0
+foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] ne "PLACED"} {
+        continue
+    }
+    set name [$inst getName]
+    if {[dict exists $before $name] && [dict get $before $name] eq [[$inst getMaster] getName]} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+    } else {
+        incr moved
+    }
+}
+detailed_placement -max_displacement {1000 200}
+foreach inst $locked {
+    $inst setPlacementStatus PLACED
+}
+puts "ECO: $moved new or resized cells placed"
+
+filler_placement $fill_masters
+global_connect
+check_supply_pins
+global_route -end_incremental -congestion_report_file $report_dir/5_2_eco_congestion.rpt
+
+# Every signal wire is routed again along its guide, as in the partition,
+# where routing only the changed nets beside the old wires crashed the
+# router.
+foreach net [$block getNets] {
+    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+    }
+}
+
+set_thread_count $::env(ROUTE_THREADS)
+detailed_route -output_drc $report_dir/5_2_eco_drc.rpt -verbose 1
+
+save_stage 5_2_eco

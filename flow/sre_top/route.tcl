@@ -1,0 +1,15 @@
+# ----------------------------------------------------------------------
+# route.tcl    Top detailed route
+# ----------------------------------------------------------------------
+
+source [file dirname [info script]]/../common/openroad.tcl
+source [file dirname [info script]]/setup.tcl
+
+open_stage 5_1_global_route
+read_partition_views
+set_routing_layers -signal $signal_layers -clock $clock_layers
+
+set_thread_count $::env(ROUTE_THREADS)
+detailed_route -output_drc $report_dir/5_route_drc.rpt -verbose 1
+
+save_stage 5_route
