@@ -85,11 +85,13 @@ same figures.
 1.2 Status
 ----------
 
-This specification is at RTL-freeze status "not frozen". RTL freeze is
-declared later, together with the south pin order. Every figure in this
-specification is derived from the planned sizes, and none comes from a run.
-Figures from runs are kept with the run records, and those that rest on the
-typical-only SRAM view are estimates.
+The RTL is frozen, and the south pin order with it. The runs of both levels
+through placement, the partition's routing and its sign-off runs called for no
+RTL change. A later change to the RTL or to the pin order needs a reason from
+a report, a review or a failing test, and is recorded with that reason. Every
+figure in this specification is derived from the planned sizes, and none
+comes from a run. Figures from runs are kept with the run records, and those
+that rest on the typical-only SRAM view are estimates.
 
 2. Units
 ========
@@ -665,7 +667,7 @@ that the data of partitions 0 and 1 lies west of the spine and that of
 partitions 2 and 3 east of it, and each partition's 128 bits are registered in
 the south strip before they climb the spine. The south pin order is kept in
 its own table, written by the team in the order of the abutting slice
-pipeline and frozen at RTL freeze.
+pipeline, and is frozen with the RTL (section 1.2).
 
 9. Power
 ========
@@ -895,11 +897,16 @@ change it.
        write returns the written value
      - No event is lost, and software sees its own writes.
 
-The following points remain open.
+   * - The partition's outline of 100 x 81 um is kept after the first scan
+       netlist
+     - The cells, taps and SRAMs filled 50.4% of its core at that netlist,
+       which leaves room for the clock tree and repair below 54%.
+   * - test_mode reaches no logic
+     - Shift needs only scan_en, which is also the clock gates' test enable,
+       and the chains avoid the reset synchronizers, so no test bypass is
+       needed. The port stays for the slice's test controller.
 
-- The outline of the partition is set again from the first scan netlist.
-- The south pin order is written and frozen at RTL freeze.
-- The use of test_mode inside the design is fixed when the scan chains are
-  stitched.
+The following point remains open.
+
 - The figures of section 1.1 are confirmed by the runs, and until then the
   derivations above stand for them.
