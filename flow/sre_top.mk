@@ -24,7 +24,7 @@ TOP_ENV         := BLOCK=sre_top BUILD_DIR=$(TOP_BUILD) PARTITION_VIEWS=$(PARTIT
 
 .PHONY: top top-synth top-synth-early top-scan top-floorplan top-pdn top-place top-image top-check pin-order \
         top-stitch top-clock top-global-route top-route top-eco top-final top-gds top-layout \
-        top-check-scan top-check-clock top-scan-sim
+        top-check-scan top-check-clock top-scan-sim top-scan-sim-fault
 
 top:             top-place top-check top-image
 top-synth:       $(TOP_BUILD)/1_synth.v
@@ -218,5 +218,18 @@ top-scan-sim: $(TOP_SCAN_NETLIST) $(PARTITION_NETLIST) $(SCAN_SIM)/cells.v $(SCA
 	  tests/scan/sre_top_scan_tb.sv $(TOP_SCAN_NETLIST) $(PARTITION_NETLIST) $(SCAN_SIM)/cells.v \
 	  $(SCAN_SIM)/clock_gate.sv $(SCAN_MODELS) > $(TOP_SCAN_SIM)/verilator.log 2>&1 || \
 	  { tail -n 20 $(TOP_SCAN_SIM)/verilator.log; exit 1; }
-	$(TOP_SCAN_SIM)/obj/scan_tb $(TOP_SCAN_LENGTHS) > $(TOP_SCAN_SIM)/scan.log 2>&1; tail -n 18 $(TOP_SCAN_SIM)/scan.log
-	@[ "$$(tail -n 1 $(TOP_SCAN_SIM)/scan.log)" = "BENCH PASS" ]
+	$(TOP_SCAN_SIM)/obj/scan_tb $(TOP_SCAN_LENGTHS) > $(TOP_SCAN_SIM)/scan.log 2>&1; grep -E '^(FIGURE|BENCH|SCAN)' $(TOP_SCAN_SIM)/scan.log
+	@grep -q '^BENCH PASS$$' $(TOP_SCAN_SIM)/scan.log
+
+# The same bench on a copy of the top's netlist whose first scan input is
+# tied low must fail.
+top-scan-sim-fault: $(TOP_SCAN_NETLIST) $(PARTITION_NETLIST) $(SCAN_SIM)/cells.v $(SCAN_SIM)/clock_gate.sv top-check-scan
+	@mkdir -p $(TOP_SCAN_SIM)/fault
+	sed "0,/\.SI([^)]*)/s//.SI(1'b0)/" $(TOP_SCAN_NETLIST) > $(TOP_SCAN_SIM)/fault/netlist.v
+	! cmp -s $(TOP_SCAN_NETLIST) $(TOP_SCAN_SIM)/fault/netlist.v
+	verilator $(SCAN_FLAGS) --top-module sre_top_scan_tb --Mdir $(TOP_SCAN_SIM)/fault/obj -o scan_tb \
+	  tests/scan/sre_top_scan_tb.sv $(TOP_SCAN_SIM)/fault/netlist.v $(PARTITION_NETLIST) $(SCAN_SIM)/cells.v \
+	  $(SCAN_SIM)/clock_gate.sv $(SCAN_MODELS) > $(TOP_SCAN_SIM)/fault/verilator.log 2>&1 || \
+	  { tail -n 20 $(TOP_SCAN_SIM)/fault/verilator.log; exit 1; }
+	$(TOP_SCAN_SIM)/fault/obj/scan_tb $(TOP_SCAN_LENGTHS) > $(TOP_SCAN_SIM)/fault/scan.log 2>&1; true
+	@grep -q "^BENCH FAIL" $(TOP_SCAN_SIM)/fault/scan.log && echo "top-scan-sim-fault: the broken chain fails, as it must"

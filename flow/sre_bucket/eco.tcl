@@ -66,7 +66,7 @@ if {$setup_worst >= 0 && $hold_worst >= $hold_margin / 2.0 && $electrical == 0} 
             }
         }
         set_thread_count $::env(ROUTE_THREADS)
-        detailed_route -output_drc $report_dir/5_2_eco_drc.rpt -verbose 1
+        detailed_route -output_drc $report_dir/5_2_eco_drc.rpt -droute_end_iter 10 -verbose 1
     } else {
         puts "ECO: nothing to repair, routing kept"
     }
@@ -131,6 +131,6 @@ foreach net [$block getNets] {
 }
 
 set_thread_count $::env(ROUTE_THREADS)
-detailed_route -output_drc $report_dir/5_2_eco_drc.rpt -verbose 1
+detailed_route -output_drc $report_dir/5_2_eco_drc.rpt -droute_end_iter 20 -verbose 1
 
 save_stage 5_2_eco
