@@ -101,3 +101,35 @@ did not produce the figure.
      - 0
      - \-
      - \-
+   * - top_02_back_end
+     - placement
+     - +21.9
+     - 0
+     - +28.0
+     - \-
+     - \-
+     - 44,479 (with partitions)
+   * - top_02_back_end
+     - clock tree
+     - -9.2
+     - -9.2
+     - +13.5 (FF)
+     - \-
+     - \-
+     - \-
+   * - top_02_back_end
+     - global route (failed)
+     - \-
+     - \-
+     - \-
+     - 56 edges
+     - \-
+     - \-
+   * - bucket_06_route
+     - detailed route, final
+     - +23.0
+     - 0
+     - +11.2 (FF)
+     - 0
+     - 3
+     - 3,299 (cells and taps)

@@ -7,24 +7,6 @@ source [file dirname [info script]]/setup.tcl
 
 open_stage 5_2_eco
 set block [ord::get_db_block]
-set ::scan_enable_free 1
-set ::clock_tree_built 1
-read_constraints $sdc_func
-
-# Last setup misses after routing
-# Threshold swaps keep each cell's footprint and pins, so the routing
-# stands as it is and only the GDS changes.
-source $platform_dir/setRC.tcl
-define_process_corner -ext_model_index 0 rcx
-extract_parasitics -ext_model_file $rcx_rules
-write_spef $build_dir/5_2_eco.spef
-foreach corner $corners {
-    read_spef -corner $corner $build_dir/5_2_eco.spef
-}
-global_route -start_incremental
-repair_timing -setup -setup_margin 5 -sequence vt_swap -skip_pin_swap -skip_gate_cloning -skip_buffering \
-    -skip_buffer_removal -skip_size_down
-global_route -end_incremental
 
 # Supplies of every cell, fill included
 global_connect
@@ -51,9 +33,12 @@ write_verilog -remove_cells $physical $build_dir/6_final.v
 # ----------------------------------------------------------------------
 
 # The one set of extraction rules serves both corners, and each corner
-# reads the SPEF for itself. Sign-off holds scan enable low in this mode.
-unset ::scan_enable_free
+# reads the SPEF for itself. Extraction drops the router's patches, so it
+# comes after the database and the DEF are written.
+set ::clock_tree_built 1
 read_constraints $sdc_func
+source $platform_dir/setRC.tcl
+define_process_corner -ext_model_index 0 rcx
 extract_parasitics -ext_model_file $rcx_rules
 write_spef $build_dir/6_final.spef
 foreach corner $corners {

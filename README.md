@@ -10,46 +10,51 @@ hardened once and placed four times, and the top `sre_top`.
 
 ![Placed partition sre_bucket](runs/sre_bucket_place.png)
 
-The picture shows the placed partition: the four register files (red) at the
-south ends of their lane columns, each lane's logic in its own colour, and the
-port registers along the east edge. The routed partition is in
+The picture shows the placed partition: the four register files (red) in
+back-to-back pairs at the south ends of their lane columns, each lane's
+registers in its own colour, the M5 strap pairs (yellow) and the port
+registers along the east edge. The routed partition is in
 `runs/sre_bucket_route.png` and the placed top in `runs/sre_top_place.png`.
 
-**The design is not signed off.** The partition is routed, and its first whole
-sign-off run passed 24 checks and missed four by small margins (slack, slew,
-drop and the run record). The top is placed on a 64 um spine with the
-partition's own views, misses the slow corner by 62.1 ps at placement, and has
-not been routed, so flat timing,
-the top's scan chains and its clock tree are not done. Every miss stands in
-`signoff/pending` with its figure.
+**The design is not signed off.** The partition is rebuilt on a floorplan with
+its register files in back-to-back pairs and is routed, and the top is placed,
+its 16 scan chains stitched through the partitions and its clock tree built
+around the partition's views. The top's global route failed with congestion
+where the south strip meets the east partitions. The top is not detail-routed,
+so it has no GDS, no sign-off run and no flat timing yet. Every miss stands in
+`signoff/pending` with its figure. The RTL and the south pin order are
+frozen.
 
 ## Targets and results
 
 Each figure names the run that made it. Figures that rest on the register
-file's typical-only timing view are estimates.
+file's typical-only timing view, or on the partition's views written from its
+global route, are estimates. Runs named build/... were made at the commit
+that adds this table; their records are in runs/.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock, partition, routed, SS | 0.909 ns, slack >= 0 | setup -3.6 ps (1 endpoint), hold -4.4 ps at FF | runs/bucket_04_route.rst |
-| Core clock, top, placed, SS | 0.909 ns | WNS -62.1 ps, hold -8.5 ps at FF (partition's own views, ideal clocks) | runs/top_01_spine.rst |
+| Core clock, partition, SS | 0.909 ns, slack >= 0 | placed +104.3 ps, global route +14.4 ps (fast hold +11.7 ps); routed and extracted +23.0 ps, hold +11.2 ps at FF, no slew miss, 3 router markers | runs/bucket_06_route.rst |
+| Core clock, top, SS | 0.909 ns | placed +21.9 ps; after the clock tree -9.2 ps (1 endpoint), hold +15.5 ps; global route failed with congestion in the south strip beside the east partitions (estimates) | runs/top_02_back_end.rst |
 | Throughput | 1,000 lines / 1,000 cycles | 1,000 | testbench run workload |
 | MBIST, fault-free, all 16 SRAMs | 3,000 cycles | 2,585 | testbench run mbist |
-| Snoop response | 4 cycles | 3 (assertion in every run) | testbench, all runs |
-| Partition cells | 24,000 (estimate) | 22,527 synthesized, 24,712 placed | runs/bucket_04_route.rst |
+| Snoop response | 4 cycles | 3 (assertion in every run; `make target-snoop`) | testbench, all runs |
+| Partition cells | 24,000 (estimate) | 22,531 synthesized | build/sre_bucket/reports/1_synth_stat.txt |
 | Top cells of its own | 16,000 (estimate) | 61,486 synthesized | runs/top_01_spine.rst |
-| Partition utilization | 54% | 54.6% routed | runs/bucket_04_route.rst |
+| Partition utilization | 54% | 51.9% placed; 54.6% routed, 0.6 points over (own check fails) | runs/bucket_05_file_pairs.rst |
 | Top aspect | about 1.4:1 | 1.417 (275.4 x 194.4 um) | runs/top_01_spine.rst |
 | Top channels | 12 um at most | 9.72 um | runs/top_01_spine.rst |
-| SLVT share | 25% per level | partition 0%, top 0% placed | runs/bucket_03_lane_operands.rst, runs/top_01_spine.rst |
-| Static IR drop, partition share | 0.5% | 0.505% (VDD) | runs/bucket_04_route.rst |
-| Static IR drop, top share | 2.5% | not measured | |
-| Functional SRAM paths | 60 ps setup slack | partition placed: +346 ps in, +592 ps out (estimate) | runs/bucket_02_scan_enable.rst |
-| Scan chains | 16 of at most 1,600, within 5% | partition: 4 chains of 781 to 782; top not stitched | runs/bucket_04_route.rst |
+| SLVT share | 25% per level | partition 0% routed, top 0% placed | `make target-slvt` |
+| Static IR drop, partition share | 0.5% | VDD 0.338%, VSS 0.328% routed (was 0.505% at 4.032 um straps) | runs/bucket_06_route.rst |
+| Static IR drop, top share | 2.5% | not measured (top not routed) | |
+| Functional SRAM paths | 60 ps setup slack | +369.6 ps routed (estimate) | `make target-sram-paths` |
+| Scan chains | 16 of at most 1,600, within 5% | 16 chains of 1,502 to 1,503 flops, one lockup latch each; shift simulation passes on the stitched top with the partition's global-route netlist | runs/top_02_back_end.rst |
+| Top clock balance | partition registers with the top's | slow: partitions -19.9 to +29.1 ps from the top's mean, port registers within 28.9 ps; typical: u_bucket1 +35.1 ps (check limit 30 ps) | runs/top_02_back_end.rst |
 | Mutants (top) | 26 of 30, 14 of 20 | 28 of 30, 17 of 20 | CI |
 | Mutants (partition) | 26 of 30, 14 of 20 | 27 of 30, 15 of 20 | CI |
 | Coverage (top) | 90% lines and branches | 100%, 100% | CI |
-| Coverage (partition) | 90% lines and branches | 100%, 100% | runs/bucket_04_route.rst |
-| Flat timing, both levels | setup and hold met | not run | |
+| Coverage (partition) | 90% lines and branches | 100%, 100% | CI |
+| Flat timing, both levels | setup and hold met | not run (top not routed) | |
 
 ## Layout of the repository
 
@@ -75,7 +80,12 @@ and the sign-off command `signoff`. `make model` needs the Debian package
 |---|---|
 | `make sim` | Builds the testbench with Verilator and runs its ten runs |
 | `make` | Partition through synthesis, scan swap, floorplan, power grid and placement |
+| `make BLOCK=sre_bucket layout` | Partition to GDS, abstract and timing views |
 | `make top` | Top through placement |
+| `make top-layout` | Top to GDS with the partition's GDS merged |
+| `make check-scan scan-sim top-check-scan top-scan-sim` | Own scan checks and shift simulations of the final netlists |
+| `make targets-check flat-timing four-state` | Own checks of the targets that `signoff` does not measure |
+| `make handoff` | GDS, LEF, Liberty, netlist, SPEF and SDC of both levels in build/handoff |
 | `make model` | Runs the Murphi models (outside CI) |
 | `make ci` | The continuous-integration checks (the test command) |
 | `make signoff` | Every level to GDS and the whole sign-off (hours, outside CI) |
@@ -106,3 +116,14 @@ mutant runs, and are not yet answered by a test.
   are found with either background.
 - Surviving mutants that change only clock-gate enables, the MBIST settle
   count or a partition's reset release are listed in each CI run's output.
+- The static-drop split script has read only a report made for its fault
+  test, not a sign-off run of either level, and flat timing has run only on
+  the partition alone, on an earlier global-route database.
+- The four-state simulation runs the kit's cell models in zero delay, and
+  the flat timing's port budgets take the mean clock arrival over the
+  partitions' registers as well, unlike the top's own timing.
+- The top's scan shift simulation ran on the stitched top before its clock
+  tree, with the partition's netlist from its global route, not on the final
+  netlists.
+- The top's clock tree root stands far from the clock pin, and the top's
+  clk_core insertion is 569 ps at the slow corner.
