@@ -47,7 +47,18 @@ routing and drc by thousands of markers::
 Both the ECO stage and the final stage extracted parasitics before they
 wrote their databases, which dropped the router's patches. The ECO stage now
 keeps the routed database file when it has nothing to repair, and the final
-stage writes its database, DEF and netlist before it extracts. @RERUN@
+stage writes its database, DEF and netlist before it extracts. Checked again with the patches in
+(build/so/bucket_routing), routing and drc fail only at the router's three
+markers::
+
+    fail shorts: 2 shorts: VSS to net2583 on M4 at 98.592 64.806 um,
+                 VSS to net2525 on M4 at 98.592 66.432 um
+    fail rules/Metal_Spacing/M4: 1, VDD and net2082 at 98.784 65.085 um
+    fail rule/M4.AUX.3: 4 of 'M4 may not bend'
+    fail rule/M4.S.1: 2 of 'Min. vertical spacing between M4 : 24nm'
+
+The three nets run from port registers to ports beside the supply via
+stacks at the east edge, and are the next ECO.
 
 It also failed ir against the stale pending row only. The static drop,
 with every M5 supply pin as a source, is within the partition's 0.5% share::

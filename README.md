@@ -34,7 +34,7 @@ that adds this table; their records are in runs/.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock, partition, SS | 0.909 ns, slack >= 0 | placed +104.3 ps, global route +14.4 ps (fast hold +11.7 ps); routed and extracted +23.0 ps, hold +11.2 ps at FF, no slew miss, 3 router markers | runs/bucket_06_route.rst |
+| Core clock, partition, SS | 0.909 ns, slack >= 0 | placed +104.3 ps, global route +14.4 ps (fast hold +11.7 ps); routed and extracted +23.0 ps, hold +11.2 ps at FF, no slew miss, 3 router markers (2 shorts to VSS, listed) | runs/bucket_06_route.rst |
 | Core clock, top, SS | 0.909 ns | placed +21.9 ps; after the clock tree -9.2 ps (1 endpoint), hold +15.5 ps; global route failed with congestion in the south strip beside the east partitions (estimates) | runs/top_02_back_end.rst |
 | Throughput | 1,000 lines / 1,000 cycles | 1,000 | testbench run workload |
 | MBIST, fault-free, all 16 SRAMs | 3,000 cycles | 2,585 | testbench run mbist |
