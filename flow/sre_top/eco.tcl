@@ -27,6 +27,23 @@ foreach corner $corners {
 report_timing_stage 5_2_eco_before_slow slow
 report_timing_stage 5_2_eco_before_fast fast
 
+# A routed database without misses is kept as it is, since routing every
+# wire again costs most of an hour and changes slack by a few picoseconds.
+# Extraction drops the router's patches, so the database is copied as it
+# was written rather than saved from this session.
+set setup_worst [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene slow] max]]
+set hold_worst  [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene fast] min]]
+set electrical  [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] +
+                       [sta::max_fanout_violation_count]}]
+puts [format "ECO: setup %.1f ps at slow, hold %.1f ps at fast, %d electrical misses" \
+          $setup_worst $hold_worst $electrical]
+if {$setup_worst >= 0 && $hold_worst >= 5 && $electrical == 0} {
+    puts "ECO: no misses, routed database kept"
+    file copy -force $build_dir/5_route.odb $build_dir/5_2_eco.odb
+    file mtime $build_dir/5_2_eco.odb [clock seconds]
+    exit
+}
+
 # Cells as routed, to find what the repair changes
 set before {}
 foreach inst [$block getInsts] {
@@ -83,6 +100,6 @@ foreach net [$block getNets] {
 }
 
 set_thread_count $::env(ROUTE_THREADS)
-detailed_route -output_drc $report_dir/5_2_eco_drc.rpt -verbose 1
+detailed_route -output_drc $report_dir/5_2_eco_drc.rpt -droute_end_iter 20 -verbose 1
 
 save_stage 5_2_eco

@@ -12,20 +12,11 @@ set ::scan_enable_free 1
 set ::clock_tree_built 1
 read_constraints $sdc_func
 
-# Last setup misses after routing
-# Threshold swaps keep each cell's footprint and pins, so the routing
-# stands as it is.
+# The database, DEF and netlist are written before any extraction, which
+# drops the router's patches from the database in memory. Setup misses left
+# after routing are the ECO stage's.
 source $platform_dir/setRC.tcl
 define_process_corner -ext_model_index 0 rcx
-extract_parasitics -ext_model_file $rcx_rules
-write_spef $build_dir/5_2_eco.spef
-foreach corner $corners {
-    read_spef -corner $corner $build_dir/5_2_eco.spef
-}
-global_route -start_incremental
-repair_timing -setup -setup_margin 5 -sequence vt_swap -skip_pin_swap -skip_gate_cloning -skip_buffering \
-    -skip_buffer_removal -skip_size_down
-global_route -end_incremental
 
 # Supplies of every cell, fill included
 global_connect

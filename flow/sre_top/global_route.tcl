@@ -19,9 +19,17 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 # Global route
 # ----------------------------------------------------------------------
 
-# The platform's 25% reduction on every layer; the router stops with an
-# error while any edge overflows.
-set_global_routing_layer_adjustment $signal_layers 0.25
+# The router stops with an error while any edge overflows. With the
+# platform's 25% reduction on every layer, 56 edges overflowed (M2 6, M4 33,
+# M6 16) in one column of the south strip at the east partitions' west
+# edge, where the east half of the return and result buses crosses to the
+# spine: about 600 wires through the strip's 12 um and M6 over the
+# partitions' first rows. M4 to M7 have no cell pins in the top's strip and
+# channels, and the straps' own shapes already block their tracks, so they
+# keep 10%; M2 and M3, which carry the cells' pin access, keep 25%. With
+# that the same placement routed with no overflow (runs/top_03_route.rst).
+set_global_routing_layer_adjustment M2-M3 0.25
+set_global_routing_layer_adjustment M4-M7 0.10
 global_route -congestion_iterations 50 -congestion_report_file $report_dir/5_1_congestion.rpt -verbose
 
 # ----------------------------------------------------------------------

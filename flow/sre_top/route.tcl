@@ -10,6 +10,8 @@ read_partition_views
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
 set_thread_count $::env(ROUTE_THREADS)
-detailed_route -output_drc $report_dir/5_route_drc.rpt -verbose 1
+# Capped at 20 passes, as in the partition: markers that stand after 20
+# passes have not cleared in later ones here, and go to the ECO stage.
+detailed_route -output_drc $report_dir/5_route_drc.rpt -droute_end_iter 20 -verbose 1
 
 save_stage 5_route
