@@ -59,7 +59,7 @@ global_route -start_incremental
 
 set setup_margin 5
 set hold_margin  10
-repair_design -slew_margin 10
+repair_design -slew_margin 10 -max_wire_length 100
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 

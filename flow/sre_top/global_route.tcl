@@ -45,7 +45,12 @@ report_timing_stage 5_1_global_route_before_repair_fast fast
 # that come out longer than their global routes.
 set setup_margin 25
 set hold_margin  20
-repair_design -slew_margin 15
+# Wires longer than 100 um are buffered as well. Without a length limit,
+# the paths from the spine to the east pins kept single wires of 32 to
+# 35 fF into their port buffers (243 ps on scan_out[15], 144 ps on
+# ahb_hrdata[17]), whose slews stayed within the limit, and missed setup by
+# up to 80 ps after repair.
+repair_design -slew_margin 15 -max_wire_length 100
 estimate_parasitics -global_routing
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100
 repair_timing -hold -hold_margin $hold_margin

@@ -1,0 +1,18 @@
+name,figure,value
+sre_bucket,bench_lines_per_kcycle,1000
+sre_bucket,bench_mbist_cycles,2585
+sre_bucket,bench_steady_end_ns,2249
+sre_bucket,bench_steady_start_ns,431
+sre_bucket,cell_area_um2,3259.88
+sre_bucket,core_area_um2,8100.65
+sre_bucket,die_area_um2,8901.26
+sre_bucket,excepted_endpoints,8
+sre_bucket,exceptions,6
+sre_bucket,hold_slack_ns,0.0112
+sre_bucket,max_delays_ns,5.909
+sre_bucket,period_ns,0.909
+sre_bucket,power_mw,55.2867
+sre_bucket,setup_slack_ns,0.02673
+sre_bucket,synth_cells,22527
+sre_bucket,timed_endpoints,13308
+sre_bucket,wire_length_um,136667
