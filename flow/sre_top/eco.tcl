@@ -44,6 +44,51 @@ if {$setup_worst >= 0 && $hold_worst >= 5 && $electrical == 0} {
     exit
 }
 
+# Setup misses alone are first repaired by threshold swaps. A swap keeps
+# the cell's footprint and pins, so the routing stands. The swaps are made
+# on a second copy of the routed database, read from its file, since the
+# copy in this session lost the router's patches to extraction.
+proc eco_slacks {} {
+    return [list [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene slow] max]] \
+                [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene fast] min]]]
+}
+if {$setup_worst < 0 && $hold_worst >= 5 && $electrical == 0} {
+    set masters {}
+    foreach inst [$block getInsts] {
+        dict set masters [$inst getName] [[$inst getMaster] getName]
+    }
+    repair_timing -setup -setup_margin 5 -sequence vt_swap -skip_pin_swap -skip_gate_cloning \
+        -skip_buffering -skip_buffer_removal -skip_size_down
+    set swaps {}
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        set master [[$inst getMaster] getName]
+        if {[dict exists $masters $name] && [dict get $masters $name] ne $master} {
+            lappend swaps [list $name $master]
+        }
+    }
+    lassign [eco_slacks] swap_setup swap_hold
+    puts [format "ECO: %d threshold swaps, setup %.1f ps at slow, hold %.1f ps at fast" \
+              [llength $swaps] $swap_setup $swap_hold]
+    if {$swap_setup >= 0 && $swap_hold >= 0} {
+        set handle [open $report_dir/5_2_eco_swaps.txt w]
+        set copy [odb::dbDatabase_create]
+        odb::read_db $copy $build_dir/5_route.odb
+        set copy_block [[$copy getChip] getBlock]
+        foreach swap $swaps {
+            lassign $swap name master
+            [$copy_block findInst $name] swapMaster [$copy findMaster $master]
+            puts $handle "$name $master"
+        }
+        close $handle
+        report_timing_stage 5_2_eco_swaps_slow slow
+        report_timing_stage 5_2_eco_swaps_fast fast
+        odb::write_db $copy $build_dir/5_2_eco.odb
+        exit
+    }
+    puts "ECO: threshold swaps leave misses, so the design is repaired and routed again"
+}
+
 # Cells as routed, to find what the repair changes
 set before {}
 foreach inst [$block getInsts] {
