@@ -44,7 +44,7 @@ if {$setup_worst >= 0 && $hold_worst >= 5 && $electrical == 0} {
     exit
 }
 
-# Setup misses alone are first repaired by threshold swaps. A swap keeps
+# Setup and slew misses are first repaired by threshold swaps. A swap keeps
 # the cell's footprint and pins, so the routing stands. The swaps are made
 # on a second copy of the routed database, read from its file, since the
 # copy in this session lost the router's patches to extraction.
@@ -52,13 +52,125 @@ proc eco_slacks {} {
     return [list [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene slow] max]] \
                 [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene fast] min]]]
 }
-if {$setup_worst < 0 && $hold_worst >= 5 && $electrical == 0} {
+
+# The next faster threshold flavour of a cell, or "" for the fastest
+proc faster_master {master} {
+    set name [$master getName]
+    foreach {from to} {_ASAP7_75t_R _ASAP7_75t_L _ASAP7_75t_L _ASAP7_75t_SL} {
+        if {[string match *$from $name]} {
+            set faster [[ord::get_db] findMaster [string range $name 0 end-[string length $from]]$to]
+            return [expr {$faster eq "NULL" ? "" : $faster}]
+        }
+    }
+    return ""
+}
+
+# Driver pins with a slew or capacitance miss, from the electrical reports
+# of both corners
+proc electrical_drivers {} {
+    global report_dir block
+    set insts {}
+    foreach corner {slow fast} {
+        set handle [open $report_dir/5_2_eco_before_${corner}_electrical.rpt]
+        while {[gets $handle line] >= 0} {
+            if {[regexp {^(\S+)/(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> name pin]} {
+                set inst [$block findInst $name]
+                if {$inst eq "NULL"} {
+                    error "electrical report names $name, which is not in the database"
+                }
+                lappend insts $inst
+            }
+        }
+        close $handle
+    }
+    return [lsort -unique $insts]
+}
+
+if {$hold_worst >= 0} {
     set masters {}
     foreach inst [$block getInsts] {
         dict set masters [$inst getName] [[$inst getMaster] getName]
     }
-    repair_timing -setup -setup_margin 5 -sequence vt_swap -skip_pin_swap -skip_gate_cloning \
-        -skip_buffering -skip_buffer_removal -skip_size_down
+    set drivers [electrical_drivers]
+    if {[llength $drivers] != $electrical} {
+        puts "ECO: [llength $drivers] drivers read for $electrical electrical misses"
+    }
+    foreach inst $drivers {
+        set faster [faster_master [$inst getMaster]]
+        if {$faster ne ""} {
+            $inst swapMaster $faster
+        }
+    }
+    # Each round takes the worst path to every endpoint that misses setup
+    # at the slow corner and moves each of its cells one flavour faster.
+    # repair_timing's own swap sequence made no step in 15 minutes here
+    # with the extracted parasitics. Swapped cells on paths that then miss
+    # hold at the fast corner go back to their first flavour, and stay
+    # there in later rounds.
+    # A path's pins include its launch clock's tree. Clock cells keep their
+    # flavour, since a faster tree branch moves hold on every path it
+    # clocks: with them swapped, hold at the fast corner fell from +4.8 to
+    # -5.0 ps on paths that had no swapped cell of their own.
+    proc path_cells {ends} {
+        set cells {}
+        foreach end $ends {
+            foreach pin [[$end path] pins] {
+                set iterm [sta::sta_to_db_pin $pin]
+                if {$iterm eq "NULL" || [$iterm getNet] eq "NULL" || ![$iterm isOutputSignal]} {
+                    continue
+                }
+                if {[[$iterm getNet] getSigType] eq "CLOCK" ||
+                    [regexp {^(clkbuf|clkload|clock_)} [[$iterm getInst] getName]]} {
+                    continue
+                }
+                lappend cells [$iterm getInst]
+            }
+        }
+        return [lsort -unique $cells]
+    }
+    set frozen {}
+    for {set pass 1} {$pass <= 3} {incr pass} {
+        for {set round 1} {$round <= 4} {incr round} {
+            set ends [find_timing_paths -scenes slow -path_delay max -group_path_count 200 \
+                          -endpoint_path_count 1 -slack_max 0.0]
+            if {![llength $ends]} {
+                break
+            }
+            set count 0
+            foreach inst [path_cells $ends] {
+                if {[dict exists $frozen [$inst getName]]} {
+                    continue
+                }
+                set faster [faster_master [$inst getMaster]]
+                if {$faster ne ""} {
+                    $inst swapMaster $faster
+                    incr count
+                }
+            }
+            puts [format "ECO: pass %d round %d, %d setup paths, %d cells one flavour faster, setup %.1f ps" \
+                      $pass $round [llength $ends] $count [lindex [eco_slacks] 0]]
+            if {!$count} {
+                break
+            }
+        }
+        set ends [find_timing_paths -scenes fast -path_delay min -group_path_count 200 \
+                      -endpoint_path_count 1 -slack_max 0.0]
+        set count 0
+        foreach inst [path_cells $ends] {
+            set name [$inst getName]
+            if {[dict exists $masters $name] && [dict get $masters $name] ne [[$inst getMaster] getName]} {
+                $inst swapMaster [[ord::get_db] findMaster [dict get $masters $name]]
+                dict set frozen $name 1
+                incr count
+            }
+        }
+        lassign [eco_slacks] pass_setup pass_hold
+        puts [format "ECO: pass %d, %d hold paths, %d cells back, setup %.1f ps, hold %.1f ps" \
+                  $pass [llength $ends] $count $pass_setup $pass_hold]
+        if {!$count || ($pass_setup >= 0 && $pass_hold >= 0)} {
+            break
+        }
+    }
     set swaps {}
     foreach inst [$block getInsts] {
         set name [$inst getName]
@@ -68,9 +180,11 @@ if {$setup_worst < 0 && $hold_worst >= 5 && $electrical == 0} {
         }
     }
     lassign [eco_slacks] swap_setup swap_hold
-    puts [format "ECO: %d threshold swaps, setup %.1f ps at slow, hold %.1f ps at fast" \
-              [llength $swaps] $swap_setup $swap_hold]
-    if {$swap_setup >= 0 && $swap_hold >= 0} {
+    set swap_electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] +
+                               [sta::max_fanout_violation_count]}]
+    puts [format "ECO: %d threshold swaps, setup %.1f ps at slow, hold %.1f ps at fast, %d electrical misses" \
+              [llength $swaps] $swap_setup $swap_hold $swap_electrical]
+    if {$swap_setup >= 0 && $swap_hold >= 0 && $swap_electrical == 0} {
         set handle [open $report_dir/5_2_eco_swaps.txt w]
         set copy [odb::dbDatabase_create]
         odb::read_db $copy $build_dir/5_route.odb
