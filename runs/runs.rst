@@ -133,3 +133,35 @@ did not produce the figure.
      - 0
      - 3
      - 3,299 (cells and taps)
+   * - top_03_route, global route run 1
+     - global route
+     - -80.5
+     - -187.7
+     - +7.6 (FF)
+     - 0
+     - \-
+     - \-
+   * - top_03_route, global route run 2
+     - global route
+     - -30.8
+     - -31.2
+     - +2.1 (FF)
+     - 0
+     - \-
+     - 45,256 (with partitions)
+   * - top_03_route
+     - detailed route, extracted
+     - -43.0
+     - -125.7
+     - +4.8 (FF)
+     - 0
+     - 0
+     - \-
+   * - top_03_route, ECO swaps
+     - final, extracted
+     - +1.0
+     - 0
+     - +4.8 (FF)
+     - 0
+     - 0
+     - \-

@@ -14,16 +14,16 @@ The picture shows the placed partition: the four register files (red) in
 back-to-back pairs at the south ends of their lane columns, each lane's
 registers in its own colour, the M5 strap pairs (yellow) and the port
 registers along the east edge. The routed partition is in
-`runs/sre_bucket_route.png` and the placed top in `runs/sre_top_place.png`.
+`runs/sre_bucket_route.png`, the placed top in `runs/sre_top_place.png` and
+the routed top, with the partitions' GDS merged, in `runs/sre_top_route.png`.
 
-**The design is not signed off.** The partition is rebuilt on a floorplan with
-its register files in back-to-back pairs and is routed, and the top is placed,
-its 16 scan chains stitched through the partitions and its clock tree built
-around the partition's views. The top's global route failed with congestion
-where the south strip meets the east partitions. The top is not detail-routed,
-so it has no GDS, no sign-off run and no flat timing yet. Every miss stands in
-`signoff/pending` with its figure. The RTL and the south pin order are
-frozen.
+**The design is not signed off.** Both levels are routed to GDS. The
+partition's whole sign-off run is OPEN: 25 checks pass, and routing, drc and
+lvs fail only at the router's three markers beside its port registers. The
+top is routed with no router marker, its ECO met setup by threshold swaps,
+and its first whole sign-off run is listed in runs/top_03_route.rst with
+every miss in `signoff/pending`. Flat timing across both levels misses hold
+by 5.4 ps on a port input. The RTL and the south pin order are frozen.
 
 ## Targets and results
 
@@ -35,7 +35,7 @@ that adds this table; their records are in runs/.
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Core clock, partition, SS | 0.909 ns, slack >= 0 | placed +104.3 ps, global route +14.4 ps (fast hold +11.7 ps); routed and extracted +23.0 ps, hold +11.2 ps at FF, no slew miss, 3 router markers (2 shorts to VSS, listed) | runs/bucket_06_route.rst |
-| Core clock, top, SS | 0.909 ns | placed +21.9 ps; after the clock tree -9.2 ps (1 endpoint), hold +15.5 ps; global route failed with congestion in the south strip beside the east partitions (estimates) | runs/top_02_back_end.rst |
+| Core clock, top, SS | 0.909 ns | on the routed partition's views: placed +11.8 ps, clock tree +5.8 ps, global route -30.8 ps after repair; routed and extracted -43.0 ps, +1.0 ps after 34 threshold swaps (hold +4.8 ps at FF); sign-off: setup met in func, hold -1.8 ps (SS) at one port input, shift hold -284 ps on 818 clock-crossing D pins | runs/top_03_route.rst |
 | Throughput | 1,000 lines / 1,000 cycles | 1,000 | testbench run workload |
 | MBIST, fault-free, all 16 SRAMs | 3,000 cycles | 2,585 | testbench run mbist |
 | Snoop response | 4 cycles | 3 (assertion in every run; `make target-snoop`) | testbench, all runs |
@@ -46,15 +46,15 @@ that adds this table; their records are in runs/.
 | Top channels | 12 um at most | 9.72 um | runs/top_01_spine.rst |
 | SLVT share | 25% per level | partition 0% routed, top 0% placed | `make target-slvt` |
 | Static IR drop, partition share | 0.5% | VDD 0.338%, VSS 0.328% routed (was 0.505% at 4.032 um straps) | runs/bucket_06_route.rst |
-| Static IR drop, top share | 2.5% | not measured (top not routed) | |
+| Static IR drop, top share | 2.5% | see runs/top_03_route.rst (sign-off run of the routed top) | runs/top_03_route.rst |
 | Functional SRAM paths | 60 ps setup slack | +369.6 ps routed (estimate) | `make target-sram-paths` |
-| Scan chains | 16 of at most 1,600, within 5% | 16 chains of 1,502 to 1,503 flops, one lockup latch each; shift simulation passes on the stitched top with the partition's global-route netlist | runs/top_02_back_end.rst |
-| Top clock balance | partition registers with the top's | slow: partitions -19.9 to +29.1 ps from the top's mean, port registers within 28.9 ps; typical: u_bucket1 +35.1 ps (check limit 30 ps) | runs/top_02_back_end.rst |
+| Scan chains | 16 of at most 1,600, within 5% | 16 chains of 1,502 to 1,503 flops, one lockup latch each; top scan check passes on the final top | runs/top_03_route.rst |
+| Top clock balance | partition registers with the top's | final top, slow: partitions -31.7 to +8.7 ps from the top's mean (u_bucket0 over the check's 30 ps), port registers up to 48.5 ps (check fails) | runs/top_03_route.rst |
 | Mutants (top) | 26 of 30, 14 of 20 | 28 of 30, 17 of 20 | CI |
 | Mutants (partition) | 26 of 30, 14 of 20 | 27 of 30, 15 of 20 | CI |
 | Coverage (top) | 90% lines and branches | 100%, 100% | CI |
 | Coverage (partition) | 90% lines and branches | 100%, 100% | CI |
-| Flat timing, both levels | setup and hold met | not run (top not routed) | |
+| Flat timing, both levels | setup and hold met | func SS setup +1.4 ps, hold -5.4 ps (ret_data[99] port input); func FF hold -1.4 ps; shift in runs/top_03_route.rst | runs/top_03_route.rst |
 
 ## Layout of the repository
 
@@ -116,14 +116,20 @@ mutant runs, and are not yet answered by a test.
   are found with either background.
 - Surviving mutants that change only clock-gate enables, the MBIST settle
   count or a partition's reset release are listed in each CI run's output.
-- The static-drop split script has read only a report made for its fault
-  test, not a sign-off run of either level, and flat timing has run only on
-  the partition alone, on an earlier global-route database.
+- The static-drop split script has read the partition's sign-off run; the
+  top's share waits for a top drop that passes.
 - The four-state simulation runs the kit's cell models in zero delay, and
   the flat timing's port budgets take the mean clock arrival over the
   partitions' registers as well, unlike the top's own timing.
-- The top's scan shift simulation ran on the stitched top before its clock
-  tree, with the partition's netlist from its global route, not on the final
-  netlists.
-- The top's clock tree root stands far from the clock pin, and the top's
-  clk_core insertion is 569 ps at the slow corner.
+- The top's clk_core insertion is 541.5 ps at the slow corner on the routed
+  top (spread 79.7 ps over its registers), and all four partition buffers
+  hang on one net of the tree, so the south partitions run early.
+- The top's ECO stage repairs setup by threshold swaps only when the swaps
+  meet setup, hold and the electrical limits together; otherwise it repairs
+  and routes every wire again, which takes about 1.5 hours at the top.
+- The partition's ECO cannot reroute single nets: detailed routing started
+  on the routed database after moving three hold buffers left 92 to 125
+  markers spread over the whole partition, not only at the moved cells.
+- The shift-mode cut of hold on the clock-crossing D pins rests on scan
+  enable being high through the whole shift; capture cycles are not a
+  timed mode.
