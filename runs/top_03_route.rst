@@ -187,7 +187,8 @@ Sign-off
 --------
 
 The first whole sign-off run of the top (build/signoff/sre_top, with
---record) took about half an hour before its DRC. Its results, check by
+--record) took 46 minutes and ended SIGNOFF FAIL, on pending rows written
+before the top was routed as much as on misses. Its results, check by
 check:
 
 ============  =====================================================================
@@ -222,6 +223,13 @@ rtl           512 of 10,550 registers miss the comparison with the RTL (135 with
 ir            VSS 27.3% (191 mV) at (273.0, 11.9 um), the strip's east end; VDD
               passes
 clocks        port skew 48.5 ps at SS against 45.5 ps, 43 of 1,259 port registers
+drc           six markers inside u_bucket3 at (175.3 to 175.6, 172.8 to 174.4 um):
+              the partition's three router markers through its mirrored GDS (the
+              deck ran on 112 of the die's 560 windows)
+levels        the partition's whole run is OPEN, not PASS
+mutants,      pass
+goals
+record        17 figures written to runs/signoff.csv
 ============  =====================================================================
 
 In shift, scan enable holds every scan flop on its scan input, so no D pin

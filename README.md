@@ -44,11 +44,11 @@ that adds this table; their records are in runs/.
 | Partition utilization | 54% | 51.9% placed; 54.6% routed, 0.6 points over (own check fails) | runs/bucket_05_file_pairs.rst |
 | Top aspect | about 1.4:1 | 1.417 (275.4 x 194.4 um) | runs/top_01_spine.rst |
 | Top channels | 12 um at most | 9.72 um | runs/top_01_spine.rst |
-| SLVT share | 25% per level | partition 0% routed, top 0% placed | `make target-slvt` |
+| SLVT share | 25% per level | partition 0% routed, top 0.4% final (236 of 67,329 cells, from the ECO's swaps and repair) | `make targets-check`, runs/top_03_route.rst |
 | Static IR drop, partition share | 0.5% | VDD 0.338%, VSS 0.328% routed (was 0.505% at 4.032 um straps) | runs/bucket_06_route.rst |
-| Static IR drop, top share | 2.5% | see runs/top_03_route.rst (sign-off run of the routed top) | runs/top_03_route.rst |
+| Static IR drop, top share | 2.5% | VSS 27.3% (191 mV) at the strip's east end; VDD passes (sign-off run of the routed top) | runs/top_03_route.rst |
 | Functional SRAM paths | 60 ps setup slack | +369.6 ps routed (estimate) | `make target-sram-paths` |
-| Scan chains | 16 of at most 1,600, within 5% | 16 chains of 1,502 to 1,503 flops, one lockup latch each; top scan check passes on the final top | runs/top_03_route.rst |
+| Scan chains | 16 of at most 1,600, within 5% | 16 chains of 1,502 to 1,503 flops, one lockup latch each; top scan check and the shift simulation of the final netlists pass | runs/top_03_route.rst |
 | Top clock balance | partition registers with the top's | final top, slow: partitions -31.7 to +8.7 ps from the top's mean (u_bucket0 over the check's 30 ps), port registers up to 48.5 ps (check fails) | runs/top_03_route.rst |
 | Mutants (top) | 26 of 30, 14 of 20 | 28 of 30, 17 of 20 | CI |
 | Mutants (partition) | 26 of 30, 14 of 20 | 27 of 30, 15 of 20 | CI |
