@@ -68,20 +68,6 @@ set_output_delay {*}$fabric_outside -max 3000 $fabric_out
 set_output_delay {*}$fabric_outside -min 0    $fabric_out
 
 # ----------------------------------------------------------------------
-# Crossings between clk_core and clk_fabric
-# ----------------------------------------------------------------------
-
-# Shift holds scan enable high, so every scan flop takes its scan input and
-# no register's D pin is captured. The functional crossings between the two
-# domains end at D pins: they keep the setup check of one shift period, and
-# have no hold check (with it, 818 of them missed by up to 284 ps, since
-# clk_core's tree is 340 ps longer than clk_fabric's). The chains cross
-# only through each lockup latch into a partition's scan input, a pin of
-# the partition's view rather than a register's, and keep their hold check.
-set_false_path -hold -from [get_clocks clk_fabric] -to [all_registers -data_pins -clock clk_core]
-set_false_path -hold -from [get_clocks clk_core] -to [all_registers -data_pins -clock clk_fabric]
-
-# ----------------------------------------------------------------------
 # Asynchronous inputs
 # ----------------------------------------------------------------------
 

@@ -175,8 +175,8 @@ copies by its path::
 The func hold miss is the port ret_data[99] into its port register, where
 the flat script sets the port's clock at the mean arrival of the top's
 registers (500 ps) and the register's clock arrives at 560.9 ps. The shift
-hold misses are the clock-crossing D pins described below. With the shift
-constraints' cut on them, the shift runs again::
+hold misses are the clock-crossing D pins described below. With a cut of
+hold on them (tried, and withdrawn for now), the shift runs gave::
 
     sre_top    shift slow setup WNS  1376.9 ps  hold WNS    -3.2 ps  TNS     -3.2 ps
     sre_top    shift fast setup WNS  1641.3 ps  hold WNS    -0.2 ps  TNS     -0.2 ps
@@ -233,7 +233,21 @@ record        17 figures written to runs/signoff.csv
 ============  =====================================================================
 
 In shift, scan enable holds every scan flop on its scan input, so no D pin
-is captured, and the functional crossings' D pins need no hold check. The
-shift constraints now cut hold from each clock to the other's register data
-pins; the chains' own crossing, from each lockup latch into a partition's
-scan input, is a pin of the partition's view and keeps its check.
+is captured, and the functional crossings' D pins need no hold check. A cut
+of hold from each clock to the other's register data pins was tried: the
+chains' own crossing, from each lockup latch into a partition's scan input,
+is a pin of the partition's view and kept its check. Flat timing then
+passed shift but for the port input above, and the sign-off's shift hold
+report (build/so/top_shift_sdc2) held that one miss::
+
+    Startpoint: ret_data[99] (input port clocked by clk_core)
+    Endpoint: u_return.port_data[99]$_DFF_P_
+                                       -0.0018   slack (VIOLATED)
+
+With the cut on about 11,500 pins, the sign-off's shift timing step had run
+for 16 minutes and its per-register table grew at 409 bytes a second, about
+85 minutes still to go, where the whole step had taken about 5 minutes
+without it; so the cut was withdrawn for now and the shift
+hold misses stand in the pending list. A cut that names fewer pins, such as
+the synchronizers' first stages and the descriptor's registers, is the
+next try.

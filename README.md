@@ -54,7 +54,7 @@ that adds this table; their records are in runs/.
 | Mutants (partition) | 26 of 30, 14 of 20 | 27 of 30, 15 of 20 | CI |
 | Coverage (top) | 90% lines and branches | 100%, 100% | CI |
 | Coverage (partition) | 90% lines and branches | 100%, 100% | CI |
-| Flat timing, both levels | setup and hold met | func SS setup +1.4 ps, hold -5.4 ps (ret_data[99] port input); func FF hold -1.4 ps; shift in runs/top_03_route.rst | runs/top_03_route.rst |
+| Flat timing, both levels | setup and hold met | func SS setup +1.4 ps, hold -5.4 ps (ret_data[99] port input); func FF hold -1.4 ps; shift hold -284.1 ps (SS) on clock-crossing D pins | runs/top_03_route.rst |
 
 ## Layout of the repository
 
@@ -130,6 +130,7 @@ mutant runs, and are not yet answered by a test.
 - The partition's ECO cannot reroute single nets: detailed routing started
   on the routed database after moving three hold buffers left 92 to 125
   markers spread over the whole partition, not only at the moved cells.
-- The shift-mode cut of hold on the clock-crossing D pins rests on scan
-  enable being high through the whole shift; capture cycles are not a
-  timed mode.
+- Shift mode times the clock-crossing D pins for hold (818 misses of up to
+  284 ps), though no D pin is captured with scan enable high; the cut that
+  removes them kept the sign-off's shift timing running for over an hour
+  where it had taken minutes, and is withdrawn for now. Capture cycles are not a timed mode.
