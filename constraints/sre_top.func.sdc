@@ -75,13 +75,20 @@ set fabric_outside [at_mean_arrival clk_fabric]
 # clk_core interfaces: request, return, snoop, result
 # ----------------------------------------------------------------------
 
+# The implementation flow sets port_hold_margin, so that hold repair leaves
+# the port inputs that many ps beyond its own margin. Sign-off reads 0.
+set input_min 0
+if {[info exists ::port_hold_margin]} {
+    set input_min [expr {-$::port_hold_margin}]
+}
+
 set_input_delay  {*}$core_outside -max 355 [concat $request_in $return_in $result_in]
-set_input_delay  {*}$core_outside -min 0   [concat $request_in $return_in $result_in]
+set_input_delay  {*}$core_outside -min $input_min [concat $request_in $return_in $result_in]
 set_output_delay {*}$core_outside -max 355 [concat $request_out $return_out $result_out]
 set_output_delay {*}$core_outside -min 0   [concat $request_out $return_out $result_out]
 
 set_input_delay  {*}$core_outside -max 400 $snoop_in
-set_input_delay  {*}$core_outside -min 0   $snoop_in
+set_input_delay  {*}$core_outside -min $input_min $snoop_in
 set_output_delay {*}$core_outside -max 400 $snoop_out
 set_output_delay {*}$core_outside -min 0   $snoop_out
 
@@ -123,9 +130,17 @@ if {[info exists ::scan_enable_free] && $::scan_enable_free} {
 # qualifier crosses, so each path is bounded by one clk_core period of
 # wire and logic, and has no hold check.
 set_max_delay 909 -ignore_clock_latency -from [get_clocks clk_fabric] -to [get_clocks clk_core]
-set_false_path -hold -from [get_clocks clk_fabric] -to [get_clocks clk_core]
 set_max_delay 909 -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks clk_fabric]
-set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_fabric]
+
+# In shift one tester clock drives both pins, the trees are balanced to one
+# latency, and the crossings are timed for hold on the same edge. The flow
+# keeps that hold check here, where both clocks also rise together at time
+# 0, so that its hold repair covers the shift crossings too.
+if {!([info exists ::scan_enable_free] && $::scan_enable_free)} {
+    # Functional operation: asynchronous clocks, no hold check
+    set_false_path -hold -from [get_clocks clk_fabric] -to [get_clocks clk_core]
+    set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_fabric]
+}
 
 # ----------------------------------------------------------------------
 # Asynchronous inputs

@@ -37,7 +37,7 @@ from the top.
    * - Top
      - sre_top
      - one
-     - 16,000 of its own
+     - 61,000 of its own (section 11.2)
      - none of its own
 
 The engine therefore has about 112,000 placed cells and 16 SRAMs. The cell
@@ -512,6 +512,47 @@ usual. A start for a busy stream, or for a stream whose bucket range overlaps
 a busy stream, waits in the core without touching the running copy, and
 STATUS.busy is reloaded from the core's busy levels after a fabric reset.
 
+6.3 Clock trees
+---------------
+
+The partition's tree is built by the tree builder from its clock pin, with a
+BUFx16f at the root and BUFx12 buffers below it. Each register file gets a
+buffer of its own, fed at the depth of its lane's flip-flops. The partition's
+slow timing view places its registers 229 ps behind the clock pin, midway
+between its earliest and latest register.
+
+The top's clk_core tree is planned from the east clock pin as follows.
+
+==================  ==========================================================
+Branch              Buffers and sinks
+==================  ==========================================================
+Trunk               One buffer beside the east pin, one at the spine's centre
+                    at the pin's height, 135 um along the channel
+Strip               A tap below the spine's centre, and the tree that the tree
+                    builder grows from it over the port registers of the
+                    south strip
+Spine               A tap beside the spine's centre, and the tree grown from it
+                    over every other clk_core register of the top
+Partitions          One buffer midway between the four partitions' clock pins,
+                    one level with each pair, and one beside each pin
+==================  ==========================================================
+
+The partition branch is symmetric about the spine's centre line and about the
+midpoint of the pins, so its four leaves match by construction. The strip and
+the spine get trees of their own because the port budgets count from the mean
+register arrival, and the port registers lie along the whole 275 um of the
+strip.
+
+The branches are then balanced at the slow corner. A BUFx4 delay buffer at a
+time goes ahead of the first buffer of the earliest branch until the mean
+register latency of the strip, of the spine and of the partitions (pin
+latency plus the view's 229 ps) lie within 10 ps of the latest. The
+clk_fabric tree is delayed at its pin in the same way to the mean of
+clk_core. In shift one tester clock drives both pins, so the crossings
+between the two domains are timed for hold in shift, and a tree 300 ps
+shorter than the other would fail them. The implementation flow therefore
+keeps hold on the crossings in functional mode as well and repairs them there.
+
 7. Partition Ports and Budgets
 ==============================
 
@@ -601,6 +642,13 @@ The estimate fills 51.6% of the 8,100 um2 core, and the remaining 2.4 points
 up to 54% hold the clock tree and repair cells. The outline is set again from
 the first scan netlist.
 
+The outline was set once more from the routed layout of the 300-row core,
+whose cells, taps and register files took 4,423 um2, 54.6% of it. At 54%
+they need 8,191 um2, so the core has 304 rows (100.0 x 82.1 um, 8,209 um2,
+53.9%), and the die is 104.3 x 86.4 um (9,014 um2, within the 9,100 um2 of
+the sign-off limits). A 305th row would move the top's north partitions up
+by one more step of their 2.16 um grid and take the top over its area limit.
+
 The four lanes are columns of 25 um, and each SRAM stands at the south end of
 its column. The SRAMs block M1 to M4, and M5 runs north and south, so no
 layer of the partition crosses an SRAM from east to west. The SRAMs therefore
@@ -615,10 +663,11 @@ the ports begin north of lane 3's SRAM. The partition routes on M1 to M5.
 8.2 Top
 -------
 
-The top is about 275 x 194 um (1.42:1). Its width holds two partitions of
-104.3 um (their die, with their own 2.16 um margin ring) and the 64 um spine,
-and its height holds the 11.9 um south strip, two partitions of 85.3 um and
-the 9.7 um channel between them. The rest is edge margin. The plan's 52 um
+The top is 275.4 x 197.6 um (1.39:1, 54,430 um2). Its width holds two
+partitions of 104.3 um (their die, with their own 2.16 um margin ring) and
+the 64 um spine, and its height holds the 11.9 um south strip, two partitions
+of 86.4 um and the 10.8 um channel between them. The partitions' origins lie
+on a 2.16 um grid in y, where rows and the M2 and M4 tracks repeat. The rest is edge margin. The plan's 52 um
 spine gave a die of 263 x 194 um (1.35:1). The top's own cells, about four
 times the estimate below, took 61.5% of the area the partitions leave free,
 its 4.32 um density bins in the spine averaged 65% with a peak of 81%, and the
@@ -675,9 +724,16 @@ pipeline, and is frozen with the RTL (section 1.2).
 The partition's grid is M1 and M2 rails with M5 strap pairs every 3.312 um,
 which are also its supply pins, and the SRAMs' M4 supply pins are strapped by
 M5. The rails end at each SRAM's keep-out, so the straps are set so that no
-rail end lies more than 1 um from a strap. The top adds M6
+rail end lies more than 1 um from a strap. The two strap pairs within 4 um of
+the partition's east edge have no via stack to the rails north of lane 3's
+SRAM, where the port registers and the port pins' M4 routes fill the rows.
+Those rails are fed by the next pair, 7 um from the edge. The top adds M6
 and M7 straps over everything, and M8 and M9 straps fed from the slice's grid
-at the points listed in its configuration.
+at the points listed in its configuration. The top's rails are fed by M5
+strap pairs every 4.32 um, which stop 0.54 um from each partition, half the
+cells' keep-out, so that the last rail below a partition also gets its via
+stack. Every rail of the top's own rows therefore has a strap of each net
+within 4.32 um, in the strip and the channel as in the spine.
 
 The static IR drop limit is 3% per rail in total, with 5 mW per SRAM. The
 drops of the two levels add, so the limit is shared as 0.5% for the partition
@@ -783,9 +839,16 @@ Address generator counters                         400
 =================================================  =====
 
 These groups come to about 9,240 flops, and the drain and merge, the MBIST
-controller, the crossings and the status take the rest. The size check of the
-sign-off limits allows up to 1.5 times 48,000 cells for the partition and
-1.5 times 32,000 for the top, well above these estimates.
+controller, the crossings and the status take the rest.
+
+The first synthesis of the top gave about 61,000 cells of its own, with
+11,530 flip-flops, against the first estimate of 16,000. The return buffer,
+the result register, the tracker and the descriptors alone hold about 11,000
+flip-flops, and each scan flop comes with its share of the multiplexers,
+comparators and enables around it, which the first estimate did not count.
+The planned size of the top is therefore 61,000 cells. The sign-off limits
+set each level's cell ceiling at twice its planned size, 48,000 for the
+partition and 122,000 for the top.
 
 The lane count is the package constant sre_pkg::LANES. It may lie from 2 to
 4, and it is set once after the first synthesis to the value that comes

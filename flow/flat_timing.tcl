@@ -159,6 +159,14 @@ if {[llength $partial]} {
 set ::clock_tree_built 1
 source $sdc
 
+# The port loads that the constraints set take effect once the nets at the
+# ports are annotated again.
+if {$design eq "sre_top"} {
+    read_spef $::env(TOP_SPEF)
+} else {
+    read_spef $::env(PARTITION_SPEF)
+}
+
 set setup_wns [sta::time_sta_ui [sta::worst_slack_cmd max]]
 set setup_tns [sta::time_sta_ui [sta::total_negative_slack_cmd max]]
 set hold_wns  [sta::time_sta_ui [sta::worst_slack_cmd min]]

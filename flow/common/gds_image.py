@@ -27,6 +27,7 @@ view = lay.LayoutView()
 view.set_config("background-color", "#ffffff")
 view.set_config("grid-visible", "false")
 view.set_config("text-visible", "false")
+view.set_config("ghost-cells-visible", "false")
 handle = view.show_layout(layout, False)
 view.max_hier()
 view.clear_layers()
@@ -55,5 +56,5 @@ view.insert_layer(view.end_layers(), node)
 
 view.zoom_fit()
 box = top.bbox()
-width = 1400
+width = 900
 view.save_image(png_path, width, round(width * box.height() / box.width()))

@@ -120,6 +120,7 @@ foreach entry $register_files {
     puts [format "%s clocked by %s from %s" [$inst getName] [$buffer getName] [$parent getName]]
 }
 
+pad_port_cells
 detailed_placement
 
 # ----------------------------------------------------------------------
@@ -140,6 +141,7 @@ set setup_margin 10
 set hold_margin  15
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100
 repair_timing -hold -hold_margin $hold_margin
+pad_port_cells
 detailed_placement
 optimize_mirroring
 check_placement -verbose

@@ -106,6 +106,7 @@ foreach inst [$block getInsts] {
         incr moved
     }
 }
+pad_port_cells
 detailed_placement
 foreach inst $locked {
     $inst setPlacementStatus PLACED

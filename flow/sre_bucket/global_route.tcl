@@ -44,6 +44,7 @@ repair_timing -hold -hold_margin $hold_margin
 
 # Moved and new cells are legalised and their nets routed again
 global_route -start_incremental
+pad_port_cells
 detailed_placement
 global_route -end_incremental -congestion_report_file $report_dir/5_1_congestion_repair.rpt
 check_placement -verbose

@@ -32,6 +32,46 @@ add_pdn_connect -grid sram -layers {M4 M5}
 
 pdngen
 
+# Port band
+# Via stacks from the straps in the band down to the rails go, with their
+# M3 and M4 landings, north of lane 3's file and its keep-out.
+set block [ord::get_db_block]
+set unit [$block getDbUnitsPerMicron]
+set band_x [expr {[[$block getCoreArea] xMax] - round($port_band * $unit)}]
+set band_y [expr {[[$block getCoreArea] yMin] + [[[ord::get_db] findMaster $sram_master] getHeight] +
+                  round($sram_halo * $unit)}]
+foreach name {VDD VSS} {
+    set straps {}
+    set vias {}
+    foreach swire [[$block findNet $name] getSWires] {
+        foreach box [$swire getWires] {
+            if {[$box xMin] < $band_x} {
+                continue
+            }
+            if {![$box isVia] && [[$box getTechLayer] getName] eq "M5"} {
+                lappend straps [list [$box xMin] [$box xMax]]
+            } elseif {[$box yMin] >= $band_y && ([$box isVia] || [[$box getTechLayer] getName] in {M3 M4})} {
+                lappend vias $box
+            }
+        }
+    }
+    if {![llength $straps]} {
+        error "no $name strap in the port band"
+    }
+    set removed 0
+    foreach box $vias {
+        foreach strap $straps {
+            set x [expr {([$box xMin] + [$box xMax]) / 2}]
+            if {$x >= [lindex $strap 0] && $x <= [lindex $strap 1]} {
+                odb::dbSBox_destroy $box
+                incr removed
+                break
+            }
+        }
+    }
+    puts "Port band: $removed $name via and landing shapes removed under [llength $straps] straps"
+}
+
 # Checks
 foreach net {VDD VSS} {
     check_power_grid -net $net -error_file $report_dir/3_pdn_$net.rpt

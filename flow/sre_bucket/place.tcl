@@ -33,6 +33,7 @@ foreach tie [list $tie_low $tie_high] {
 }
 
 # Detailed placement
+pad_port_cells
 detailed_placement
 optimize_mirroring
 check_placement -verbose

@@ -89,6 +89,7 @@ set_dont_touch [get_nets scan_en]
 buffer_ports -inputs -outputs -buffer_cell $port_buffer
 unset_dont_touch [get_nets scan_en]
 
+pad_port_cells
 detailed_placement
 optimize_mirroring
 check_placement -verbose

@@ -10,15 +10,15 @@
 # a common multiple of the row height and the M4 pitch, so register file
 # pins at the core's south edge fall on M4 tracks.
 #
-# Sizing from the first scan netlist: 2,909 um2 of cells, 50 um2 of taps
-# and 1,124 um2 of register files are 4,083 um2, 50.4% of this core. 54%
-# would be 280 rows. The core keeps 300 rows, so the clock tree, hold
-# repair and later timing repair have about 3.5 points before the 54%
-# target on the final layout.
+# Sizing from the routed layout of the 300-row core: 4,423 um2 of cells,
+# taps and register files filled 54.6% of it. At 54% they need 8,191 um2 of
+# core, and 304 rows give 8,209 um2 (53.9%). With the 2.16 um margin the
+# die is 104.3 x 86.4 um (9,014 um2). A 305th row would take the top's
+# north partitions up by one more step of their 2.16 um grid.
 set site_width   0.054
 set lane_count   4
 set lane_sites   463
-set core_rows    300
+set core_rows    304
 set core_margin  2.16
 
 set lane_width   [expr {$lane_sites * $site_width}]
@@ -59,6 +59,14 @@ set strap_space  0.072
 set strap_pitch  3.312
 set strap_offset 0.384
 
+# Port band
+# The east strap pairs lie 0.3 and 3.6 um inside the core's edge, where the
+# port registers and their hold buffers fill the rows. Their via stacks
+# down to the rails blocked M3 and M4 there, and three routes stayed
+# shorted to them. North of lane 3's file the straps in this band keep no
+# via to the rails, which are fed from the next pair 7 um in.
+set port_band 4.0
+
 # ----------------------------------------------------------------------
 # Routing and placement
 # ----------------------------------------------------------------------
@@ -74,3 +82,25 @@ set place_density 0.65
 
 set sdc_func  constraints/sre_bucket.func.sdc
 set sdc_shift constraints/sre_bucket.shift.sdc
+
+# ----------------------------------------------------------------------
+# Port registers
+# ----------------------------------------------------------------------
+
+# Cells on the port nets (not clock, reset or test fanout) keep one site
+# free on either side in every legalisation, so that the rows beside the
+# pins never fill and the port routes have room to reach M4.
+proc pad_port_cells {} {
+    set count 0
+    foreach bterm [[ord::get_db_block] getBTerms] {
+        set net [$bterm getNet]
+        if {$net eq "NULL" || [llength [$net getITerms]] > 2} {
+            continue
+        }
+        foreach iterm [$net getITerms] {
+            dpl::set_padding_inst [$iterm getInst] 1 1
+            incr count
+        }
+    }
+    puts "Port cells padded: $count"
+}

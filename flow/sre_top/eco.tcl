@@ -24,6 +24,14 @@ write_spef $build_dir/5_route.spef
 foreach corner $corners {
     read_spef -corner $corner $build_dir/5_route.spef
 }
+
+# The port delays count from the mean clock arrival with the routed
+# parasitics, as in sign-off. The loads that the constraints set take
+# effect once the parasitics are read again.
+read_constraints $sdc_func
+foreach corner $corners {
+    read_spef -corner $corner $build_dir/5_route.spef
+}
 report_timing_stage 5_2_eco_before_slow slow
 report_timing_stage 5_2_eco_before_fast fast
 
@@ -32,12 +40,16 @@ report_timing_stage 5_2_eco_before_fast fast
 # Extraction drops the router's patches, so the database is copied as it
 # was written rather than saved from this session.
 set setup_worst [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene slow] max]]
-set hold_worst  [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene fast] min]]
+set hold_worst  [sta::time_sta_ui [expr {min([sta::worst_slack_scene [sta::find_scene slow] min],
+                                               [sta::worst_slack_scene [sta::find_scene fast] min])}]]
 set electrical  [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] +
                        [sta::max_fanout_violation_count]}]
-puts [format "ECO: setup %.1f ps at slow, hold %.1f ps at fast, %d electrical misses" \
+puts [format "ECO: setup %.1f ps at slow, hold %.1f ps at slow and fast, %d electrical misses" \
           $setup_worst $hold_worst $electrical]
-if {$setup_worst >= 0 && $hold_worst >= 5 && $electrical == 0} {
+# Setup aims at 10 ps of slack at the slow corner, so that sign-off's own
+# extraction and reference pins leave the design met.
+set setup_target 10.0
+if {$setup_worst >= $setup_target && $hold_worst >= 5 && $electrical == 0} {
     puts "ECO: no misses, routed database kept"
     file copy -force $build_dir/5_route.odb $build_dir/5_2_eco.odb
     file mtime $build_dir/5_2_eco.odb [clock seconds]
@@ -50,7 +62,8 @@ if {$setup_worst >= 0 && $hold_worst >= 5 && $electrical == 0} {
 # copy in this session lost the router's patches to extraction.
 proc eco_slacks {} {
     return [list [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene slow] max]] \
-                [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene fast] min]]]
+                [sta::time_sta_ui [expr {min([sta::worst_slack_scene [sta::find_scene slow] min],
+                                             [sta::worst_slack_scene [sta::find_scene fast] min])}]]]
 }
 
 # The next faster threshold flavour of a cell, or "" for the fastest
@@ -132,7 +145,7 @@ if {$hold_worst >= 0} {
     for {set pass 1} {$pass <= 3} {incr pass} {
         for {set round 1} {$round <= 4} {incr round} {
             set ends [find_timing_paths -scenes slow -path_delay max -group_path_count 200 \
-                          -endpoint_path_count 1 -slack_max 0.0]
+                          -endpoint_path_count 1 -slack_max $setup_target]
             if {![llength $ends]} {
                 break
             }
@@ -153,7 +166,7 @@ if {$hold_worst >= 0} {
                 break
             }
         }
-        set ends [find_timing_paths -scenes fast -path_delay min -group_path_count 200 \
+        set ends [find_timing_paths -scenes {slow fast} -path_delay min -group_path_count 200 \
                       -endpoint_path_count 1 -slack_max 0.0]
         set count 0
         foreach inst [path_cells $ends] {
@@ -167,7 +180,7 @@ if {$hold_worst >= 0} {
         lassign [eco_slacks] pass_setup pass_hold
         puts [format "ECO: pass %d, %d hold paths, %d cells back, setup %.1f ps, hold %.1f ps" \
                   $pass [llength $ends] $count $pass_setup $pass_hold]
-        if {!$count || ($pass_setup >= 0 && $pass_hold >= 0)} {
+        if {!$count || ($pass_setup >= $setup_target && $pass_hold >= 0)} {
             break
         }
     }
@@ -182,7 +195,7 @@ if {$hold_worst >= 0} {
     lassign [eco_slacks] swap_setup swap_hold
     set swap_electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] +
                                [sta::max_fanout_violation_count]}]
-    puts [format "ECO: %d threshold swaps, setup %.1f ps at slow, hold %.1f ps at fast, %d electrical misses" \
+    puts [format "ECO: %d threshold swaps, setup %.1f ps at slow, hold %.1f ps at slow and fast, %d electrical misses" \
               [llength $swaps] $swap_setup $swap_hold $swap_electrical]
     if {$swap_setup >= 0 && $swap_hold >= 0 && $swap_electrical == 0} {
         set handle [open $report_dir/5_2_eco_swaps.txt w]

@@ -44,11 +44,17 @@ write_verilog -remove_cells $physical $build_dir/6_final.v
 
 # Each corner gets its own copy of the SPEF from the one set of extraction
 # rules. Sign-off holds scan enable low in this mode.
-unset ::scan_enable_free
-read_constraints $sdc_func
+# The constraints are read once the parasitics are, so that the port
+# delays count from the routed tree's mean arrival, and the parasitics are
+# read again for the loads that the constraints set.
 extract_parasitics -ext_model_file $rcx_rules
 foreach corner $corners {
     write_spef $build_dir/6_final_$corner.spef
+    read_spef -corner $corner $build_dir/6_final_$corner.spef
+}
+unset ::scan_enable_free
+read_constraints $sdc_func
+foreach corner $corners {
     read_spef -corner $corner $build_dir/6_final_$corner.spef
 }
 report_timing_stage 6_final_slow slow

@@ -8,6 +8,9 @@ source [file dirname [info script]]/setup.tcl
 open_stage 5_clock
 read_partition_views
 set ::scan_enable_free 1
+# Port inputs keep 10 ps of hold beyond the repair's margin, for the
+# difference between this stage's port clock reference and sign-off's.
+set ::port_hold_margin 10
 set ::clock_tree_built 1
 read_constraints $sdc_func
 

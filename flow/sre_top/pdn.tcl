@@ -43,7 +43,7 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch [list $cut_pitch(M8) $cut_
 
 # The M6 straps drop onto the partitions' M5 supply pins wherever they cross.
 define_pdn_grid -name partition -macro -cells $partition_master -voltage_domains CORE \
-    -halo [lrepeat 4 $partition_halo]
+    -halo [lrepeat 4 $grid_halo]
 add_pdn_connect -grid partition -layers {M5 M6}
 
 pdngen

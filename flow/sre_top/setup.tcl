@@ -151,6 +151,12 @@ set strap_table {
     M9  1.600  1.000  21.600  5.400
 }
 
+# The core grid stops half a keep-out from each partition. Stopped at the
+# keep-out's edge, the M5 straps ended below the last rail under the south
+# partitions, whose VSS rail then ran 106 um from the spine to the strip's
+# east end with no strap (27% static drop there).
+set grid_halo 0.540
+
 # Via arrays between wide straps
 # V6 and V8 cuts need wider spacing than pdngen's default arrays give.
 set cut_pitch(M6) 0.078
