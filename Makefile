@@ -242,10 +242,12 @@ define scan_run
 	$(2)/obj/scan_tb $(SCAN_LENGTHS) > $(2)/scan.log 2>&1; tail -n 8 $(2)/scan.log
 endef
 
+# Verilator's own report lines after $finish begin with a dash and are
+# skipped.
 scan-sim: $(SCAN_NETLIST) $(SCAN_SIM)/cells.v $(SCAN_SIM)/clock_gate.sv check-scan
 	@mkdir -p $(SCAN_SIM)/final
 	$(call scan_run,$(SCAN_NETLIST),$(SCAN_SIM)/final)
-	@[ "$$(tail -n 1 $(SCAN_SIM)/final/scan.log)" = "BENCH PASS" ]
+	@[ "$$(grep -v '^- ' $(SCAN_SIM)/final/scan.log | tail -n 1)" = "BENCH PASS" ]
 
 # The same bench on a copy of the netlist whose first scan input is tied
 # low must fail.

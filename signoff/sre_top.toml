@@ -77,15 +77,60 @@ hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]
 reason = "scan flops are swapped in and stitched after synthesis"
 
+[[inserted]]
+hold   = { "u_bucket*/scan_in*" = 0 }
+reason = "the stitch feeds each partition scan input from its top chain's lockup latch, and the partition takes it only while scan_en is high, so the chains are left to the shift simulation of both final netlists"
+
 # ----------------------------------------------------------------------
 # Crossings
 # ----------------------------------------------------------------------
+
+# Partition reset pins
+[[crossing]]
+scheme = "other"
+from   = ["rst_core_n"]
+to     = ["u_bucket*.rst_core_n"]
+modes  = ["func"]
+reason = "each partition takes the raw core reset pin and releases it through its own sre_reset_sync (u_reset_sync), which the partition's own crossings check passes as a reset chain"
 
 [[crossing]]
 scheme = "reset"
 from   = ["rst_core_n", "rst_fabric_n"]
 modes  = ["func"]
 reason = "each reset pin is released through its own synchronizer"
+
+# Handshake levels and event toggles
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_regs.start_request", "u_regs.mbist_request"]
+reason = "four-phase request levels into the sre_sync flops of u_cdc on clk_core, one bit for each handshake, so no two bits must arrive together"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_agen.start_acknowledge_core", "u_agen.busy", "u_agen.done_toggle",
+          "u_mbist.mbist_acknowledge_core", "u_mbist.mbist_done_toggle", "u_mbist.mbist_refused_toggle"]
+reason = "acknowledge and busy levels and done and refused toggles into the sre_sync flops of u_cdc on clk_fabric, one bit for each stream or for the MBIST, with events taken from the edges of the synchronized levels"
+
+# Quasi-static data
+[[crossing]]
+scheme = "qualified"
+from   = ["u_regs.descriptor"]
+to     = ["u_agen.active", "u_agen.staged_base", "u_agen.staged_keys"]
+reason = "u_regs drops descriptor writes from the START write to the acknowledge, so the descriptor is held while start_request crosses, and u_agen loads it only while the synchronized request is high (assertion descriptor_held_in_start in tb/sre_cdc_checks.sv)"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_mbist.mbist_fail_core"]
+to     = ["u_cdc.mbist_result"]
+reason = "the fail vector changes only at the edge that flips mbist_done_toggle and is held until the next run, and u_cdc loads it on the synchronized toggle's edge (assertion fail_vector_held_in_done in tb/sre_cdc_checks.sv)"
+
+# Scan lockup latches
+[[crossing]]
+scheme = "other"
+from   = ["scan_lockup_*"]
+to     = ["u_bucket*.scan_in"]
+modes  = ["func"]
+reason = "each partition scan input reaches only the SI pin of the first scan flop of its chain, whose SE is scan_en, and func holds scan_en at 0"
 
 # ----------------------------------------------------------------------
 # Structure
@@ -95,3 +140,24 @@ reason = "each reset pin is released through its own synchronizer"
 what   = "latch"
 names  = ["scan_lockup_*"]
 reason = "each scan chain passes from its clk_fabric flops to clk_core through one lockup latch, transparent while clk_fabric is low"
+
+[[allow]]
+what   = "constant_output"
+names  = ["req_addr[0]", "req_addr[1]", "req_addr[2]", "req_addr[3]", "req_addr[4]", "req_addr[5]",
+          "res_addr[0]", "res_addr[1]", "res_addr[2]", "res_addr[3]", "res_addr[4]", "res_addr[5]"]
+reason = "request and result addresses name whole 64-byte lines, so bits 5:0 are always 0"
+
+[[allow]]
+what   = "unread_input"
+names  = ["ahb_hburst", "ahb_hprot", "ahb_hmastlock"]
+reason = "the register port ignores burst type, protection and lock, as the interface specifies"
+
+[[allow]]
+what   = "unread_input"
+names  = ["ahb_htrans[0]"]
+reason = "a transfer is taken on ahb_htrans[1] alone: NONSEQ and SEQ are taken alike, and IDLE and BUSY both get the zero-wait OKAY"
+
+[[allow]]
+what   = "unread_input"
+names  = ["snp_addr[0]", "snp_addr[1]", "snp_addr[2]", "snp_addr[3]", "snp_addr[4]", "snp_addr[5]"]
+reason = "a snoop is matched on its line address, snp_addr[39:6]"

@@ -51,6 +51,9 @@ package sre_ahb_pkg;
 
     bit                poll_phase;
     longint            poll_address;
+    int                poll_reads;
+    bit [31:0]         poll_before;
+    bit [31:0]         pair_reads [$];
 
     function new(virtual sre_ahb_if bus_handle, string run_name);
       bus                = bus_handle;
@@ -173,10 +176,13 @@ package sre_ahb_pkg;
     function void clear_poll();
       poll_phase   = 1'b0;
       poll_address = 0;
+      poll_reads   = 0;
+      poll_before  = 0;
     endfunction
 
     // Back-to-back reads until a bit is set; found is the core cycle of the
-    // address phase that saw it
+    // address phase that saw it, poll_before the data of the read in the
+    // cycle before and poll_reads the number of reads
     task poll(input bit [11:0] target, input bit [31:0] mask, input longint limit,
               output longint found, output bit [31:0] value);
       longint start;
@@ -189,8 +195,12 @@ package sre_ahb_pkg;
         if (ready() === 1'b1) begin
           if (bus.hresp !== 1'b0)
             fail($sformatf("AHB: ERROR while polling 0x%03h", target));
-          if (poll_phase && (bus.hrdata & mask) != 0)
-            break;
+          if (poll_phase) begin
+            poll_reads++;
+            if ((bus.hrdata & mask) != 0)
+              break;
+            poll_before = bus.hrdata;
+          end
           poll_phase   = 1'b1;
           poll_address = bus.core_cycle;
         end
@@ -316,6 +326,62 @@ package sre_ahb_pkg;
       bus.bus_wait <= 1'b0;
       bus.hwdata   <= data;
       @(posedge bus.clk_fabric);
+    endtask
+
+    // A write and, in the transfer directly after it, a read of the same register
+    task write_read(input bit [11:0] target, input bit [31:0] data, output bit [31:0] rdata);
+      @(posedge bus.clk_fabric);
+      address(1'b1, target, 3'd2);
+      @(posedge bus.clk_fabric);
+      while (ready() !== 1'b1)
+        @(posedge bus.clk_fabric);
+      address(1'b0, target, 3'd2);
+      bus.hwdata <= data;
+      @(posedge bus.clk_fabric);
+      write_effect_cycle = bus.core_cycle;
+      if (bus.hreadyout !== 1'b1 || bus.hresp !== 1'b0)
+        fail($sformatf("AHB write of 0x%08h to 0x%03h directly before a read did not complete with OKAY", data, target));
+      noise();
+      bus.hwdata <= 32'(random64());
+      @(posedge bus.clk_fabric);
+      if (bus.hreadyout !== 1'b1 || bus.hresp !== 1'b0)
+        fail($sformatf("AHB read of 0x%03h directly after its write did not complete with OKAY", target));
+      rdata = bus.hrdata;
+    endtask
+
+    // Pairs of a write and, directly after it, a read, in every other cycle
+    // until a read has a bit of mask set. The write still in flight then
+    // gets write data 0. Each read's data is kept in pair_reads.
+    task write_read_pairs(bit [11:0] write_target, bit [31:0] data, bit [11:0] read_target, bit [31:0] mask,
+                          int limit);
+      pair_reads.delete();
+      @(posedge bus.clk_fabric);
+      address(1'b1, write_target, 3'd2);
+      @(posedge bus.clk_fabric);
+      if (ready() !== 1'b1)
+        fail("AHB: register port busy before the write and read pairs");
+      address(1'b0, read_target, 3'd2);
+      bus.hwdata <= data;
+      forever begin
+        @(posedge bus.clk_fabric);
+        if (bus.hreadyout !== 1'b1 || bus.hresp !== 1'b0)
+          fail($sformatf("AHB write of 0x%03h in a write and read pair did not complete with OKAY", write_target));
+        address(1'b1, write_target, 3'd2);
+        @(posedge bus.clk_fabric);
+        if (bus.hreadyout !== 1'b1 || bus.hresp !== 1'b0)
+          fail($sformatf("AHB read of 0x%03h in a write and read pair did not complete with OKAY", read_target));
+        pair_reads.push_back(bus.hrdata);
+        if ((bus.hrdata & mask) != 0 || pair_reads.size() >= limit)
+          break;
+        address(1'b0, read_target, 3'd2);
+        bus.hwdata <= data;
+      end
+      noise();
+      bus.hwdata <= 32'd0;
+      @(posedge bus.clk_fabric);
+      if (bus.hreadyout !== 1'b1 || bus.hresp !== 1'b0)
+        fail($sformatf("AHB write of 0x%03h after the last pair did not complete with OKAY", write_target));
+      bus.hwdata <= 32'(random64());
     endtask
 
     // Two writes and two reads of the same registers, back to back

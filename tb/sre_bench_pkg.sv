@@ -7,6 +7,13 @@ package sre_bench_pkg;
   import sre_ahb_pkg::*;
   import sre_slice_pkg::*;
 
+  // A fault-free MBIST run of this design takes 2,581 core cycles from the
+  // MBIST_CTRL write to the done toggle: 2 in the request's synchronizer,
+  // 3 to check and clear, the 2,560 March cycles and a fixed wait of 16 for
+  // the fail bits. The toggle shows in EVENT at the fourth clk_fabric edge,
+  // which is 4 or 5 core cycles later, depending on phase.
+  localparam longint MBIST_CYCLES = 2581 + 4;
+
   class sre_bench;
 
     virtual sre_core_if core;
@@ -23,6 +30,9 @@ package sre_bench_pkg;
     int                 sweep_dropped;
     int                 region_count;
     int                 result_areas;
+    longint             mbist_shortest;
+    longint             mbist_longest;
+    int                 mbist_runs;
 
     function new(virtual sre_core_if core_handle, virtual sre_ahb_if fabric_handle, sre_slice slice_handle,
                  sre_ahb_master ahb_handle, string name, real period);
@@ -49,6 +59,12 @@ package sre_bench_pkg;
       starts_cancelled = 0;
     endfunction
 
+    function void clear_mbist_times();
+      mbist_shortest = 0;
+      mbist_longest  = 0;
+      mbist_runs     = 0;
+    endfunction
+
     function void clear_sweep_counts();
       sweep_runs    = 0;
       sweep_streams = 0;
@@ -65,11 +81,22 @@ package sre_bench_pkg;
       core.rst_core_n = 1'b1;
     endtask
 
+    // Core reset pulse, with STATUS read in every fabric cycle until the
+    // fabric shows it
+    task pulse_core_reset(real width);
+      core.rst_core_n = 1'b0;
+      fork
+        begin
+          #(width);
+          release_core();
+        end
+        check_core_reset_rise();
+      join
+    endtask
+
     // Mid-run core reset, then wait for the fresh credits and the status
     task core_reset(real width);
-      core.rst_core_n = 1'b0;
-      #(width);
-      release_core();
+      pulse_core_reset(width);
       wait_credits(60);
       ahb.wait_value(STATUS, 32'h200, 32'h0, 200, "STATUS.core_reset after a core reset");
     endtask
@@ -102,21 +129,40 @@ package sre_bench_pkg;
       ahb.check(EVENT, 32'h0, 32'hffff_ffff, "EVENT after reset");
     endtask
 
-    // STATUS.core_reset rises in the cycle that clears busy and pending
-    task wait_core_reset_seen();
+    // STATUS.core_reset rises in the cycle that clears busy, pending and
+    // mbist_busy, so the read in the cycle before still shows what was active.
+    // Callers reset the core while a stream or an MBIST run is active.
+    task check_core_reset_rise();
+      longint    found;
       bit [31:0] status;
-      longint    start;
-      start = slice.cycle;
-      forever begin
-        ahb.read(STATUS, status);
-        if (status[9]) begin
-          if (status[7:0] != 0)
-            fail($sformatf("STATUS 0x%08h: core_reset set while busy or pending is still set", status));
-          return;
-        end
-        if (slice.cycle - start > 40)
-          fail($sformatf("STATUS.core_reset not set 40 core cycles after rst_core_n fell (STATUS 0x%08h)", status));
+      ahb.poll(STATUS, 32'h200, 40, found, status);
+      if (ahb.poll_reads < 2)
+        fail($sformatf("STATUS 0x%08h: core_reset already set at the first read after rst_core_n fell", status));
+      if (status[8:0] != 0)
+        fail($sformatf("STATUS 0x%08h in the cycle in which core_reset rose: busy, pending or mbist_busy still set",
+                       status));
+      if (ahb.poll_before[8:0] == 0)
+        fail($sformatf("STATUS 0x%08h in the cycle before core_reset rose: busy, pending and mbist_busy already clear",
+                       ahb.poll_before));
+    endtask
+
+    // START written while STATUS.core_reset falls, each write followed
+    // directly by a STATUS read. A write is ignored exactly while the read
+    // behind it shows core_reset, so pending[s] must show the opposite.
+    task start_as_core_reset_falls(int s);
+      bit [31:0] status;
+      ahb.write_read_pairs(stream_register(s, START), 32'd1, STATUS, 32'(1) << (4 + s), 40);
+      foreach (ahb.pair_reads[i]) begin
+        status = ahb.pair_reads[i];
+        if (status[4 + s] == status[9])
+          fail($sformatf("STATUS 0x%08h in the transfer directly after START of stream %0d, pair %0d: pending must be %b",
+                         status, s, i, !status[9]));
       end
+      if (ahb.pair_reads[0][9] != 1'b1)
+        fail($sformatf("STATUS 0x%08h: core_reset already clear at the first START after the release", ahb.pair_reads[0]));
+      if (ahb.pair_reads[ahb.pair_reads.size() - 1][4 + s] != 1'b1)
+        fail($sformatf("no START of stream %0d taken in %0d writes after STATUS.core_reset fell", s,
+                       ahb.pair_reads.size()));
     endtask
 
     task wait_core(int cycles);
@@ -822,21 +868,24 @@ package sre_bench_pkg;
       for (int s = 0; s < 3; s++)
         ahb.start_stream(s);
 
-      // Stream 3 is programmed but started only while STATUS.core_reset is 1,
-      // so no job expects it and any request for it fails
+      // Stream 3 is programmed, and its START while STATUS.core_reset is 1
+      // must be ignored. Its job is added only after the release, when the
+      // first START that the fabric takes starts it.
       d[3] = make_stream(OP_ADD, 4'd0, 7'd60, 4, 1, 64);
       ahb.program_stream(3, d[3]);
       while (slice.requests_new < 150)
         @(posedge core.clk_core);
       #(0.37);
       core.rst_core_n = 1'b0;
-      wait_core_reset_seen();
+      check_core_reset_rise();
       ahb.start_stream(3);
       ahb.write(MBIST_CTRL, 32'd1);
       #(3.0);
       release_core();
+      job[3] = slice.add_job(3, d[3], -1, 0);
+      start_as_core_reset_falls(3);
+      wait_done_event(3, job[3], 2000);
       wait_credits(60);
-      ahb.wait_value(STATUS, 32'h200, 32'h0, 200, "STATUS.core_reset after a core reset");
       ahb.check(EVENT, 32'h0000_0070, 32'hffff_ffff, "EVENT.aborted after a core reset in mid-traffic");
       ahb.check(stream_register(0, BASE_LO), d[0].base[31:0], 32'hffff_ffff, "BASE_LO after a core reset");
       ahb.check(stream_register(2, OPERATION), {17'd0, d[2].bucket_base, d[2].format, 2'd0, d[2].op}, 32'hffff_ffff,
@@ -876,19 +925,23 @@ package sre_bench_pkg;
       slice.result_mode = READY_ALWAYS;
       settle("after a core reset during a drain");
 
-      // Core reset at each point of a start handshake
+      // Core reset at each point of a start handshake, with stream 2 started
+      // each time as STATUS.core_reset falls
       slice.ready_mode  = READY_ALWAYS;
       slice.latency_min = 10;
       slice.latency_max = 10;
       for (int delay = 0; delay < 24; delay++) begin
+        d[2] = make_stream(OP_ADD, 4'd0, 7'd64, 3, 1, 64);
+        ahb.program_stream(2, d[2]);
         d[1] = make_stream(OP_ADD, 4'd0, 7'd1, 8, 1, 64);
         prepare(1, d[1], -1, job[1]);
         ahb.start_stream(1);
         wait_core(delay);
         #(0.13 * (delay % 7));
-        core.rst_core_n = 1'b0;
-        #(5.5);
-        release_core();
+        pulse_core_reset(5.5);
+        job[2] = slice.add_job(2, d[2], -1, 0);
+        start_as_core_reset_falls(2);
+        wait_done_event(2, job[2], 2000);
         wait_credits(60);
         ahb.wait_value(STATUS, 32'h200, 32'h0, 200, "STATUS.core_reset after a core reset");
         wait_core(40);
@@ -1004,16 +1057,30 @@ package sre_bench_pkg;
     // Run: mbist
     // ----------------------------------------------------------------------
 
+    function void check_mbist_cycles(longint cycles);
+      if (cycles < MBIST_CYCLES || cycles > MBIST_CYCLES + 1)
+        fail($sformatf("MBIST run of %0d core cycles, expected %0d or %0d", cycles, MBIST_CYCLES, MBIST_CYCLES + 1));
+      if (mbist_shortest == 0 || cycles < mbist_shortest)
+        mbist_shortest = cycles;
+      if (cycles > mbist_longest)
+        mbist_longest = cycles;
+    endfunction
+
     task run_mbist(output longint cycles, output bit [31:0] result);
       longint    start;
       longint    found;
       bit [31:0] value;
+
+      // Start phase against clk_core, varied run by run and not by the seed
+      mbist_runs++;
+      ahb.cycles(mbist_runs % 8);
       ahb.write(MBIST_CTRL, 32'd1);
       start = ahb.write_effect_cycle;
       ahb.check(STATUS, 32'h100, 32'h100, "STATUS.mbist_busy after the MBIST request");
       ahb.check(MBIST_RESULT, 32'h0, 32'hffff_ffff, "MBIST_RESULT not cleared by the MBIST request");
       ahb.poll(EVENT, 32'h100, 4000, found, value);
       cycles = found - start;
+      check_mbist_cycles(cycles);
       ahb.read(MBIST_RESULT, result);
       ahb.check(STATUS, 32'h0, 32'h100, "STATUS.mbist_busy after MBIST done");
       ahb.write(EVENT, 32'h100);
@@ -1039,8 +1106,7 @@ package sre_bench_pkg;
         fail($sformatf("EVENT 0x%08h at the end of MBIST, expected mbist_done only", value));
       cycles = found - effect;
       $display("FIGURE mbist_cycles %0d", cycles);
-      if (cycles < 2560)
-        fail($sformatf("MBIST done after %0d core cycles, fewer than the 2,560 of its March test", cycles));
+      check_mbist_cycles(cycles);
       ahb.check(MBIST_RESULT, 32'h0, 32'hffff_ffff, "MBIST_RESULT of a fault-free run");
       ahb.check(STATUS, 32'h0, 32'hfff, "STATUS after MBIST");
       if (fabric.irq !== 1'b1)
@@ -1177,6 +1243,20 @@ package sre_bench_pkg;
                        sre_sram_fault_pkg::fault_address, sre_sram_fault_pkg::fault_bit, sram, 32'd1 << sram));
     endfunction
 
+    function void set_neighbourhood_fault(bit [15:0] instances, int unsigned address);
+      sre_sram_fault_pkg::fault_on      = 1'b1;
+      sre_sram_fault_pkg::fault_kind    = sre_sram_fault_pkg::NEIGHBOURHOOD;
+      sre_sram_fault_pkg::fault_set     = instances;
+      sre_sram_fault_pkg::fault_address = address;
+      sre_sram_fault_pkg::fault_bit     = random_range(1, 62);
+    endfunction
+
+    function void check_neighbourhood_result(bit [31:0] result);
+      if (result != {16'd0, sre_sram_fault_pkg::fault_set})
+        fail($sformatf("MBIST_RESULT 0x%04h for a neighbourhood fault at word %0d bit %0d of SRAMs 0x%04h", result,
+                       sre_sram_fault_pkg::fault_address, sre_sram_fault_pkg::fault_bit, sre_sram_fault_pkg::fault_set));
+    endfunction
+
     task test_mbist_fault();
       longint    cycles;
       bit [31:0] result;
@@ -1184,6 +1264,8 @@ package sre_bench_pkg;
       bit [31:0] value;
       stream_t   d;
       int        job;
+
+      clear_mbist_times();
 
       // A stuck bit in each SRAM, reported in exactly its own bit
       for (int sram = 0; sram < 15; sram++) begin
@@ -1200,6 +1282,22 @@ package sre_bench_pkg;
       sre_sram_fault_pkg::fault_bit      = random_below(63);
       run_mbist(cycles, result);
       check_fault_result(result, int'(sre_sram_fault_pkg::fault_instance));
+
+      // Neighbourhood faults, which only the checkerboard background finds.
+      // Only the last March element finds them, so at word 126 the failing
+      // read is the last but one of the run.
+      set_neighbourhood_fault(16'hffff, 126);
+      run_mbist(cycles, result);
+      check_neighbourhood_result(result);
+      set_neighbourhood_fault(16'(random64()), random_range(1, 125));
+      run_mbist(cycles, result);
+      check_neighbourhood_result(result);
+
+      // The runs above start at several phases and must show both lengths,
+      // so that a run one cycle longer or shorter leaves the window
+      $display("mbist_fault: runs of %0d to %0d core cycles", mbist_shortest, mbist_longest);
+      if (mbist_shortest != MBIST_CYCLES || mbist_longest != MBIST_CYCLES + 1)
+        fail("the MBIST runs did not reach both lengths that the done toggle's crossing allows");
 
       // The last stuck bit, in a run that continues through a fabric reset
       set_stuck_fault(15);
@@ -1230,6 +1328,14 @@ package sre_bench_pkg;
     // ----------------------------------------------------------------------
     // Run: ahb
     // ----------------------------------------------------------------------
+
+    task check_write_read(bit [11:0] target, bit [31:0] data, bit [31:0] expected, string what);
+      bit [31:0] seen;
+      ahb.write_read(target, data, seen);
+      if (seen !== expected)
+        fail($sformatf("%s: read of 0x%03h directly after a write of 0x%08h returned 0x%08h, expected 0x%08h", what,
+                       target, data, seen, expected));
+    endtask
 
     task test_ahb();
       bit [31:0] masks [10] = '{32'hffff_ffff, 32'h0000_00ff, 32'hffff_ffff, 32'hffff_ffff, 32'hffff_ffff,
@@ -1317,6 +1423,21 @@ package sre_bench_pkg;
       ahb.back_to_back(IRQ_ENABLE, 32'h0000_02aa, stream_register(0, STRIDE0), 32'h1234_5678);
       ahb.write(IRQ_ENABLE, 32'h0);
 
+      // A read in the transfer directly after a write to the same register
+      data = 32'(random64());
+      check_write_read(IRQ_ENABLE, data, data & 32'h3ff, "IRQ_ENABLE");
+      for (int s = 0; s < 4; s++)
+        for (int r = 0; r < 9; r++) begin
+          data = 32'(random64());
+          check_write_read(stream_register(s, 12'(4 * r)), data, data & masks[r],
+                           $sformatf("stream %0d register %0d", s, r));
+        end
+      check_write_read(ID, 32'h0, ID_VALUE, "ID");
+      check_write_read(STATUS, 32'hffff_ffff, 32'h0, "STATUS");
+      check_write_read(MBIST_CTRL, 32'h0, 32'h0, "MBIST_CTRL");
+      check_write_read(stream_register(1, START), 32'h0, 32'h0, "START");
+      ahb.write(IRQ_ENABLE, 32'h0);
+
       // Done events, W1C and the interrupt
       for (int s = 0; s < 4; s++) begin
         d = make_stream((s % 2) != 0 ? OP_MAX : OP_ADD, 4'(s), 7'(8 * s), 0, 1, 64);
@@ -1333,8 +1454,7 @@ package sre_bench_pkg;
       if (fabric.irq !== 1'b1)
         fail("ahb_irq not raised one cycle after enabling a set event");
       ahb.write(EVENT, 32'h0);
-      ahb.write(EVENT, 32'h3);
-      ahb.check(EVENT, 32'hc, 32'hffff_ffff, "EVENT after W1C of done[1:0]");
+      check_write_read(EVENT, 32'h3, 32'hc, "EVENT after W1C of done[1:0]");
       if (fabric.irq !== 1'b1)
         fail("ahb_irq dropped while its event is still set");
       ahb.write(EVENT, 32'h4);

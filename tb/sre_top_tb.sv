@@ -81,6 +81,7 @@ module sre_top_tb;
   // each process copies first and then waits on its event control.
   initial forever begin
     rst_core_n = u_core.rst_core_n;
+    sre_sram_fault_pkg::core_reset_low = (u_core.rst_core_n !== 1'b1);
     req_ready  = u_core.req_ready;
     ret_valid  = u_core.ret_valid;
     ret_tag    = u_core.ret_tag;
@@ -167,6 +168,33 @@ module sre_top_tb;
       fail($sformatf("watchdog: run not finished after %0d core cycles", watchdog));
 
   // ----------------------------------------------------------------------
+  // Register-file clocks during a core reset
+  // ----------------------------------------------------------------------
+
+  // Clock gates are enabled while the core reset is asserted, so every
+  // register file sees its clock at each core edge with the pin low. The
+  // first edge may fall before the gate opens.
+  int reset_edges = 0;
+  int slow_file   = -1;
+
+  always @(posedge clk_core) begin
+    if (rst_core_n !== 1'b1)
+      reset_edges++;
+    else if (reset_edges > 0) begin
+      slow_file = -1;
+      for (int i = 15; i >= 0; i--)
+        if (sre_sram_fault_pkg::reset_ticks[i] + 1 < reset_edges)
+          slow_file = i;
+      if (slow_file >= 0)
+        fail($sformatf("register file %0d clocked %0d times in a core reset of %0d edges", slow_file,
+                       sre_sram_fault_pkg::reset_ticks[slow_file], reset_edges));
+      for (int i = 0; i < 16; i++)
+        sre_sram_fault_pkg::reset_ticks[i] = 0;
+      reset_edges = 0;
+    end
+  end
+
+  // ----------------------------------------------------------------------
   // Register port during and after a fabric reset
   // ----------------------------------------------------------------------
 
@@ -216,6 +244,7 @@ module sre_top_tb;
       default:        fail("unknown run");
     endcase
 
+    sre_sram_fault_pkg::clock_check = 1'b1;
     slice = new(u_core);
     ahb   = new(u_ahb, test);
     bench = new(u_core, u_ahb, slice, ahb, test, fabric_period);

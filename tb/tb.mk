@@ -18,7 +18,8 @@ TB_FILES   := tb/models/sre_sram_fault_pkg.sv \
               tb/sre_ahb_pkg.sv \
               tb/sre_slice_pkg.sv \
               tb/sre_bench_pkg.sv \
-              tb/sre_top_tb.sv
+              tb/sre_top_tb.sv \
+              tb/sre_cdc_checks.sv
 
 # The kit's Verilog for its clock gate is built on primitives that Verilator
 # does not read, so local runs use a behavioural cell with the same pins.
