@@ -270,3 +270,55 @@ the floorplan, so they are recorded with their fixes in the same form.
        space that its lane shares with one neighbour (the specification,
        section 8.1).
      - run bucket_05_file_pairs and the partition floorplan check
+   * - C1
+     - The top's clock tree fed all four partition clock buffers from one
+       net of the tree. The south partitions' shorter wires put their
+       registers up to 35 ps ahead of the top's mean at the slow corner,
+       over the top clock check's 30 ps, and the port registers reached
+       48.5 ps from their mean against 45.5 ps.
+     - high
+     - A planned tree: trunk to the spine's centre, taps of their own for the
+       strip and the spine, and a symmetric buffer tree to the four
+       partition pins, each branch delayed to the latest at SS; clk_fabric
+       delayed to clk_core's mean (the specification, section 6.3).
+     - top clock check and the sign-off's clocks check on the routed top
+   * - C2
+     - The M5 straps of the top's rows stopped at the partitions' keep-out,
+       below the last VSS rail under the south partitions. That rail ran
+       106 um from the spine to the strip's east end without a strap, and
+       the static drop there was 27.3% on VSS.
+     - high
+     - The core grid stops half a keep-out from each partition, so every
+       rail of the top's rows has a strap of each net within 4.32 um
+       (the specification, section 9).
+     - the sign-off's ir check on the routed top and the IR split check
+   * - C3
+     - The flow timed the port inputs against a reference pin chosen before
+       the tree was balanced and before routing, and read ret_data[99] at
+       +4.8 ps hold where sign-off read -1.8 ps.
+     - medium
+     - The port reference is chosen again once the tree is balanced and, in
+       the ECO and final stages, once the routed parasitics are read; hold
+       repair leaves the port inputs 10 ps beyond its own margin.
+     - the sign-off's slack check and flat timing of both levels
+   * - C4
+     - The partition's router left three markers on the via stacks of the
+       strap pair 3.6 um inside its east edge, where the port routes cross
+       full rows, and the 20-pass limit kept them in place of a fix.
+     - high
+     - The inner strap pair of the port band has no via stacks north of lane
+       3's register file, the edge pair keeps them, and the port cells keep
+       a free site on either side (the specification, section 9).
+     - runs bucket_07_outline and the partition's routing, drc, lvs and ir
+       checks
+   * - C5
+     - The top's RTL comparison failed on 512 registers and 103 partition
+       inputs. The partitions' scan inputs are driven by the chains' lockup
+       latches in the final netlist and by the scan ports in the RTL, and
+       the comparison's names for synthesis's merged array words hid them.
+     - medium
+     - The partitions' scan inputs are listed as inserted, held at 0, and
+       left to the shift simulation of both final netlists. No RTL fault was
+       found.
+     - the sign-off's rtl and equiv checks and the top's scan shift
+       simulation

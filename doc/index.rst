@@ -10,4 +10,5 @@ slice, built in ASAP7 for 1.1 GHz.
 
    spec
    interface
+   integration
    design_review

@@ -775,7 +775,7 @@ it refuses it. EVENT.mbist_refused is then set, STATUS.mbist_busy falls, no
 test runs and MBIST_RESULT stays 0. A run in progress can only meet a new
 request after a fabric reset, and it completes as usual.
 
-Otherwise the core runs the March test of the specification, section 10, on
+Otherwise the core runs the March test of the specification, section 10.2, on
 all 16 SRAMs in parallel. Starts that arrive during the run wait until it ends
 (section 9). At the end, the fabric loads MBIST_RESULT with the fail vector,
 sets EVENT.mbist_done and clears STATUS.mbist_busy, all in one cycle. Bit
@@ -783,6 +783,27 @@ sets EVENT.mbist_done and clears STATUS.mbist_busy, all in one cycle. Bit
 p returned a value other than the expected one during the run. That SRAM
 holds the buckets of element 4p + l of every line. The fail bits stay as they
 are until the next MBIST request.
+
+A run that is not refused takes a fixed time, with or without faults. The
+core ends it at the 2,581st clk_core edge after the clk_fabric edge at which
+the MBIST_CTRL write takes effect. The cycles are listed below.
+
+=======================================================  ======
+Step                                                     Cycles
+=======================================================  ======
+Request through the core's synchronizer                  2
+Request taken, streams checked, clear of fail bits sent  3
+March test, two backgrounds                              2,560
+Fixed wait for the fail bits of the last reads           16
+=======================================================  ======
+
+The end then crosses to the fabric, and EVENT.mbist_done is 1 from the fourth
+clk_fabric edge after it, which comes 4 or 5 clk_core edges later depending on
+the phase of the two clocks. EVENT.mbist_done is therefore first 1 at a
+clk_fabric edge 2,585 or 2,586 clk_core cycles after the write takes effect,
+counted as in section 13. These counts hold when each synchronizer takes its
+input at the first edge after it changes, and one that resolves a metastable
+input late adds one cycle of its own clock.
 
 The SRAM contents are not defined after a run. This is not visible, because
 every stream initializes its buckets before it uses them.

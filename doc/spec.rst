@@ -781,10 +781,14 @@ One background takes 10 x 128 = 1,280 cycles. The backgrounds are solid
 (b = 0) and a checkerboard that alternates by address (0x5555_5555_5555_5555
 at even addresses and 0xAAAA_AAAA_AAAA_AAAA at odd ones). The two take
 2 x 10 x 128 = 2,560 cycles. Of the 3,000-cycle limit this leaves 440 cycles
-for the latency, which is the request's crossing (one clk_fabric cycle and up
-to three clk_core cycles), the broadcast and collar pipeline (under ten
-cycles) and the return of the done toggle (up to four clk_fabric cycles, about
-six clk_core cycles).
+for the latency, of which a run uses 25 or 26. The request spends 2 cycles in
+its synchronizer and 3 more while the controller takes it, checks for busy
+streams and clears the fail bits. After the last March cycle the controller
+waits a fixed FAIL_LATENCY of 16 cycles before it flips the done toggle. The
+wait covers its own broadcast and fail registers and up to 14 cycles in the
+partition, and the RTL's path from the last read command to the capture of
+its fail bit takes 8 of the 16. The toggle reaches EVENT at the fourth
+clk_fabric edge, 4 or 5 clk_core cycles later.
 
 The collar compares every read with the expected word and keeps a sticky fail
 bit per SRAM until the next run. The controller broadcasts its commands
@@ -864,7 +868,8 @@ The testbench sre_top_tb is self-checking and is written from the interface
 specification, independently of the RTL. Its runs are selected by the plusarg
 +test=NAME and are listed below. Together they take under 40 seconds, and
 each has a watchdog. Every run also asserts that each snoop is answered
-within 4 cycles.
+within 4 cycles, and carries the clock checks of the register-file model and
+the crossing assertions described after the table.
 
 .. list-table::
    :header-rows: 1
@@ -887,27 +892,68 @@ within 4 cycles.
      - One-line and straggler streams, result back-pressure, overlapping
        bucket ranges held, start of a busy stream held
    * - core_reset
-     - Core reset in mid-traffic, access in the first live cycle, core reset
-       during a start handshake
+     - 27 core resets: in mid-traffic, during a drain, at 24 points of a
+       start handshake and during MBIST, with an access in the first live
+       cycle. STATUS is read in every clk_fabric cycle until core_reset
+       rises. In that read busy, pending and mbist_busy must be 0, and the
+       read before must still show the active stream or run. After 25 of the
+       releases, START writes and STATUS reads alternate until a start is
+       taken. Each read must show pending[s] exactly when core_reset reads 0,
+       and the start taken must run to its done event.
    * - fabric_reset
      - Fabric reset at each phase of a start handshake, including the late
        window, and in mid-stream with the busy reload
    * - mbist
-     - Fault-free run with FIGURE mbist_cycles, refusal while streams run,
-       start held while MBIST runs
+     - Fault-free run with FIGURE mbist_cycles, held to the exact run time
+       of the interface specification, section 10, refusal while streams
+       run, start held while MBIST runs, MBIST requests next to a fabric
+       reset
    * - mbist_fault
-     - A stuck-at fault in each of the 16 SRAMs, reported per instance, and a
-       coupling fault between neighbouring words
+     - A stuck-at fault in each of the 16 SRAMs, reported per instance, a
+       coupling fault between neighbouring words, and neighbourhood faults in
+       all 16 SRAMs at word 126 and in a random set at a random word, for
+       which MBIST_RESULT must equal the set. Each timed run starts after 0
+       to 7 idle clk_fabric cycles in turn and must take one of the two
+       exact run times, and both must occur. A final run continues through
+       a fabric reset.
    * - ahb
-     - Register map, reset values, ERROR responses, W1C and the interrupt
+     - Register map, reset values, ERROR responses, W1C and the interrupt. A
+       read in the transfer directly after a write to the same register, for
+       IRQ_ENABLE, the nine descriptor registers of each stream, ID, STATUS,
+       MBIST_CTRL, START and a W1C write to EVENT
 
 The testbench's model of the register file has the LEF's pins. For a read of
 a word that is written on the same edge it returns the old word inverted, so
 that a missing bypass shows as a wrong result. Its fault settings inject a
-stuck-at bit or a coupling fault into one chosen instance. Beside the
-testbench, the Murphi models of section 4.1, a four-state reset simulation, a
-scan shift simulation through every chain and flat timing across both levels
-complete the checks.
+stuck-at bit or a coupling fault into one chosen instance, or a neighbourhood
+fault into any set of instances. A neighbourhood fault inverts one cell on a
+read while its four neighbours (the same bit of the words above and below and
+the bits beside it in its own word) all hold its complement. Only the last
+March element of the checkerboard background creates that pattern, and at
+word 126 the failing read is the last but one of the run, so the test also
+covers the controller's wait for the fail bits.
+
+The model also checks the gated clock of its lane. More than 24 edges in a
+row without a read or a write, outside a core reset, fail the run, because the
+gate has then stayed open on an idle lane. The longest idle stretch of a
+working lane is 20 edges, in the wait at the end of an MBIST run. While
+rst_core_n is low the testbench requires the opposite. Every register file
+must see its clock at each clk_core edge, except the first, because clock
+gates are enabled during reset (section 6).
+
+The module sre_cdc_checks is bound into sre_cdc and holds two assertions on
+the data that crosses quasi-statically (section 6.1). descriptor_held_in_start
+requires that a stream's descriptor does not change at a clk_fabric edge
+while its start request is high. fail_vector_held_in_done requires that the
+MBIST fail vector does not change at a clk_core edge while its done toggle is
+in flight, from the flip until the fabric's edge detector holds the new
+level. Edges taken in a fabric reset, and in a core reset respectively, are
+not checked, because each reset clears the data and its qualifier together
+and the start is then cancelled or the done edge masked.
+
+Beside the testbench, the Murphi models of section 4.1, a four-state reset
+simulation, a scan shift simulation through every chain and flat timing
+across both levels complete the checks.
 
 13. Decisions and Open Points
 =============================

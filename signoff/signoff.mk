@@ -33,33 +33,155 @@ ci-early: ci-flow
 # Whole sign-off (hours; outside CI)
 # ----------------------------------------------------------------------
 
-signoff: signoff-bucket signoff-top
+# Every step runs, and the target fails at the end if any step failed.
+signoff:
+	$(MAKE) -k signoff-bucket signoff-top
 
 signoff-bucket:
-	$(MAKE) BLOCK=sre_bucket layout check CHECK_DB=build/sre_bucket/6_final.odb check-scan check-clock scan-sim scan-sim-fault
-	$(SIGNOFF) signoff/sre_bucket.toml -j $(SIGNOFF_CORES) --out build/signoff/sre_bucket
+	$(MAKE) BLOCK=sre_bucket layout
+	@status=0; \
+	$(MAKE) -k BLOCK=sre_bucket check CHECK_DB=build/sre_bucket/6_final.odb check-scan check-clock \
+	    scan-sim scan-sim-fault || status=1; \
+	$(SIGNOFF) signoff/sre_bucket.toml --record -j $(SIGNOFF_CORES) --out build/signoff/sre_bucket || status=1; \
+	exit $$status
 
-signoff-top: signoff-bucket
-	$(MAKE) top-final
-	$(SIGNOFF) signoff/sre_top.toml -j $(SIGNOFF_CORES) --out build/signoff/sre_top
+# The top's stitch reads the partition's chain report, and the target checks
+# read both levels' sign-off runs.
+signoff-top:
+	$(MAKE) BLOCK=sre_bucket layout check-scan
+	$(MAKE) top-layout
+	@status=0; \
+	$(MAKE) -k top-check-scan top-scan-sim top-scan-sim-fault top-check-clock || status=1; \
+	$(SIGNOFF) signoff/sre_top.toml --record -j $(SIGNOFF_CORES) --out build/signoff/sre_top || status=1; \
+	$(MAKE) -k targets-check flat-timing four-state || status=1; \
+	exit $$status
 
 # ----------------------------------------------------------------------
 # Hand-off views
 # ----------------------------------------------------------------------
 
-# GDS, abstract, Liberty by corner, netlist, SPEF and constraints of each
-# level, copied from the final builds into one folder for integration.
-HANDOFF := build/handoff
+# GDS, abstract, Liberty by corner, netlist, SPEF and standalone SDC of
+# each level, from the final builds, with a manifest. handoff rebuilds and
+# signs off both levels first. handoff-views packs what is built, and
+# fails when an input is missing or the builds do not belong together.
+HANDOFF         ?= build/handoff
+HANDOFF_WORK    ?= $(HANDOFF).work
+HANDOFF_BUCKET  ?= build/sre_bucket
+HANDOFF_TOP     ?= build/sre_top
+HANDOFF_LIBS    := slow typical fast
+HANDOFF_CORNERS := slow fast
+HANDOFF_MODES   := func shift
+
+# Hand-off files as name=build file=stamp of the stage that made it.
+# Copies come straight from the builds, and the rest are written here from
+# each level's final database.
+HANDOFF_COPIES := \
+    sre_bucket/sre_bucket.gds=$(HANDOFF_BUCKET)/6_final.gds=$(HANDOFF_BUCKET)/stamps/gds.sha \
+    sre_bucket/sre_bucket.v=$(HANDOFF_BUCKET)/6_final.v=$(HANDOFF_BUCKET)/stamps/final.sha \
+    sre_bucket/sre_bucket.spef=$(HANDOFF_BUCKET)/6_final.spef=$(HANDOFF_BUCKET)/stamps/final.sha \
+    sre_bucket/sre_bucket.lef=$(HANDOFF_BUCKET)/views/sre_bucket.lef=$(HANDOFF_BUCKET)/stamps/views.sha \
+    $(foreach corner,$(HANDOFF_LIBS),\
+        sre_bucket/sre_bucket_$(corner).lib=$(HANDOFF_BUCKET)/views/sre_bucket_$(corner).lib=$(HANDOFF_BUCKET)/stamps/views.sha) \
+    sre_top/sre_top.gds=$(HANDOFF_TOP)/6_final.gds=$(HANDOFF_TOP)/stamps/gds.sha \
+    sre_top/sre_top.v=$(HANDOFF_TOP)/6_final.v=$(HANDOFF_TOP)/stamps/final.sha \
+    $(foreach corner,$(HANDOFF_CORNERS),\
+        sre_top/sre_top_$(corner).spef=$(HANDOFF_TOP)/6_final_$(corner).spef=$(HANDOFF_TOP)/stamps/final.sha)
+
+HANDOFF_BUCKET_FINAL := $(HANDOFF_BUCKET)/6_final.odb=$(HANDOFF_BUCKET)/stamps/final.sha
+HANDOFF_TOP_FINAL    := $(HANDOFF_TOP)/6_final.odb=$(HANDOFF_TOP)/stamps/final.sha
+HANDOFF_MADE := \
+    sre_top/sre_top.lef=$(HANDOFF_TOP_FINAL) \
+    $(foreach corner,$(HANDOFF_LIBS),sre_top/sre_top_$(corner).lib=$(HANDOFF_TOP_FINAL)) \
+    $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),\
+        sre_bucket/sre_bucket_$(mode)_$(corner).sdc=$(HANDOFF_BUCKET_FINAL) \
+        sre_top/sre_top_$(mode)_$(corner).sdc=$(HANDOFF_TOP_FINAL))) \
+    sre_bucket/sre_bucket_port_slack.txt=$(HANDOFF_BUCKET_FINAL) \
+    sre_top/sre_top_port_slack.txt=$(HANDOFF_TOP_FINAL)
+
+# The stamps name the builds as build/LEVEL. The top's clock stage names
+# the partition views it was built with, and the DEFs stand for the GDS.
+HANDOFF_MANIFEST = $(PYTHON_EXE) flow/handoff/manifest.py --handoff $(HANDOFF) \
+    --level sre_bucket=$(HANDOFF_BUCKET) --level sre_top=$(HANDOFF_TOP) \
+    --also $(HANDOFF_BUCKET)/6_final.def --also $(HANDOFF_TOP)/6_final.def \
+    --check $(HANDOFF_TOP)/stamps/clock.sha \
+    --generators signoff/signoff.mk $(wildcard flow/handoff/*.tcl flow/handoff/*.py flow/handoff/*.sdc) \
+        $(LIBRARY) flow/sre_bucket/setup.tcl flow/sre_top/setup.tcl \
+        constraints/sre_bucket.func.sdc constraints/sre_bucket.shift.sdc $(TOP_SDC) \
+    --copy $(HANDOFF_COPIES) --made $(HANDOFF_MADE)
+
+HANDOFF_BUCKET_ENV = BLOCK=sre_bucket BUILD_DIR=$(HANDOFF_WORK)/sre_bucket DATABASE=$(HANDOFF_BUCKET)/6_final.odb
+HANDOFF_TOP_ENV    = BLOCK=sre_top BUILD_DIR=$(HANDOFF_WORK)/sre_top DATABASE=$(HANDOFF_TOP)/6_final.odb \
+                     PARTITION_VIEWS=$(HANDOFF_BUCKET)/views
+
+# Copies build file $(word 2,$(1)) to $(word 1,$(1)) in the hand-off
+define handoff_copy
+	cp $(word 2,$(1)) $(HANDOFF)/$(word 1,$(1))
+
+endef
+
+# One OpenROAD session, $(2), logged to $(1)
+define handoff_run
+	$(2) > $(HANDOFF_WORK)/logs/$(1).log 2>&1 || { tail -n 20 $(HANDOFF_WORK)/logs/$(1).log; exit 1; }
+endef
+
+# The top's Liberty at corner $(1)
+define handoff_timing
+	$(call handoff_run,sre_top_timing_$(1),VIEW=timing CORNER=$(1) VIEW_DIR=$(HANDOFF_WORK)/sre_top/views \
+	    $(HANDOFF_TOP_ENV) $(OPENROAD) flow/handoff/sre_top_views.tcl)
+	cp $(HANDOFF_WORK)/sre_top/views/sre_top_$(1).lib $(HANDOFF)/sre_top/
+
+endef
+
+# Standalone SDC of level $(1) (settings $(2)) in mode $(3) at corner $(4),
+# with the SPEF $(5), written and then checked port by port against the
+# level's own SDC
+define handoff_sdc
+	$(call handoff_run,$(1)_sdc_$(3)_$(4),STEP=write MODE=$(3) CORNER=$(4) SPEF=$(5) \
+	    SDC_OUT=$(HANDOFF)/$(1)/$(1)_$(3)_$(4).sdc $(HANDOFF_$(2)_ENV) $(OPENROAD) flow/handoff/sdc.tcl)
+	$(call handoff_run,$(1)_sdc_$(3)_$(4)_check,STEP=check MODE=$(3) CORNER=$(4) SPEF=$(5) \
+	    SDC_OUT=$(HANDOFF)/$(1)/$(1)_$(3)_$(4).sdc $(HANDOFF_$(2)_ENV) $(OPENROAD) flow/handoff/sdc.tcl)
+	tail -n 1 $(HANDOFF_WORK)/logs/$(1)_sdc_$(3)_$(4)_check.log
+
+endef
+
+# Worst port slack by interface of level $(1) under its own SDC, from the
+# checks above
+define handoff_slack
+	{ printf '%s\n' '# $(1)_port_slack.txt    Worst port slack by interface (ps)' '' \
+	    '# mode  corner  ports       setup      hold  worst setup and hold ports'; \
+	  cat $(HANDOFF_WORK)/$(1)/*_interfaces.txt; } > $(HANDOFF)/$(1)/$(1)_port_slack.txt
+
+endef
+
+.PHONY: handoff-views
 
 handoff: signoff-top
-	@rm -rf $(HANDOFF) && mkdir -p $(HANDOFF)/sre_bucket $(HANDOFF)/sre_top
-	cp build/sre_bucket/6_final.gds $(HANDOFF)/sre_bucket/sre_bucket.gds
-	cp build/sre_bucket/6_final.v $(HANDOFF)/sre_bucket/sre_bucket.v
-	cp build/sre_bucket/6_final.spef $(HANDOFF)/sre_bucket/sre_bucket.spef
-	cp build/sre_bucket/views/sre_bucket.lef build/sre_bucket/views/sre_bucket_*.lib $(HANDOFF)/sre_bucket/
-	cp constraints/sre_bucket.func.sdc constraints/sre_bucket.shift.sdc $(HANDOFF)/sre_bucket/
-	cp build/sre_top/6_final.gds $(HANDOFF)/sre_top/sre_top.gds
-	cp build/sre_top/6_final.v $(HANDOFF)/sre_top/sre_top.v
-	cp build/sre_top/6_final.spef $(HANDOFF)/sre_top/sre_top.spef
-	cp constraints/sre_top.func.sdc constraints/sre_top.shift.sdc $(HANDOFF)/sre_top/
+	$(MAKE) handoff-views
+
+handoff-views:
+	$(if $(filter $(abspath $(HANDOFF))/% $(abspath $(HANDOFF_WORK))/%,$(abspath $(subst =, ,$(HANDOFF_COPIES)))), \
+	    $(error HANDOFF=$(HANDOFF) holds the builds it packs))
+	$(HANDOFF_MANIFEST) --preflight
+	rm -rf $(HANDOFF) $(HANDOFF_WORK)
+	mkdir -p $(HANDOFF)/sre_bucket $(HANDOFF)/sre_top $(HANDOFF_WORK)/logs
+
+# Partition and top builds as they are
+	$(foreach copy,$(HANDOFF_COPIES),$(call handoff_copy,$(subst =, ,$(copy))))
+
+# Top abstract, held to the frozen pin order
+	$(call handoff_run,sre_top_abstract,VIEW=abstract VIEW_DIR=$(HANDOFF)/sre_top $(HANDOFF_TOP_ENV) \
+	    $(OPENROAD) flow/handoff/sre_top_views.tcl)
+	$(PYTHON_EXE) flow/handoff/check_pins.py $(HANDOFF)/sre_top/sre_top.lef flow/sre_top/pin_order.txt
+
+# Top timing views, one session a corner
+	$(foreach corner,$(HANDOFF_LIBS),$(call handoff_timing,$(corner)))
+
+# Standalone SDC by mode and corner, and the port slack they give
+	$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(call handoff_sdc,sre_bucket,BUCKET,$(mode),$(corner),$(HANDOFF_BUCKET)/6_final.spef)))
+	$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(call handoff_sdc,sre_top,TOP,$(mode),$(corner),$(HANDOFF_TOP)/6_final_$(corner).spef)))
+	$(call handoff_slack,sre_bucket)
+	$(call handoff_slack,sre_top)
+
+# Manifest, with the same checks again after packing
+	$(HANDOFF_MANIFEST)
 	@ls -l $(HANDOFF)/*

@@ -295,7 +295,7 @@ set setup_margin 10
 set hold_margin  15
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100
 repair_timing -hold -hold_margin $hold_margin
-detailed_placement
+detailed_placement -max_displacement {1000 200}
 optimize_mirroring
 check_placement -verbose
 

@@ -116,7 +116,9 @@ estimate_parasitics -placement
 repair_timing -setup -setup_margin 10 -repair_tns 100
 
 # Detailed placement
-detailed_placement
+# Buffers that repair puts on wires across a partition land on top of it,
+# up to half its height (160 rows) from the nearest row.
+detailed_placement -max_displacement {1000 200}
 optimize_mirroring
 check_placement -verbose
 

@@ -377,7 +377,7 @@ puts [read_file $report_dir/4_stitch_chains.txt]
 # Legalisation and reports
 # ----------------------------------------------------------------------
 
-detailed_placement
+detailed_placement -max_displacement {1000 200}
 optimize_mirroring
 check_placement -verbose
 

@@ -1,0 +1,553 @@
+=============================
+Juniata-SRE Integration Notes
+=============================
+
+1. Design
+=========
+
+Juniata-SRE is delivered as one hard block, sre_top, which the SoC places
+once in each of its 64 system-cache slices. The block holds the engine's
+own logic and four copies of the bucket partition sre_bucket, and it is
+placed beside the slice pipeline with its south edge facing that
+pipeline. Its ports and registers are specified in the interface
+specification, and its design in the specification.
+
+**The block is not signed off.** Both levels are routed to GDS, and the
+misses of their sign-off runs are listed in the sign-off pending list. A
+closing run of both levels follows. Every figure below names the run that
+made it, and a figure that the closing run will replace is marked *closing
+run pending*, with the run that it comes from today. Figures that rest on
+the register file's typical-only timing view are estimates (section 11).
+
+1.1 Hand-off views
+------------------
+
+The views are built by make handoff, which first rebuilds and signs off
+both levels, or by make handoff-views, which packs the existing builds
+only. Both write the folder build/handoff, listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 66
+
+   * - File
+     - Content
+   * - sre_top/sre_top.gds
+     - Layout of the block, with the partitions' own GDS merged
+   * - sre_top/sre_top.lef
+     - Abstract, written from the final database
+   * - sre_top/sre_top_{slow,typical,fast}.lib
+     - Timing model of the block at each corner
+   * - sre_top/sre_top.v
+     - Final netlist, taps, fill and decaps left out
+   * - sre_top/sre_top_{slow,fast}.spef
+     - Extracted parasitics, one copy of the one extraction for each
+       sign-off corner
+   * - sre_top/sre_top_{func,shift}_{slow,fast}.sdc
+     - Constraints of each mode at each corner, standalone
+   * - sre_top/sre_top_port_slack.txt
+     - Worst port slack by interface under the block's own constraints
+   * - sre_bucket/...
+     - The partition's GDS, abstract, timing models, netlist, SPEF (one file
+       for every corner), SDC and port slack. Its abstract and timing models
+       are the ones that the block was built with.
+   * - MANIFEST
+     - Every file with its size, sha256, the run and the commit that made
+       it
+
+The kit's register file fakeregfile_128x64 has no layout, so its 16
+instances stay empty cells in the GDS. The SoC must supply their layout or
+treat them as black boxes in DRC and LVS.
+
+Each standalone SDC is written from the block's own constraints on the
+final database, with every port delay given from the clock edge at the
+port (section 6.1). It names no helper procedure and is checked, before it
+is packed, to give every port the same setup and hold slack as the
+block's own constraints. One file is needed for each corner, because the
+clock arrival inside the block differs between corners.
+
+The timing models are written by write_timing_model, one session a corner,
+from constraints that set the two clocks and nothing else. The SoC's own
+constraints add the drivers, loads, uncertainty and derates. The abstract
+is written by write_abstract_lef, and make handoff-views checks that its
+signal pins lie on the edges and layers of the frozen pin order, in that
+order along each edge.
+
+2. Outline and Orientation
+==========================
+
+The block is a rectangle whose origin is its lower left corner. Its
+dimensions are listed below.
+
+==============================  ===================  ==========================================
+Item                            Figure               Run
+==============================  ===================  ==========================================
+Die                             275.4 x 194.4 um     top_03_route, closing run pending
+Core                            272.808 x 192.24 um  top_03_route, closing run pending
+Aspect ratio                    1.417                top_03_route, closing run pending
+Partition die                   104.328 x 85.32 um   bucket_06_route, closing run pending
+Placed standard cells (top)     67,329               top_03_route, closing run pending
+==============================  ===================  ==========================================
+
+The abstract has one orientation, R0, with the wide interfaces on the south
+edge and the register, clock, reset and test pins on the east edge. Only R0
+was written and checked. A mirrored block would put the south pins in the
+opposite order along the slice pipeline and the east pins on the west edge.
+
+The block's tracks and rows start from its own origin, as listed below.
+
+=======  ==========  =========  ==========  ================================
+Layer    Direction   Pitch      Offset      Pins on it
+=======  ==========  =========  ==========  ================================
+M4       horizontal  0.048 um   0.012 um    east pins, every other one
+M5       vertical    0.048 um   0.012 um    south pins
+M6       horizontal  0.064 um   0.016 um    east pins, every other one
+Rows     horizontal  0.270 um   1.080 um    none
+=======  ==========  =========  ==========  ================================
+
+The sites, the rows in their alternating orientation and the tracks of M1
+to M6 repeat every 0.432 um in x and every 8.64 um in y. An origin on those
+multiples of an SoC grid that is laid out as the block's keeps every pin on
+an SoC track.
+
+3. Pins
+=======
+
+The block has 1,296 signal pins and two supply pins. The signal pins sit on
+two edges, as listed below. Their order is frozen with the RTL and is given
+pin by pin in the Top Pin Order document, sections 3 and 4. Their places
+move with the outline, and their order does not.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 46 8 14 22
+
+   * - Edge
+     - Interfaces
+     - Pins
+     - Layers
+     - Spacing
+   * - South
+     - Request, return, snoop, result
+     - 1,163
+     - M5
+     - at least 4 tracks (0.192 um)
+   * - East
+     - AHB, clocks, resets, scan and test
+     - 133
+     - M4 and M6 in turn
+     - at least 2 tracks of the pin's layer
+
+Every pin is 0.192 um long and as wide as its layer's wire. On the south
+edge the return and result data of elements 0 to 7 lie west of the spine
+and those of elements 8 to 15 east of it, in element order, with the
+request, snoop and the return and result control under the spine between
+them. The east pins lie within the channel between the east partitions,
+from y = 98.796 um to 107.484 um (top_03_route, closing run pending).
+
+4. Routing Layers
+=================
+
+The block uses the layers listed below. The wire lengths are those of the
+block's own routing, partitions aside, in the sign-off run of
+top_03_route (closing run pending).
+
+=======  ===============================================  ==============
+Layer    Use                                              Wire (um)
+=======  ===============================================  ==============
+M1       Supply rails                                     0
+M2       Supply rails, signals                            99,051
+M3       Signals                                          152,570
+M4       Signals, clock, east pins                        128,711
+M5       Signals, clock, south pins, supply straps        50,520
+M6       Signals, clock, east pins, supply straps         37,416
+M7       Signals, clock, supply straps                    33,834
+M8       Supply straps                                    0
+M9       Supply straps, which are the supply pins         0
+=======  ===============================================  ==============
+
+Signals route on M2 to M7 and the clock trees on M4 to M7, and the block's
+own wires cross the partitions on M6 and M7. Inside the partitions the
+partition routes M1 to M5. M8 and M9 carry no signal wire of the block,
+only its supply straps. The abstract is written with every used layer
+blocked over the whole outline, so it leaves no layer from M1 to M9 free
+for SoC wires over the block.
+
+5. Power
+========
+
+The block has one supply, VDD, and its ground, VSS. The slice's grid feeds
+them on M9.
+
+5.1 Supply pins and feed points
+-------------------------------
+
+The supply pins are the block's M9 straps. The grid above the standard
+cells is listed below.
+
+=======  ==========  ==========  ===============  =========================
+Layer    Width (um)  Pitch (um)  Pairs            Connects to
+=======  ==========  ==========  ===============  =========================
+M9       1.600       21.6        13               slice grid (supply pins)
+M8       1.600       21.6        9                M9 and M7
+M7       0.544       8.64        whole die        M8 and M6
+M6       0.288       4.32        whole die        M7, M5 and the partitions
+M5       0.120       4.32        top's own rows   M6 and the M1, M2 rails
+=======  ==========  ==========  ===============  =========================
+
+A VDD strap and its VSS strap are 1.0 um apart on M8 and M9. The slice's
+grid must feed each net where its M9 straps cross its M8 straps, over the
+stacked vias there. That gives 117 points for VDD and 117 for VSS, in 13
+columns 21.6 um apart by 9 rows 21.6 um apart. The first point of VDD is at
+(9.296, 12.080 um) and that of VSS at (6.696, 9.480 um). The power grid
+stage of the block writes every point to its report 3_pdn_sources.toml
+(top_03_route, closing run pending). The partitions are fed by the block's
+M6 straps, which drop onto the partitions' M5 supply pins wherever they
+cross.
+
+5.2 IR drop
+-----------
+
+The static drop limit is 3% of the supply per rail, with 5 mW for each
+register file. The drops of the two levels add, so the limit is shared
+between them as listed below.
+
+=========  =====  ======================  ==================================
+Level      Share  At 0.63 V               Measured
+=========  =====  ======================  ==================================
+Partition  0.5%   3.2 mV                  VDD 0.338%, VSS 0.328%
+                                          (bucket_06_route, closing run
+                                          pending)
+Top        2.5%   15.8 mV                 VSS 27.3% at (273.0, 11.9 um),
+                                          the strip's east end, VDD within
+                                          its share (top_03_route, closing
+                                          run pending)
+Total      3%     18.9 mV
+=========  =====  ======================  ==================================
+
+The top's VSS drop misses its share. The grid at the strip's east end is
+the next fix, and the closing run gives the figure that holds.
+
+6. Clocks
+=========
+
+The block has two asynchronous clocks, listed below. In shift one tester
+clock drives both clock pins.
+
+==========  ============  =============  ==================================
+Clock       Period, func  Period, shift  Domain
+==========  ============  =============  ==================================
+clk_core    0.909 ns      5.0 ns         everything but the register unit
+clk_fabric  1.25 ns       5.0 ns         the register unit and its AHB port
+==========  ============  =============  ==================================
+
+The block is timed with 27 ps of setup and 8 ps of hold uncertainty in
+every mode, 5% OCV, setup at SS (0.63 V, 100 C) and hold at FF. Its
+constraints assume that a BUFx4 drives every input, the clock pins
+included, and that every output sees 4 fF. Every crossing between the two
+clocks passes a two-flop synchronizer or is held stable while its
+qualifier crosses, so the block needs no phase relation between them.
+
+6.1 Clock arrival at the port budgets
+-------------------------------------
+
+The port budgets of section 8 count from the mean clock arrival at the
+block's registers, not from the clock pin. The slice's registers at the
+other end of a port therefore get exactly the budget when their clock edge
+arrives as late after the clk_core pin as the block's mean arrival. An SoC
+tree that clocks them earlier than that gives the difference to the setup of
+every input path and to the hold of every output path, and takes it from the
+hold of every input path and the setup of every output path. A later clock
+does the opposite. The mean arrivals are listed below, with the arrival at
+the register that each standalone SDC measures from, the one nearest the
+mean at that corner.
+
+==========  ======  ============  ===============================  ==============  =========================
+Clock       Corner  Mean arrival  Reference register               Early, late     Run
+==========  ======  ============  ===============================  ==============  =========================
+clk_core    SS      541.5 ps      u_agen.address[3][37]            503.6, 579.5    top_03_route, closing
+                                                                                   run pending
+clk_core    FF      293.2 ps      u_return.slot_data[3][254]       272.4, 314.1    top_03_route, closing
+                                                                                   run pending
+clk_fabric  SS      226.0 ps      u_regs.descriptor[145]           209.3, 242.7    top_03_route, closing
+                                                                                   run pending
+clk_fabric  FF      123.5 ps      u_regs.descriptor[252]           114.3, 132.8    top_03_route, closing
+                                                                                   run pending
+==========  ======  ============  ===============================  ==============  =========================
+
+The figures were measured by make handoff-views on the final database of
+top_03_route, with the flow's extracted parasitics and one corner loaded at
+a time. A standalone SDC adds the reference register's late arrival to
+every maximum input delay and its early arrival to every minimum input
+delay, and takes them from the output delays in the same way. For example,
+ret_data[99] has a maximum input delay of 934.5 ps (355 ps and 579.5 ps)
+and a minimum of 503.6 ps at SS.
+
+At SS the block's clk_core registers lie between 510.3 and 590.0 ps behind
+the pin, a spread of 79.7 ps, and its port registers lie up to 48.5 ps from
+their own mean, over the sign-off's 45.5 ps (top_03_route, closing run
+pending).
+
+7. Resets
+=========
+
+Each reset pin is asserted asynchronously and released through a
+synchronizer in its own domain. Both clocks must run while a reset is
+asserted, and each pin must be held low for at least 4 cycles of clk_core
+and 4 cycles of clk_fabric, whichever is longer. Either pin may be asserted
+alone, with the effects listed at the end of this section.
+
+The logic behind a port leaves reset at the third edge of its domain's
+clock at which the pin is sampled high. The first live cycle of each port
+after each reset is given in the interface specification, section 12.3.
+rst_core_n is also the reset of the slice's side of the request, return,
+snoop and result ports. While it is low the slice must drop its credits,
+forget its outstanding requests, and send no snoops and no returns.
+
+The two reset pins are timed as asynchronous inputs, with one clk_core
+period (909 ps, 5 ns in shift) from the pin to every register and no hold
+check. What a reset of one domain alone does is listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 42 42
+
+   * - Reset
+     - Inside the block
+     - Seen at the ports and registers
+   * - rst_core_n alone
+     - Clears the tracker, return buffer, credits, drain, MBIST controller
+       and lane pipelines, stops every stream and any MBIST run. The
+       accumulator SRAMs keep their contents.
+     - The register port stays live. STATUS.core_reset is 1 until 8
+       clk_fabric cycles after the fabric's synchronizer sees rst_core_n
+       high, EVENT.aborted is set for every busy or pending stream,
+       EVENT.mbist_refused for a requested or running MBIST, and START and
+       MBIST_CTRL writes are ignored meanwhile. A result area of a stopped
+       stream may hold some of its lines.
+   * - rst_fabric_n alone
+     - Returns the register unit to its reset values and cancels every
+       pending start. A start that the core accepted but did not
+       acknowledge is cancelled, and running streams and an MBIST run go on.
+     - The slice ports are not affected. STATUS.busy is reloaded from the
+       core within 4 clk_fabric cycles after the release, and streams that
+       complete afterwards set EVENT.done.
+
+The interface specification, sections 12.1 and 12.2, gives these rules in
+full.
+
+8. Port Budgets
+===============
+
+The delays outside the block are given below by interface, with the worst
+slack that the block's final database leaves inside its budget. The
+slack is measured from the flow's extracted parasitics with the block's own
+constraints, port by port, by make handoff-views on the database of
+top_03_route (closing run pending). The minimum delay outside is 0 for
+every port.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 12 8 12 11 11 11 19
+
+   * - Interface
+     - Ports
+     - Pins
+     - Budget, in and out
+     - Setup, SS
+     - Hold, SS
+     - Hold, FF
+     - Worst hold
+   * - Request
+     - req\_*
+     - 47
+     - 355 ps
+     - +47.7 ps
+     - +20.5 ps
+     - +9.3 ps
+     - req_ready
+   * - Return
+     - ret\_*
+     - 519
+     - 355 ps
+     - +155.6 ps
+     - -1.8 ps
+     - -1.4 ps
+     - ret_data[99]
+   * - Snoop
+     - snp\_*
+     - 43
+     - 400 ps
+     - +186.5 ps
+     - +30.2 ps
+     - +8.2 ps
+     - snp_addr[7]
+   * - Result
+     - res\_*
+     - 554
+     - 355 ps
+     - +207.7 ps
+     - +66.9 ps
+     - +23.2 ps
+     - res_ready
+   * - Register port
+     - ahb\_*
+     - 95
+     - 625 ps
+     - +1.9 ps
+     - +126.8 ps
+     - +66.6 ps
+     - ahb_haddr[3], ahb_haddr[6]
+   * - Scan
+     - scan\_*
+     - 33
+     - 545 ps
+     - +5.2 ps
+     - +53.0 ps
+     - +21.1 ps
+     - scan_in[5]
+   * - Resets
+     - rst\_*
+     - 2
+     - 909 ps to every register
+     - +708.1 ps
+     - none
+     - none
+     - \-
+
+The register port and the scan outputs keep the least setup margin
+(ahb_haddr[2] and scan_out[1]). The return port misses hold at ret_data[99]
+by 1.8 ps at SS and 1.4 ps at FF, as in the sign-off run of top_03_route,
+which also reads -2.7 ps at TT, and the miss stands in the pending list.
+test_mode reaches no timed path. In shift every port has 3,000 ps outside,
+60% of the 5 ns period, and the scan ports keep 545 ps in func, 60% of the
+clk_core period, although they carry no functional data.
+
+9. Scan
+=======
+
+The block has 16 scan chains. Chain c runs from scan_in[c] through
+61 or 62 clk_fabric flops of the block, then one lockup latch (a DLLx1 on
+clk_fabric, transparent while clk_fabric is low), then chain c mod 4 of
+partition u_bucket(c / 4), and then the block's own clk_core flops to a
+flop that drives scan_out[c]. The clk_core count of each chain includes
+its partition chain of 781 or 782 flops. The chains are listed below.
+
+============  ===================  ========================  ===============
+Chains        clk_fabric flops     clk_core flops            Total
+============  ===================  ========================  ===============
+0 to 4        62                   1,440 or 1,441            1,502 or 1,503
+5 to 15       61                   1,441                     1,502
+============  ===================  ========================  ===============
+
+The chains hold 1,502 or 1,503 flops each (limit 1,600, balanced within
+0.07%), each of the 11,530 scan flops outside the partitions is in a
+chain, and every chain changes clock domain once, through its lockup latch
+(top_03_route, closing run pending). Lockup latch 5 was sized to DLLx2 by
+repair. The scan shift simulation of the final netlists shifts a pattern
+through every chain and compares it at every scan output, and it passes
+(top_03_route).
+
+The test pins are used as listed below.
+
+==========  ===========================================================
+Pin         Use
+==========  ===========================================================
+scan_en     1 during shift, 0 in functional mode. It is static, selects
+            the scan input of every scan flop and is the test enable of
+            every clock gate.
+test_mode   1 for the whole of a scan test, 0 in functional mode. It
+            reaches no logic and is kept for the slice's test controller.
+scan_in     Chain inputs, timed from clk_fabric
+scan_out    Chain outputs, timed from clk_core
+==========  ===========================================================
+
+Shift runs at 200 MHz with one tester clock on clk_core and clk_fabric. In
+shift the block's timing misses hold by up to 284 ps at SS on 818 data pins
+of the crossings between the two domains, which no shift captures, because
+scan_en holds every scan flop on its scan input (top_03_route, closing run
+pending). Capture cycles are not a timed mode.
+
+10. MBIST
+=========
+
+The MBIST controller runs March C- with a solid and a checkerboard
+background on all 16 register files in parallel at clk_core. Software runs
+it over AHB with the register sequence below. Offsets are from the block's
+base in the SoC's address map.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 12 14 68
+
+   * - Step
+     - Access
+     - Register
+     - Value and effect
+   * - 1
+     - read
+     - STATUS, 0x008
+     - busy[3:0], pending[7:4], mbist_busy[8] and core_reset[9] read 0. A
+       busy stream or a pending start makes the core refuse the run, and a
+       write while mbist_busy or core_reset is 1 is ignored.
+   * - 2
+     - write
+     - IRQ_ENABLE, 0x010
+     - Bits 8 and 9 set, if the end is to raise ahb_irq.
+   * - 3
+     - write
+     - MBIST_CTRL, 0x014
+     - 0x1 requests the run. STATUS.mbist_busy becomes 1 and MBIST_RESULT is
+       cleared.
+   * - 4
+     - read
+     - EVENT, 0x00C
+     - Repeated, or on ahb_irq, until mbist_done[8] or mbist_refused[9] is 1.
+   * - 5
+     - read
+     - MBIST_RESULT, 0x018
+     - fail[15:0]. Bit 4p + l is 1 when the register file of lane l in
+       partition p failed. 0 means that all 16 passed.
+   * - 6
+     - write
+     - EVENT, 0x00C
+     - 0x300 clears both MBIST events.
+
+A fault-free run takes 2,585 clk_core cycles from the edge at which the
+MBIST_CTRL write takes effect to the first clk_fabric edge at which
+EVENT.mbist_done is 1 (limit 3,000, testbench run mbist). The March
+elements take 2,560 cycles and the crossings and the command pipeline the
+rest. The mbist_fault run finds a stuck-at fault in each of the 16 register
+files, reported in its own bit, and a coupling fault between neighbouring
+words.
+
+The run is refused, with EVENT.mbist_refused set and MBIST_RESULT left at
+0, when a stream is busy or a start is pending in the core. Starts written
+during a run wait until it ends. A core reset during a run stops it and
+sets EVENT.mbist_refused. The register files' contents are not defined
+after a run, which software never sees, because every stream initializes
+its buckets first. The interface specification, section 10, gives the
+MBIST operation in full.
+
+11. Open Points and Estimates
+=============================
+
+The block is not signed off, and the points below are open.
+
+- The register file has a typical-only timing view, which every corner
+  reads, with its own arcs derated by 10% early and late. Every
+  figure on a register-file path, and the partition's timing views, which
+  include those paths, are estimates. The functional register-file paths
+  keep +369.6 ps of setup slack at SS on that view (bucket_06_route), against
+  the 60 ps that the specification asks.
+- The closing run of both levels may change the outlines, and with them
+  the east pin places, the feed points and every figure marked *closing
+  run pending*. The pin order does not change.
+- The top's static VSS drop (section 5.2), the hold slack at ret_data[99]
+  (section 8), the shift hold of the crossings (section 9), the port
+  register skew (section 6.1), the partitions' clock balance and the
+  partition's three router markers stand in the sign-off pending list.
+- The timing models were written from the final database by
+  write_timing_model and have not been compared with the flat netlist in
+  the SoC's context. The SPEF of both corners comes from one extraction
+  with the kit's single set of rules.
