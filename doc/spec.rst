@@ -724,10 +724,10 @@ pipeline, and is frozen with the RTL (section 1.2).
 The partition's grid is M1 and M2 rails with M5 strap pairs every 3.312 um,
 which are also its supply pins, and the SRAMs' M4 supply pins are strapped by
 M5. The rails end at each SRAM's keep-out, so the straps are set so that no
-rail end lies more than 1 um from a strap. The two strap pairs within 4 um of
-the partition's east edge have no via stack to the rails north of lane 3's
-SRAM, where the port registers and the port pins' M4 routes fill the rows.
-Those rails are fed by the next pair, 7 um from the edge. The top adds M6
+rail end lies more than 1 um from a strap. The strap pair 3.6 um inside the
+partition's east edge has no via stack to the rails north of lane 3's SRAM,
+where the port registers and the port pins' M4 routes fill the rows. Those
+rails are fed by the pair at the edge and by the pair 7 um in. The top adds M6
 and M7 straps over everything, and M8 and M9 straps fed from the slice's grid
 at the points listed in its configuration. The top's rails are fed by M5
 strap pairs every 4.32 um, which stop 0.54 um from each partition, half the

@@ -214,18 +214,25 @@ verdict route-layer [expr {[layer_number $signal_top] <= [layer_number $top_laye
                           [layer_number $clock_top] <= [layer_number $top_layer]}] \
     "flow routes signals on $flow_signal_layers, clocks on $flow_clock_layers, limit $top_layer"
 
+# Signal wires are read from a DEF of the database, since odb gives a
+# routed net's wire as one encoded stream.
 set high_wires 0
-foreach net [$block getNets] {
-    set wire [$net getWire]
-    if {$wire eq "NULL"} {
-        continue
-    }
-    foreach shape [$wire getShapes] {
-        if {![$shape isVia] && [layer_number [[$shape getTechLayer] getName]] > [layer_number $top_layer]} {
-            incr high_wires
-        }
+set def_path [file join [file dirname $database] check_floorplan_[pid].def]
+write_def $def_path
+set handle [open $def_path]
+set in_nets 0
+while {[gets $handle line] >= 0} {
+    if {[regexp {^NETS } $line]} {
+        set in_nets 1
+    } elseif {[regexp {^END NETS} $line]} {
+        break
+    } elseif {$in_nets && [regexp {^\s*(?:\+ ROUTED|NEW)\s+(M[0-9]+)\s} $line -> layer] &&
+              [layer_number $layer] > [layer_number $top_layer]} {
+        incr high_wires
     }
 }
+close $handle
+file delete $def_path
 set high_straps 0
 foreach net [$block getNets] {
     foreach swire [$net getSWires] {
@@ -303,6 +310,34 @@ proc output_net {inst} {
     return "NULL"
 }
 
+# The scan input that a net reaches, directly or through buffers, lockup
+# latches and hold buffers; the functional loads of a flop's output may have
+# buffers of their own, so every branch is searched
+proc next_scan_input {net} {
+    set front [list $net]
+    set seen {}
+    while {[llength $front]} {
+        set net [lindex $front 0]
+        set front [lrange $front 1 end]
+        if {$net eq "NULL" || [dict exists $seen [$net getName]]} {
+            continue
+        }
+        dict set seen [$net getName] 1
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} {
+                continue
+            }
+            if {[[$iterm getMTerm] getName] eq "SI"} {
+                return $iterm
+            }
+            if {[regexp {^(BUF|INV|HB|DLL)} [[[$iterm getInst] getMaster] getName]]} {
+                lappend front [output_net [$iterm getInst]]
+            }
+        }
+    }
+    return "NULL"
+}
+
 # Chains: from each scan input, the flops whose scan input the previous
 # stage drives
 set stitched 0
@@ -315,18 +350,14 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
     set length 0
     set net [$bterm getNet]
     set visited {}
-    while {$net ne "NULL" && ![dict exists $visited [$net getName]]} {
-        dict set visited [$net getName] 1
-        set next "NULL"
-        foreach iterm [$net getITerms] {
-            if {[[$iterm getMTerm] getName] eq "SI" && [$iterm isInputSignal]} {
-                incr length
-                set next [[[$iterm getInst] findITerm QN] getNet]
-            } elseif {[$iterm isInputSignal] && [regexp {^(BUF|INV|HB|DLL)} [[[$iterm getInst] getMaster] getName]]} {
-                set next [output_net [$iterm getInst]]
-            }
+    while {$net ne "NULL"} {
+        set scan_input [next_scan_input $net]
+        if {$scan_input eq "NULL" || [dict exists $visited [[$scan_input getInst] getName]]} {
+            break
         }
-        set net $next
+        dict set visited [[$scan_input getInst] getName] 1
+        incr length
+        set net [[[$scan_input getInst] findITerm QN] getNet]
     }
     lappend lengths $length
     if {$length} {

@@ -85,10 +85,11 @@ and the sign-off command `signoff`. `make model` needs the Debian package
 | `make top-layout` | Top to GDS with the partition's GDS merged |
 | `make check-scan scan-sim top-check-scan top-scan-sim` | Own scan checks and shift simulations of the final netlists |
 | `make targets-check flat-timing four-state` | Own checks of the targets that `signoff` does not measure |
-| `make handoff` | GDS, LEF, Liberty, netlist, SPEF and SDC of both levels in build/handoff |
+| `make handoff` | Both levels signed off, then `make handoff-views` |
+| `make handoff-views` | GDS, LEF, Liberty by corner, netlists, SPEF, standalone SDC and a manifest of both levels in build/handoff, from the builds as they are |
 | `make model` | Runs the Murphi models (outside CI) |
 | `make ci` | The continuous-integration checks (the test command) |
-| `make signoff` | Every level to GDS and the whole sign-off (hours, outside CI) |
+| `make signoff` | Both levels to GDS, the sign-off with `--record` at each, and every own check: scan checks and shift simulations, clock checks, target checks, flat timing and four-state simulation (hours, outside CI) |
 
 The test command is `make ci`, which `.ci/run` calls. It runs `signoff` with
 the checks lock, design, bench, coverage and mutants at both levels, takes the
@@ -99,38 +100,46 @@ netlist.
 ## Known weaknesses
 
 These were found by reasoning, by probes on copies of the design, or by the
-mutant runs, and are not yet answered by a test.
+mutant runs, and are not answered by a test.
 
 - The start crossing's rule that the core needs a request seen low after a
-  core reset is not observable at the ports, because the fabric's withdrawal
-  of the request reaches the core before its first live edge. Removing the
-  rule passes every run.
-- The ordering of a drain by retired beats is redundant in the lane, since
-  drain reads pass the lane's forwarding. A drain started early passes every
-  run, and its counter leaves a surviving mutant.
-- The testbench never reads a register in the transfer directly after a
-  write to the same register, and a STATUS.core_reset read one cycle early
-  passes every run.
-- The checkerboard background's odd-address bit can be inverted without a
-  failing run, because the register-file model's stuck-at and coupling faults
-  are found with either background.
-- Surviving mutants that change only clock-gate enables, the MBIST settle
-  count or a partition's reset release are listed in each CI run's output.
-- The static-drop split script has read the partition's sign-off run; the
-  top's share waits for a top drop that passes.
+  core reset is not observable at the ports. With the shortest specified
+  core reset (5 ns) the fabric withdraws the request by 5.0 ns after
+  `rst_core_n` falls, and the core's synchronizer shows it low by 6.82 ns,
+  one core edge before the core could take it. Removing the rule passes
+  every run.
+- The drain's ordering by retired beats cannot be seen at a port. A drain
+  is requested only after the stream's last line is committed, beats and
+  drain commands take one in-order path into each lane, and a drain read
+  gets the same forwarding as an update, so the retired count only decides
+  when the first result line appears, which the interface leaves free. The
+  partition's mutant that resets `drn_retired` to 1 survives for this
+  reason.
+- Surviving mutants that no port or register can show: a lane clock gate
+  that stops one edge early while its next beat reloads it before the SRAM
+  is accessed (top 105, partition 102); bit 63 of the add and count
+  identity in lane 0, which the four partitions' sum cancels modulo 2^64
+  (partition 3); a carry-in stuck at 0 where both operands are equal, which
+  writes the same word (partition 18); `drn_result` loaded every cycle,
+  read only when all four `drn_result_valid` are high (partition 99);
+  `bist_en` stuck at 1 beside `bist_read`, which the controller raises only
+  with `bist_en` (partition 105).
+- The crossing assertions of tb/sre_cdc_checks.sv are bound into `sre_cdc`
+  and act in `make sim` only. The sign-off's bench, gate-level and mutant
+  runs do not load them.
+- Each stream's busy level and done toggle cross through separate
+  synchronizers. In silicon, busy can fall one fabric cycle before the done
+  event is set, where the interface states the same cycle. RTL simulation
+  cannot show it.
+- The exact MBIST time (2,585 or 2,586 cycles) that the testbench checks
+  assumes that each synchronizer takes its input at the first edge.
+- The top's RTL comparison passes through the check's second reading of the
+  RTL, which reshapes arrays as synthesis does (`u_drain.assembly`,
+  `u_tracker.entry_line`, `u_tracker.entry_state`); a literal reading by
+  name does not match those registers.
 - The four-state simulation runs the kit's cell models in zero delay, and
-  the flat timing's port budgets take the mean clock arrival over the
-  partitions' registers as well, unlike the top's own timing.
-- The top's clk_core insertion is 541.5 ps at the slow corner on the routed
-  top (spread 79.7 ps over its registers), and all four partition buffers
-  hang on one net of the tree, so the south partitions run early.
-- The top's ECO stage repairs setup by threshold swaps only when the swaps
-  meet setup, hold and the electrical limits together; otherwise it repairs
-  and routes every wire again, which takes about 1.5 hours at the top.
-- The partition's ECO cannot reroute single nets: detailed routing started
-  on the routed database after moving three hold buffers left 92 to 125
-  markers spread over the whole partition, not only at the moved cells.
-- Shift mode times the clock-crossing D pins for hold (818 misses of up to
-  284 ps), though no D pin is captured with scan enable high; the cut that
-  removes them kept the sign-off's shift timing running for over an hour
-  where it had taken minutes, and is withdrawn for now. Capture cycles are not a timed mode.
+  flat timing takes each port's clock at the mean arrival over the
+  registers of both levels, unlike the top's own timing, which counts the
+  top's registers only.
+- The standalone SDC of the hand-off is checked port by port against the
+  project's SDC, so a lost internal exception would not be caught.
