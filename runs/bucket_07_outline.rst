@@ -57,3 +57,57 @@ four chains of 781 and 782 flops. The rails that lost their strap vias are
 fed from the pair 7 um in; their drop is in the partition's sign-off run.
 
 The routed partition is in sre_bucket_route.png.
+
+Supply vias at the edge
+-----------------------
+
+The first route of this outline had no via stacks under either strap pair
+of the band, and the sign-off's drop check failed there::
+
+    fail drop/VDD: 0.72471 % (at most 0.5), 5.07 mV at hold3301 (101.709, 58.05)
+    fail drop/VSS: 0.78186 % (at most 0.5), 5.47 mV at elem_data_q[95]$_DFF_P_ (101.331, 49.68)
+
+The rails beside the port registers were fed only from the pair 7 um in.
+Adding the stacks back on the routed database was tried and dropped: the
+router had used the freed tracks, and at most 46 of the 176 stack places
+under the band's straps were clear of signal shapes on M2 to M4 even with
+no spacing allowed. Since every rail needs its own stack, a partial set
+leaves the worst drop where it was. The route stage now restores the stacks
+under the edge pair before routing, and the inner pair, where the markers
+of run bucket_06_route stood, stays without. The same global route was
+routed again in 43 minutes on 10 threads::
+
+    5647. 1243. 630. 113. 58. 33. 32. 32. 0.
+
+The ECO stage again kept the routed database (setup +41.2 ps at SS, hold
++9.6 ps at FF, no electrical miss, no marker).
+
+Whole sign-off
+--------------
+
+The partition's whole sign-off run with --record (build/signoff/sre_bucket,
+16 minutes on 5 cores) ends::
+
+    PASS  ir           2 of 2 items passed, 737 s
+    PASS  drc          3 of 3 items passed, 919 s
+    PASS  mutants      2 of 2 items passed, 958 s
+    SIGNOFF PASS sre_bucket: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+================================  ================  ================
+Figure                            First route       Edge pair kept
+================================  ================  ================
+Router markers                    0                 0
+Static drop VDD, sign-off         0.725%            0.338%
+Static drop VSS, sign-off         0.782%            0.328%
+Setup WNS at SS, sign-off (ps)    \-                +41.2
+Hold WNS, sign-off (ps)           \-                +9.6
+Mutants caught                    \-                28 of 30, 16 of 20
+Power (mW, sign-off workload)     \-                55.3
+================================  ================  ================
+
+Own checks on the final database: scan check and shift simulation pass
+(the broken-chain copy fails, as it must), clock check passes at all three
+corners (247 port registers within 14.2 ps of their mean), four-state
+passes (79 checks), register-file paths +385.3 ps at SS (estimate),
+utilization 53.8%, and the floorplan check passes with chains of 782, 782,
+781 and 781 flops.

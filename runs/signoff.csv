@@ -3,19 +3,19 @@ sre_bucket,bench_lines_per_kcycle,1000
 sre_bucket,bench_mbist_cycles,2585
 sre_bucket,bench_steady_end_ns,2249
 sre_bucket,bench_steady_start_ns,431
-sre_bucket,cell_area_um2,3259.88
-sre_bucket,core_area_um2,8100.65
-sre_bucket,die_area_um2,8901.26
+sre_bucket,cell_area_um2,3250.73
+sre_bucket,core_area_um2,8208.66
+sre_bucket,die_area_um2,9013.94
 sre_bucket,excepted_endpoints,8
 sre_bucket,exceptions,6
-sre_bucket,hold_slack_ns,0.0112
+sre_bucket,hold_slack_ns,0.009551
 sre_bucket,max_delays_ns,5.909
 sre_bucket,period_ns,0.909
-sre_bucket,power_mw,55.2867
-sre_bucket,setup_slack_ns,0.02673
+sre_bucket,power_mw,55.2994
+sre_bucket,setup_slack_ns,0.041211
 sre_bucket,synth_cells,22527
 sre_bucket,timed_endpoints,13308
-sre_bucket,wire_length_um,136667
+sre_bucket,wire_length_um,136560
 sre_top,bench_lines_per_kcycle,1000
 sre_top,bench_mbist_cycles,2585
 sre_top,bench_steady_end_ns,2249
