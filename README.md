@@ -8,53 +8,57 @@ writes the merged buckets back as 512-bit lines. It is built in ASAP7 for
 1.1 GHz at the slow corner, in two levels: the bucket partition `sre_bucket`,
 hardened once and placed four times, and the top `sre_top`.
 
-![Placed partition sre_bucket](runs/sre_bucket_place.png)
+![Routed top sre_top, run top_03_route](runs/sre_top_route.png)
 
-The picture shows the placed partition: the four register files (red) in
-back-to-back pairs at the south ends of their lane columns, each lane's
-registers in its own colour, the M5 strap pairs (yellow) and the port
-registers along the east edge. The routed partition is in
-`runs/sre_bucket_route.png`, the placed top in `runs/sre_top_place.png` and
-the routed top, with the partitions' GDS merged, in `runs/sre_top_route.png`.
+The picture shows the routed top of run top_03_route with the partitions'
+GDS merged (M2 blue, M3 green, M4 red, M5 yellow): the four partitions in
+mirrored pairs either side of the spine, their register files (white) at
+the south ends of the lane columns, the south strip of port registers under
+them and the channel between the pairs. The routed partition of the final
+outline is in `runs/sre_bucket_route.png`, the placed partition in
+`runs/sre_bucket_place.png` and the placed top of run top_04_clock_plan in
+`runs/sre_top_place.png`.
 
-**The design is not signed off.** Both levels are routed to GDS. The
-partition's whole sign-off run is OPEN: 25 checks pass, and routing, drc and
-lvs fail only at the router's three markers beside its port registers. The
-top is routed with no router marker, its ECO met setup by threshold swaps,
-and its first whole sign-off run is listed in runs/top_03_route.rst with
-every miss in `signoff/pending`. Flat timing across both levels misses hold
-by 5.4 ps on a port input. The RTL and the south pin order are frozen.
+**The design is not signed off.** The partition is signed off: its whole
+sign-off run gives SIGNOFF PASS (runs/bucket_07_outline.rst). The top was
+rebuilt on the partition's final views with a planned clock tree, a closed
+grid under the south strip and a hold margin at the port inputs (run
+top_04_clock_plan); that run had not finished routing when this table was
+written, so the top's sign-off figures below are those of run top_03_route,
+and every top miss stands in `signoff/pending`. The RTL and the south pin
+order are frozen.
 
 ## Targets and results
 
 Each figure names the run that made it. Figures that rest on the register
-file's typical-only timing view, or on the partition's views written from its
-global route, are estimates. Runs named build/... were made at the commit
-that adds this table; their records are in runs/.
+file's typical-only timing view are estimates. Runs named build/... were
+made at the commit that adds this table; their records are in runs/.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock, partition, SS | 0.909 ns, slack >= 0 | placed +104.3 ps, global route +14.4 ps (fast hold +11.7 ps); routed and extracted +23.0 ps, hold +11.2 ps at FF, no slew miss, 3 router markers (2 shorts to VSS, listed) | runs/bucket_06_route.rst |
-| Core clock, top, SS | 0.909 ns | on the routed partition's views: placed +11.8 ps, clock tree +5.8 ps, global route -30.8 ps after repair; routed and extracted -43.0 ps, +1.0 ps after 34 threshold swaps (hold +4.8 ps at FF); sign-off: setup met in func, hold -1.8 ps (SS) at one port input, shift hold -284 ps on 818 clock-crossing D pins | runs/top_03_route.rst |
-| Throughput | 1,000 lines / 1,000 cycles | 1,000 | testbench run workload |
-| MBIST, fault-free, all 16 SRAMs | 3,000 cycles | 2,585 | testbench run mbist |
+| Core clock, partition, SS | 0.909 ns, slack >= 0 | sign-off: setup +41.2 ps, hold +9.6 ps, no marker, SIGNOFF PASS | runs/bucket_07_outline.rst |
+| Core clock, top, SS | 0.909 ns | rebuilt top: placed +10.6 ps, clock tree -10.9 ps (one scan output), global route in progress; previous top's sign-off: setup met, hold -1.8 ps at one port input, shift hold -284 ps on 818 crossing D pins | runs/top_04_clock_plan.rst, runs/top_03_route.rst |
+| Throughput | 1,000 lines / 1,000 cycles | 1,000 | sign-off bench, runs/signoff.csv |
+| MBIST, fault-free, all 16 SRAMs | 3,000 cycles | 2,585 (checked exactly, 2,585 or 2,586 by phase) | sign-off bench, runs/signoff.csv |
 | Snoop response | 4 cycles | 3 (assertion in every run; `make target-snoop`) | testbench, all runs |
-| Partition cells | 24,000 (estimate) | 22,531 synthesized | build/sre_bucket/reports/1_synth_stat.txt |
-| Top cells of its own | 16,000 (estimate) | 61,486 synthesized | runs/top_01_spine.rst |
-| Partition utilization | 54% | 51.9% placed; 54.6% routed, 0.6 points over (own check fails) | runs/bucket_05_file_pairs.rst |
-| Top aspect | about 1.4:1 | 1.417 (275.4 x 194.4 um) | runs/top_01_spine.rst |
-| Top channels | 12 um at most | 9.72 um | runs/top_01_spine.rst |
-| SLVT share | 25% per level | partition 0% routed, top 0.4% final (236 of 67,329 cells, from the ECO's swaps and repair) | `make targets-check`, runs/top_03_route.rst |
-| Static IR drop, partition share | 0.5% | VDD 0.338%, VSS 0.328% routed (was 0.505% at 4.032 um straps) | runs/bucket_06_route.rst |
-| Static IR drop, top share | 2.5% | VSS 27.3% (191 mV) at the strip's east end; VDD passes (sign-off run of the routed top) | runs/top_03_route.rst |
-| Functional SRAM paths | 60 ps setup slack | +369.6 ps routed (estimate) | `make target-sram-paths` |
-| Scan chains | 16 of at most 1,600, within 5% | 16 chains of 1,502 to 1,503 flops, one lockup latch each; top scan check and the shift simulation of the final netlists pass | runs/top_03_route.rst |
-| Top clock balance | partition registers with the top's | final top, slow: partitions -31.7 to +8.7 ps from the top's mean (u_bucket0 over the check's 30 ps), port registers up to 48.5 ps (check fails) | runs/top_03_route.rst |
-| Mutants (top) | 26 of 30, 14 of 20 | 28 of 30, 17 of 20 | CI |
-| Mutants (partition) | 26 of 30, 14 of 20 | 27 of 30, 15 of 20 | CI |
+| Partition cells | 24,000 (estimate) | 22,527 synthesized | runs/signoff.csv |
+| Top cells of its own | 61,000 (planned, specification section 11.2) | 61,486 synthesized | runs/top_01_spine.rst |
+| Partition utilization | 54% | 53.8% routed (304 rows) | runs/bucket_07_outline.rst |
+| Partition die | 9,100 um2 | 9,014 um2 | runs/signoff.csv |
+| Top die | 54,500 um2 | 54,430 um2 (275.4 x 197.6 um) | flow/sre_top/pin_order.txt |
+| Top aspect | about 1.4:1 | 1.39 | flow/sre_top/pin_order.txt |
+| Top channels | 12 um at most | 10.8 um | doc/pin_order.rst |
+| SLVT share | 25% per level | partition 0% routed (1 of 24,795 cells); top 0.4% on the previous top | runs/bucket_07_outline.rst, runs/top_03_route.rst |
+| Static IR drop, partition share | 0.5% | VDD 0.338%, VSS 0.328% (sign-off) | runs/bucket_07_outline.rst |
+| Static IR drop, top share | 2.5% | previous top: VSS 27.3% at the strip's east end (grid fixed in the rebuilt top, not yet measured) | runs/top_03_route.rst |
+| Functional SRAM paths | 60 ps setup slack | +385.3 ps routed (estimate) | `make target-sram-paths`, runs/bucket_07_outline.rst |
+| Scan chains | 16 of at most 1,600, within 5% | partition chains 782, 782, 781, 781; top chains of the previous top 1,502 to 1,503; shift simulation of the final netlists passes at both levels | runs/bucket_07_outline.rst, runs/top_03_route.rst |
+| Top clock balance | partition registers within 30 ps of the top's | rebuilt top's clock stage: -6.3 to -5.6 ps at SS, +4.5 to +5.2 ps at FF (placement parasitics) | runs/top_04_clock_plan.rst |
+| Mutants (top) | 26 of 30, 14 of 20 | 30 of 30, 19 of 20 | CI (clean clone of this commit) |
+| Mutants (partition) | 26 of 30, 14 of 20 | 28 of 30, 16 of 20 | sign-off, runs/bucket_07_outline.rst |
 | Coverage (top) | 90% lines and branches | 100%, 100% | CI |
 | Coverage (partition) | 90% lines and branches | 100%, 100% | CI |
-| Flat timing, both levels | setup and hold met | func SS setup +1.4 ps, hold -5.4 ps (ret_data[99] port input); func FF hold -1.4 ps; shift hold -284.1 ps (SS) on clock-crossing D pins | runs/top_03_route.rst |
+| Flat timing, both levels | setup and hold met | previous top: func hold -5.4 ps (SS) at one port input, shift hold -284.1 ps (SS) on crossing D pins | runs/top_03_route.rst |
 
 ## Layout of the repository
 
