@@ -88,3 +88,37 @@ outline; the partition was routed again from the same global route with
 the edge pair's supply vias (run bucket_07_outline), and the later stages
 read those views. The insertion that the slow view gives moved from 226.6 to
 227.8 ps.
+
+Global route, and the run stopped before detailed routing
+---------------------------------------------------------
+
+The global route had no overflow (602,536 um of wire). Its repair met setup
+(+25.1 ps at SS before hold repair), and hold repair added 472 buffers, but
+after the repaired cells were legalised and their nets routed again the
+stage ended::
+
+    WNS -135.5 ps  TNS -5085.1 ps  setup violations 137  worst hold 30.3 ps
+
+The misses are AHB paths in the clk_fabric domain and a few clk_core paths
+in the address generator. The worst::
+
+    625.0 1180.6 v input external delay
+     29.8 ...    v hold14557/Y ... hold14553/Y   (four BUFx2 hold buffers)
+     58.9 1460.9 v place9497/Y (BUFx5_ASAP7_75t_L)      47.8 fF
+    257.5 1718.3 ^ _077068_/Y (INVx1_ASAP7_75t_R)      10.7 fF, slew 226.7
+          -135.5   slack (VIOLATED)
+
+The reference register of the port delays sits at 555.6 ps and this
+capture register at 484.9 ps, and an INVx1 on a rerouted fanout net takes
+257 ps. Detailed routing was stopped in its first minutes, since routing
+takes 1.5 hours and a miss of this size would then need the ECO's full
+repair and a second route. The stage now repairs setup once more on the
+rerouted nets and routes what that changes again.
+
+By then the partition had been routed again with its edge supply vias, so
+its views had changed under the top's finished stages, and the top is being
+built once more from its scan stage on the partition's final views, with
+the new global route stage. The clock spread of clk_fabric's registers
+(70 ps between the reference register and this capture register with
+global-route parasitics, against 32 ps at the clock stage) is not yet
+explained.

@@ -64,6 +64,19 @@ repair_timing -hold -hold_margin $hold_margin
 global_route -start_incremental
 detailed_placement -max_displacement {1000 200}
 global_route -end_incremental -congestion_report_file $report_dir/5_1_congestion_repair.rpt
+
+# Setup again on the new routes
+# After hold repair and the new routes, the AHB inputs missed setup by up
+# to 135 ps (run top_04_clock_plan): hold buffers at the ports, and an
+# INVx1 whose rerouted fanout net took 257 ps at a slew of 227 ps. The
+# repair runs once more on the rerouted nets, and what it changes is
+# legalised and routed again.
+estimate_parasitics -global_routing
+report_timing_stage 5_1_global_route_after_hold slow
+repair_timing -setup -setup_margin 10 -repair_tns 100
+global_route -start_incremental
+detailed_placement -max_displacement {1000 200}
+global_route -end_incremental -congestion_report_file $report_dir/5_1_congestion_setup.rpt
 check_placement -verbose
 
 # ----------------------------------------------------------------------
