@@ -12,9 +12,11 @@ placed beside the slice pipeline with its south edge facing that
 pipeline. Its ports and registers are specified in the interface
 specification, and its design in the specification.
 
-**The block is not signed off.** Both levels are routed to GDS, and the
-misses of their sign-off runs are listed in the sign-off pending list. A
-closing run of both levels follows. Every figure below names the run that
+**The block is not signed off.** The partition is signed off (its whole
+sign-off run passes, run bucket_07_outline). The top is being built again
+on the partition's final views with a planned clock tree and a closed
+supply grid (run top_04_clock_plan), and the misses of its last sign-off
+run are listed in the sign-off pending list. Every figure below names the run that
 made it, and a figure that the closing run will replace is marked *closing
 run pending*, with the run that it comes from today. Figures that rest on
 the register file's typical-only timing view are estimates (section 11).
@@ -82,10 +84,10 @@ dimensions are listed below.
 ==============================  ===================  ==========================================
 Item                            Figure               Run
 ==============================  ===================  ==========================================
-Die                             275.4 x 194.4 um     top_03_route, closing run pending
-Core                            272.808 x 192.24 um  top_03_route, closing run pending
-Aspect ratio                    1.417                top_03_route, closing run pending
-Partition die                   104.328 x 85.32 um   bucket_06_route, closing run pending
+Die                             275.4 x 197.64 um    pin order of the frozen outline
+Core                            272.808 x 195.48 um  pin order of the frozen outline
+Aspect ratio                    1.393                pin order of the frozen outline
+Partition die                   104.328 x 86.4 um    bucket_07_outline
 Placed standard cells (top)     67,329               top_03_route, closing run pending
 ==============================  ===================  ==========================================
 
@@ -143,7 +145,7 @@ edge the return and result data of elements 0 to 7 lie west of the spine
 and those of elements 8 to 15 east of it, in element order, with the
 request, snoop and the return and result control under the spine between
 them. The east pins lie within the channel between the east partitions,
-from y = 98.796 um to 107.484 um (top_03_route, closing run pending).
+from y = 99.900 um to 109.644 um (the pin order of the frozen outline).
 
 4. Routing Layers
 =================
