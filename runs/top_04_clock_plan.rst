@@ -115,10 +115,18 @@ takes 1.5 hours and a miss of this size would then need the ECO's full
 repair and a second route. The stage now repairs setup once more on the
 rerouted nets and routes what that changes again.
 
+The reference registers of the port delays are chosen when the constraints
+are read, and the global route stage read them before any parasitics were
+estimated: the chosen clk_fabric register sat 71 ps after the capture
+register of the worst path once the routes were estimated. The stage now
+reads the constraints after the first estimate of the routes' parasitics.
+
 By then the partition had been routed again with its edge supply vias, so
-its views had changed under the top's finished stages, and the top is being
-built once more from its scan stage on the partition's final views, with
-the new global route stage. The clock spread of clk_fabric's registers
+its views had changed under the top's finished stages. The top was started
+again from its scan stage on the partition's final views; the scan,
+floorplan, power grid, placement and stitch stages gave the same databases
+and were kept, and the clock tree stage onwards runs again, with the new
+global route stage. The clock spread of clk_fabric's registers
 (70 ps between the reference register and this capture register with
 global-route parasitics, against 32 ps at the clock stage) is not yet
 explained.

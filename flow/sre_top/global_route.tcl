@@ -12,7 +12,6 @@ set ::scan_enable_free 1
 # difference between this stage's port clock reference and sign-off's.
 set ::port_hold_margin 10
 set ::clock_tree_built 1
-read_constraints $sdc_func
 
 source $platform_dir/setRC.tcl
 set_wire_rc -clock -layer M5
@@ -34,6 +33,17 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 set_global_routing_layer_adjustment M2-M3 0.25
 set_global_routing_layer_adjustment M4-M7 0.10
 global_route -congestion_iterations 50 -congestion_report_file $report_dir/5_1_congestion.rpt -verbose
+
+# Constraints
+# The port delays count from the register nearest the mean clock arrival,
+# chosen when the constraints are read, so they are read once the routes'
+# parasitics are estimated, and the estimate is made again for the loads
+# that they set. Read ahead of any estimate, the chosen clk_fabric register
+# sat 71 ps after the capture register of the worst AHB input path, which
+# then missed setup by 135 ps (run top_04_clock_plan).
+estimate_parasitics -global_routing
+read_constraints $sdc_func
+estimate_parasitics -global_routing
 
 # ----------------------------------------------------------------------
 # Repair with routed parasitics
