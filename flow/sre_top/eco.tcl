@@ -10,7 +10,6 @@ read_partition_views
 set block [ord::get_db_block]
 set ::scan_enable_free 1
 set ::clock_tree_built 1
-read_constraints $sdc_func
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
 # Wire resistance and capacitance for the nets that the repair makes
