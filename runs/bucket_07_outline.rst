@@ -111,3 +111,12 @@ corners (247 port registers within 14.2 ps of their mean), four-state
 passes (79 checks), register-file paths +385.3 ps at SS (estimate),
 utilization 53.8%, and the floorplan check passes with chains of 782, 782,
 781 and 781 flops.
+
+The floorplan check read the routed database only after two fixes: it now
+reads signal wire layers from a DEF of the database, and it traces each
+chain through buffers and hold buffers. On a copy of the final database
+with one scan input cut it fails, as it must::
+
+    chains       FAIL lengths 782 782 781 97 of 3126 scan flops, limit 1600, within 5.0%
+
+Its wiring item was not run on a database with a wire above M5.
