@@ -130,3 +130,27 @@ global route stage. The clock spread of clk_fabric's registers
 (70 ps between the reference register and this capture register with
 global-route parasitics, against 32 ps at the clock stage) is not yet
 explained.
+
+Second global route
+-------------------
+
+With the constraints read after the first estimate, the stage started from
+a better reference::
+
+    before repair   WNS -62.6 ps  TNS -1110.5 ps  setup violations 48  worst hold -42.2 ps (SS)
+                    worst hold -48.0 ps (FF)
+
+and then stopped inside repair_design, whose own legalisation of the
+buffers it inserts runs with the default reach (500 sites, 100 rows)::
+
+    [INFO DPL-0005] Max displacement: +/- 500 sites horizontally, +/- 100 rows vertically.
+    [INFO DPL-0035]  wire14169
+    [ERROR DPL-0036] Detailed placement failed.
+
+repair_design buffers every wire over 100 um, and a wire that crosses a
+partition gets its buffer near the partition's middle, up to 52 um from the
+nearest row, beyond that reach. The first global route of this run passed
+the same step only because no such buffer fell that far. The next step is a
+length limit or a buffer position that keeps repair buffers within reach of
+the rows; this stop came first, so the top stands at its clock tree stage
+(build/sre_top/5_clock.odb on the partition's final views).

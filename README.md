@@ -23,8 +23,9 @@ outline is in `runs/sre_bucket_route.png`, the placed partition in
 sign-off run gives SIGNOFF PASS (runs/bucket_07_outline.rst). The top was
 rebuilt on the partition's final views with a planned clock tree, a closed
 grid under the south strip and a hold margin at the port inputs (run
-top_04_clock_plan); that run had not finished routing when this table was
-written, so the top's sign-off figures below are those of run top_03_route,
+top_04_clock_plan); that run stands at its clock tree stage, since its
+global route stage failed in legalisation and is being fixed, so the top's
+sign-off figures below are those of run top_03_route,
 and every top miss stands in `signoff/pending`. The RTL and the south pin
 order are frozen.
 
@@ -37,7 +38,7 @@ made at the commit that adds this table; their records are in runs/.
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Core clock, partition, SS | 0.909 ns, slack >= 0 | sign-off: setup +41.2 ps, hold +9.6 ps, no marker, SIGNOFF PASS | runs/bucket_07_outline.rst |
-| Core clock, top, SS | 0.909 ns | rebuilt top: placed +10.6 ps, clock tree -10.9 ps (one scan output), global route in progress; previous top's sign-off: setup met, hold -1.8 ps at one port input, shift hold -284 ps on 818 crossing D pins | runs/top_04_clock_plan.rst, runs/top_03_route.rst |
+| Core clock, top, SS | 0.909 ns | rebuilt top: placed +10.6 ps, clock tree -10.9 ps (one scan output), global route -62.6 ps before repair, then stopped in legalisation; previous top's sign-off: setup met, hold -1.8 ps at one port input, shift hold -284 ps on 818 crossing D pins | runs/top_04_clock_plan.rst, runs/top_03_route.rst |
 | Throughput | 1,000 lines / 1,000 cycles | 1,000 | sign-off bench, runs/signoff.csv |
 | MBIST, fault-free, all 16 SRAMs | 3,000 cycles | 2,585 (checked exactly, 2,585 or 2,586 by phase) | sign-off bench, runs/signoff.csv |
 | Snoop response | 4 cycles | 3 (assertion in every run; `make target-snoop`) | testbench, all runs |
