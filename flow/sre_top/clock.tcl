@@ -293,6 +293,17 @@ puts [report_clock_arrivals [clock_arrivals]]
 # flat netlist move boundary paths by a few picoseconds.
 set setup_margin 10
 set hold_margin  15
+# Wires longer than 100 um are buffered here, where the stage's own
+# legalisation below reaches 200 rows. Without a length limit, the paths
+# from the spine to the east pins kept single wires of 32 to 35 fF into
+# their port buffers (243 ps on scan_out[15], 144 ps on ahb_hrdata[17]).
+# The limit was first set in the global route stage, where a buffer that
+# it put half way along a wire across a partition, 52 um from the nearest
+# row, was legalised at the placer's default reach of 100 rows and stopped
+# that stage (DPL-0036, run top_04_clock_plan). Here the legalisation
+# below reaches 200 rows, as in the placement and stitch stages.
+repair_design -slew_margin 15 -max_wire_length 100
+estimate_parasitics -placement
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement -max_displacement {1000 200}

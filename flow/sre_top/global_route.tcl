@@ -58,12 +58,14 @@ report_timing_stage 5_1_global_route_before_repair_fast fast
 # that come out longer than their global routes.
 set setup_margin 25
 set hold_margin  20
-# Wires longer than 100 um are buffered as well. Without a length limit,
-# the paths from the spine to the east pins kept single wires of 32 to
-# 35 fF into their port buffers (243 ps on scan_out[15], 144 ps on
-# ahb_hrdata[17]), whose slews stayed within the limit, and missed setup by
-# up to 80 ps after repair.
-repair_design -slew_margin 15 -max_wire_length 100
+# Wires longer than 100 um are buffered in the clock stage. With the
+# limit here, a buffer half way along a wire across a partition was
+# legalised inside this stage's repair at the placer's default reach of
+# 100 rows and stopped it (DPL-0036, run top_04_clock_plan). Which call
+# ran that legalisation is not settled: on the partition's clock-stage
+# database, repair_design with a 15 um limit and global-route parasitics,
+# and the estimate after it, inserted 3,306 buffers and legalised nothing.
+repair_design -slew_margin 15
 estimate_parasitics -global_routing
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100
 repair_timing -hold -hold_margin $hold_margin
