@@ -165,3 +165,43 @@ did not produce the figure.
      - 0
      - 0
      - \-
+   * - bucket_07_outline
+     - detailed route, final
+     - +41.2
+     - 0
+     - +8.5 (FF)
+     - 0
+     - 0
+     - 3,290 (cells and taps)
+   * - top_04_clock_plan
+     - clock tree
+     - -10.9
+     - \-
+     - +13.0 (FF)
+     - \-
+     - \-
+     - \-
+   * - top_04_clock_plan, global route run 1
+     - global route, after repair
+     - -135.5
+     - -5,085.1
+     - \-
+     - 0
+     - \-
+     - \-
+   * - top_04_clock_plan, global route run 2
+     - global route (stopped, DPL-0036)
+     - -62.6 (before repair)
+     - -1,110.5
+     - -48.0 (FF)
+     - \-
+     - \-
+     - \-
+   * - bucket_08_clean_rebuild
+     - detailed route, final
+     - +41.2
+     - 0
+     - +9.6 (FF)
+     - 0
+     - 0
+     - \-

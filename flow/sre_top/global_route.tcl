@@ -58,13 +58,21 @@ report_timing_stage 5_1_global_route_before_repair_fast fast
 # that come out longer than their global routes.
 set setup_margin 25
 set hold_margin  20
-# Wires longer than 100 um are buffered in the clock stage. With the
-# limit here, a buffer half way along a wire across a partition was
-# legalised inside this stage's repair at the placer's default reach of
-# 100 rows and stopped it (DPL-0036, run top_04_clock_plan). Which call
-# ran that legalisation is not settled: on the partition's clock-stage
-# database, repair_design with a 15 um limit and global-route parasitics,
-# and the estimate after it, inserted 3,306 buffers and legalised nothing.
+# Wires longer than 100 um are buffered in the clock stage, with
+# placement parasitics, ahead of that stage's legalisation at 200 rows.
+# With the limit here, the second global route of run top_04_clock_plan
+# stopped in repair_design with DPL-0036 on a buffer half way along a wire
+# across a partition. The legaliser there is the global router's own:
+# in the installed OpenROAD, GlobalRouter::updateDirtyRoutes (the
+# incremental update that each estimate with global-route parasitics runs
+# on changed nets) rips up and reroutes nets in overflow for up to 30
+# rounds, and when overflow is still left it runs detailed placement at the
+# default reach (500 sites, 100 rows) before one last round and a
+# congestion error. So that stop means overflow left by the repair's new
+# buffers, and a buffer over a partition then made the legaliser fail
+# first. Read from the machine code of the updateDirtyRoutes function
+# (objdump), not from a source listing; on the partition's clock-stage
+# database, without overflow, the same repair ran no legalisation.
 repair_design -slew_margin 15
 estimate_parasitics -global_routing
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100
