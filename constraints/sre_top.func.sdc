@@ -133,13 +133,32 @@ set_max_delay 909 -ignore_clock_latency -from [get_clocks clk_fabric] -to [get_c
 set_max_delay 909 -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks clk_fabric]
 
 # In shift one tester clock drives both pins, the trees are balanced to one
-# latency, and the crossings are timed for hold on the same edge. The flow
-# keeps that hold check here, where both clocks also rise together at time
-# 0, so that its hold repair covers the shift crossings too.
+# latency, and the chains' crossings (SI pins and lockup latches) are timed
+# for hold on the same edge. The flow keeps that hold check here, where both
+# clocks also rise together at time 0, so that its hold repair covers the
+# shift crossings too. A crossing that ends at a scan flop's D pin is not
+# captured in shift (the shift constraints hold scan_en at 1) nor timed for
+# hold in functional operation, so the flow leaves it out as the shift
+# constraints do.
 if {!([info exists ::scan_enable_free] && $::scan_enable_free)} {
     # Functional operation: asynchronous clocks, no hold check
     set_false_path -hold -from [get_clocks clk_fabric] -to [get_clocks clk_core]
     set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_fabric]
+} else {
+    foreach {launch capture} {clk_fabric clk_core clk_core clk_fabric} {
+        set scan_d_pins {}
+        foreach pin [all_registers -clock [get_clocks $capture] -data_pins] {
+            if {[get_property $pin lib_pin_name] eq "D" &&
+                [string match SDFH* [get_property [get_cells -of_objects $pin] ref_name]]} {
+                lappend scan_d_pins $pin
+            }
+        }
+        # Flow only: no hold check from the other clock, as in shift. The
+        # synthesized netlist has no scan flops yet, and nothing to except.
+        if {[llength $scan_d_pins]} {
+            set_false_path -hold -from [get_clocks $launch] -to $scan_d_pins
+        }
+    }
 }
 
 # ----------------------------------------------------------------------

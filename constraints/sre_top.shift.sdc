@@ -83,3 +83,27 @@ set_input_delay 0 -clock clk_core   [get_ports rst_fabric_n]
 # path from them gets a one-period bound and no hold check.
 set_max_delay 5000 -ignore_clock_latency -from [get_ports {rst_core_n rst_fabric_n}]
 set_false_path -hold -from [get_ports {rst_core_n rst_fabric_n}]
+
+# ----------------------------------------------------------------------
+# Crossings into scan flops' D pins
+# ----------------------------------------------------------------------
+
+# With scan_en held at 1 above, every scan flop (SDFH) takes SI and no D pin
+# is captured, so a path between the two clocks that ends at a scan flop's
+# D pin has no hold check in shift. The chains' own crossings end at SI
+# pins and at the lockup latches' D pins, and stay timed; so do the paths
+# within one clock. The pin lists are taken once, by the capture clock.
+foreach {launch capture} {clk_fabric clk_core clk_core clk_fabric} {
+    set scan_d_pins {}
+    foreach pin [all_registers -clock [get_clocks $capture] -data_pins] {
+        if {[get_property $pin lib_pin_name] eq "D" &&
+            [string match SDFH* [get_property [get_cells -of_objects $pin] ref_name]]} {
+            lappend scan_d_pins $pin
+        }
+    }
+    # Not captured in shift (scan_en at 1): hold from the other clock only.
+    # The synthesized netlist has no scan flops yet, and nothing to except.
+    if {[llength $scan_d_pins]} {
+        set_false_path -hold -from [get_clocks $launch] -to $scan_d_pins
+    }
+}

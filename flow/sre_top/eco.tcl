@@ -77,6 +77,18 @@ proc faster_master {master} {
     return ""
 }
 
+# The next slower threshold flavour of a cell, or "" for the slowest
+proc slower_master {master} {
+    set name [$master getName]
+    foreach {from to} {_ASAP7_75t_SL _ASAP7_75t_L _ASAP7_75t_L _ASAP7_75t_R} {
+        if {[string match *$from $name]} {
+            set slower [[ord::get_db] findMaster [string range $name 0 end-[string length $from]]$to]
+            return [expr {$slower eq "NULL" ? "" : $slower}]
+        }
+    }
+    return ""
+}
+
 # Driver pins with a slew or capacitance miss, from the electrical reports
 # of both corners
 proc electrical_drivers {} {
@@ -98,122 +110,177 @@ proc electrical_drivers {} {
     return [lsort -unique $insts]
 }
 
-if {$hold_worst >= 0} {
-    set masters {}
-    foreach inst [$block getInsts] {
-        dict set masters [$inst getName] [[$inst getMaster] getName]
+# Swaps are tried first for hold misses too: routing every wire again
+# costs more than an hour at this level.
+set masters {}
+foreach inst [$block getInsts] {
+    dict set masters [$inst getName] [[$inst getMaster] getName]
+}
+set drivers [electrical_drivers]
+if {[llength $drivers] != $electrical} {
+    puts "ECO: [llength $drivers] drivers read for $electrical electrical misses"
+}
+foreach inst $drivers {
+    set faster [faster_master [$inst getMaster]]
+    if {$faster ne ""} {
+        $inst swapMaster $faster
     }
-    set drivers [electrical_drivers]
-    if {[llength $drivers] != $electrical} {
-        puts "ECO: [llength $drivers] drivers read for $electrical electrical misses"
-    }
-    foreach inst $drivers {
-        set faster [faster_master [$inst getMaster]]
-        if {$faster ne ""} {
-            $inst swapMaster $faster
+}
+
+# Each round takes the worst path to every endpoint that misses setup
+# at the slow corner and moves each of its cells one flavour faster.
+# repair_timing's own swap sequence made no step in 15 minutes here
+# with the extracted parasitics. Swapped cells on paths that then miss
+# hold at the fast corner go back to their first flavour, and stay
+# there in later rounds.
+# A path's pins include its launch clock's tree. Clock cells keep their
+# flavour, since a faster tree branch moves hold on every path it
+# clocks: with them swapped, hold at the fast corner fell from +4.8 to
+# -5.0 ps on paths that had no swapped cell of their own.
+proc path_cells {ends} {
+    set cells {}
+    foreach end $ends {
+        foreach pin [[$end path] pins] {
+            set iterm [sta::sta_to_db_pin $pin]
+            if {$iterm eq "NULL" || [$iterm getNet] eq "NULL" || ![$iterm isOutputSignal]} {
+                continue
+            }
+            if {[[$iterm getNet] getSigType] eq "CLOCK" ||
+                [regexp {^(clkbuf|clkload|clock_)} [[$iterm getInst] getName]]} {
+                continue
+            }
+            lappend cells [$iterm getInst]
         }
     }
-    # Each round takes the worst path to every endpoint that misses setup
-    # at the slow corner and moves each of its cells one flavour faster.
-    # repair_timing's own swap sequence made no step in 15 minutes here
-    # with the extracted parasitics. Swapped cells on paths that then miss
-    # hold at the fast corner go back to their first flavour, and stay
-    # there in later rounds.
-    # A path's pins include its launch clock's tree. Clock cells keep their
-    # flavour, since a faster tree branch moves hold on every path it
-    # clocks: with them swapped, hold at the fast corner fell from +4.8 to
-    # -5.0 ps on paths that had no swapped cell of their own.
-    proc path_cells {ends} {
-        set cells {}
-        foreach end $ends {
-            foreach pin [[$end path] pins] {
-                set iterm [sta::sta_to_db_pin $pin]
-                if {$iterm eq "NULL" || [$iterm getNet] eq "NULL" || ![$iterm isOutputSignal]} {
-                    continue
-                }
-                if {[[$iterm getNet] getSigType] eq "CLOCK" ||
-                    [regexp {^(clkbuf|clkload|clock_)} [[$iterm getInst] getName]]} {
-                    continue
-                }
-                lappend cells [$iterm getInst]
-            }
+    return [lsort -unique $cells]
+}
+set frozen {}
+for {set pass 1} {$pass <= 3} {incr pass} {
+    for {set round 1} {$round <= 4} {incr round} {
+        set ends [find_timing_paths -scenes slow -path_delay max -group_path_count 200 \
+                      -endpoint_path_count 1 -slack_max $setup_target]
+        if {![llength $ends]} {
+            break
         }
-        return [lsort -unique $cells]
-    }
-    set frozen {}
-    for {set pass 1} {$pass <= 3} {incr pass} {
-        for {set round 1} {$round <= 4} {incr round} {
-            set ends [find_timing_paths -scenes slow -path_delay max -group_path_count 200 \
-                          -endpoint_path_count 1 -slack_max $setup_target]
-            if {![llength $ends]} {
-                break
-            }
-            set count 0
-            foreach inst [path_cells $ends] {
-                if {[dict exists $frozen [$inst getName]]} {
-                    continue
-                }
-                set faster [faster_master [$inst getMaster]]
-                if {$faster ne ""} {
-                    $inst swapMaster $faster
-                    incr count
-                }
-            }
-            puts [format "ECO: pass %d round %d, %d setup paths, %d cells one flavour faster, setup %.1f ps" \
-                      $pass $round [llength $ends] $count [lindex [eco_slacks] 0]]
-            if {!$count} {
-                break
-            }
-        }
-        set ends [find_timing_paths -scenes {slow fast} -path_delay min -group_path_count 200 \
-                      -endpoint_path_count 1 -slack_max 0.0]
         set count 0
         foreach inst [path_cells $ends] {
-            set name [$inst getName]
-            if {[dict exists $masters $name] && [dict get $masters $name] ne [[$inst getMaster] getName]} {
-                $inst swapMaster [[ord::get_db] findMaster [dict get $masters $name]]
-                dict set frozen $name 1
+            if {[dict exists $frozen [$inst getName]]} {
+                continue
+            }
+            set faster [faster_master [$inst getMaster]]
+            if {$faster ne ""} {
+                $inst swapMaster $faster
                 incr count
             }
         }
-        lassign [eco_slacks] pass_setup pass_hold
-        puts [format "ECO: pass %d, %d hold paths, %d cells back, setup %.1f ps, hold %.1f ps" \
-                  $pass [llength $ends] $count $pass_setup $pass_hold]
-        if {!$count || ($pass_setup >= $setup_target && $pass_hold >= 0)} {
+        puts [format "ECO: pass %d round %d, %d setup paths, %d cells one flavour faster, setup %.1f ps" \
+                  $pass $round [llength $ends] $count [lindex [eco_slacks] 0]]
+        if {!$count} {
             break
         }
     }
-    set swaps {}
-    foreach inst [$block getInsts] {
+    set ends [find_timing_paths -scenes {slow fast} -path_delay min -group_path_count 200 \
+                  -endpoint_path_count 1 -slack_max 0.0]
+    set count 0
+    foreach inst [path_cells $ends] {
         set name [$inst getName]
-        set master [[$inst getMaster] getName]
-        if {[dict exists $masters $name] && [dict get $masters $name] ne $master} {
-            lappend swaps [list $name $master]
+        if {[dict exists $masters $name] && [dict get $masters $name] ne [[$inst getMaster] getName]} {
+            $inst swapMaster [[ord::get_db] findMaster [dict get $masters $name]]
+            dict set frozen $name 1
+            incr count
         }
     }
-    lassign [eco_slacks] swap_setup swap_hold
-    set swap_electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] +
-                               [sta::max_fanout_violation_count]}]
-    puts [format "ECO: %d threshold swaps, setup %.1f ps at slow, hold %.1f ps at slow and fast, %d electrical misses" \
-              [llength $swaps] $swap_setup $swap_hold $swap_electrical]
-    if {$swap_setup >= 0 && $swap_hold >= 0 && $swap_electrical == 0} {
-        set handle [open $report_dir/5_2_eco_swaps.txt w]
-        set copy [odb::dbDatabase_create]
-        odb::read_db $copy $build_dir/5_route.odb
-        set copy_block [[$copy getChip] getBlock]
-        foreach swap $swaps {
-            lassign $swap name master
-            [$copy_block findInst $name] swapMaster [$copy findMaster $master]
-            puts $handle "$name $master"
-        }
-        close $handle
-        report_timing_stage 5_2_eco_swaps_slow slow
-        report_timing_stage 5_2_eco_swaps_fast fast
-        odb::write_db $copy $build_dir/5_2_eco.odb
-        exit
+    lassign [eco_slacks] pass_setup pass_hold
+    puts [format "ECO: pass %d, %d hold paths, %d cells back, setup %.1f ps, hold %.1f ps" \
+              $pass [llength $ends] $count $pass_setup $pass_hold]
+    if {!$count || ($pass_setup >= $setup_target && $pass_hold >= 0)} {
+        break
     }
-    puts "ECO: threshold swaps leave misses, so the design is repaired and routed again"
 }
+
+# Hold misses left: each round takes the worst path to every endpoint
+# that misses hold at either corner and moves each of its cells one
+# flavour slower (hold buffers come out of repair in the fast flavours).
+# Cells on paths that then miss setup go back to the flavour they had
+# before these rounds, and stay there.
+set before_hold {}
+foreach inst [$block getInsts] {
+    dict set before_hold [$inst getName] [[$inst getMaster] getName]
+}
+set hold_frozen {}
+for {set round 1} {$round <= 8} {incr round} {
+    set ends [find_timing_paths -scenes {slow fast} -path_delay min -group_path_count 2000 \
+                  -endpoint_path_count 1 -slack_max 0.0]
+    if {![llength $ends]} {
+        break
+    }
+    set count 0
+    foreach inst [path_cells $ends] {
+        if {[dict exists $hold_frozen [$inst getName]]} {
+            continue
+        }
+        set slower [slower_master [$inst getMaster]]
+        if {$slower ne ""} {
+            $inst swapMaster $slower
+            incr count
+        }
+    }
+    set ends [find_timing_paths -scenes slow -path_delay max -group_path_count 200 \
+                  -endpoint_path_count 1 -slack_max 0.0]
+    set back 0
+    foreach inst [path_cells $ends] {
+        set name [$inst getName]
+        if {[dict get $before_hold $name] ne [[$inst getMaster] getName]} {
+            $inst swapMaster [[ord::get_db] findMaster [dict get $before_hold $name]]
+            dict set hold_frozen $name 1
+            incr back
+        }
+    }
+    lassign [eco_slacks] round_setup round_hold
+    puts [format "ECO: hold round %d, %d cells one flavour slower, %d back, setup %.1f ps, hold %.1f ps" \
+              $round $count $back $round_setup $round_hold]
+    if {!$count} {
+        break
+    }
+}
+set swaps {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    set master [[$inst getMaster] getName]
+    if {[dict exists $masters $name] && [dict get $masters $name] ne $master} {
+        lappend swaps [list $name $master]
+    }
+}
+lassign [eco_slacks] swap_setup swap_hold
+set swap_electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] +
+                           [sta::max_fanout_violation_count]}]
+puts [format "ECO: %d threshold swaps, setup %.1f ps at slow, hold %.1f ps at slow and fast, %d electrical misses" \
+          [llength $swaps] $swap_setup $swap_hold $swap_electrical]
+# ECO_REROUTE=0 keeps the swapped routed database even with misses left,
+# which then stand in the reports and in sign-off; the default repairs and
+# routes every wire again.
+set reroute [expr {[info exists ::env(ECO_REROUTE)] ? $::env(ECO_REROUTE) : 1}]
+set clean [expr {$swap_setup >= 0 && $swap_hold >= 0 && $swap_electrical == 0}]
+if {$clean || !$reroute} {
+    if {!$clean} {
+        puts "ECO: misses left after the swaps are kept, since ECO_REROUTE=0"
+    }
+    set handle [open $report_dir/5_2_eco_swaps.txt w]
+    set copy [odb::dbDatabase_create]
+    odb::read_db $copy $build_dir/5_route.odb
+    set copy_block [[$copy getChip] getBlock]
+    foreach swap $swaps {
+        lassign $swap name master
+        [$copy_block findInst $name] swapMaster [$copy findMaster $master]
+        puts $handle "$name $master"
+    }
+    close $handle
+    report_timing_stage 5_2_eco_swaps_slow slow
+    report_timing_stage 5_2_eco_swaps_fast fast
+    odb::write_db $copy $build_dir/5_2_eco.odb
+    exit
+}
+puts "ECO: threshold swaps leave misses, so the design is repaired and routed again"
 
 # Cells as routed, to find what the repair changes
 set before {}
