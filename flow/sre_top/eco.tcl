@@ -89,8 +89,9 @@ proc slower_master {master} {
     return ""
 }
 
-# Driver pins with a slew or capacitance miss, from the electrical reports
-# of both corners
+# Drivers of the pins with a slew or capacitance miss, from the electrical
+# reports of both corners. Swapping the load cell of an input pin's miss
+# left the top's 10 misses at 13 (this run's first ECO).
 proc electrical_drivers {} {
     global report_dir block
     set insts {}
@@ -101,6 +102,15 @@ proc electrical_drivers {} {
                 set inst [$block findInst $name]
                 if {$inst eq "NULL"} {
                     error "electrical report names $name, which is not in the database"
+                }
+                # A slew miss at an input pin is its net's driver's to fix
+                set iterm [$inst findITerm $pin]
+                if {$iterm ne "NULL" && [$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+                    foreach driver [[$iterm getNet] getITerms] {
+                        if {[$driver isOutputSignal]} {
+                            set inst [$driver getInst]
+                        }
+                    }
                 }
                 lappend insts $inst
             }
