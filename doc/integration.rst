@@ -13,13 +13,16 @@ pipeline. Its ports and registers are specified in the interface
 specification, and its design in the specification.
 
 **The block is not signed off.** The partition is signed off (its whole
-sign-off run passes, run bucket_07_outline). The top is being built again
-on the partition's final views with a planned clock tree and a closed
-supply grid (run top_04_clock_plan), and the misses of its last sign-off
-run are listed in the sign-off pending list. Every figure below names the run that
-made it, and a figure that the closing run will replace is marked *closing
-run pending*, with the run that it comes from today. Figures that rest on
-the register file's typical-only timing view are estimates (section 11).
+sign-off run passes, runs bucket_07_outline and bucket_08_clean_rebuild).
+The top is routed to GDS on the partition's final views with a planned
+clock tree and a closed supply grid (run top_05_closing); its sign-off
+passes setup and hold in both modes at every corner and IR drop, and the
+port skew of clk_core at the ret_data port registers (55.0 ps at SS
+against 45.45 ps) and one slew miss of 1 ps stand in the sign-off pending
+list. Every figure below names the run that made it, and a figure that the
+closing run has not yet replaced is marked *closing run pending*, with the
+run that it comes from today. Figures that rest on the register file's
+typical-only timing view are estimates (section 11).
 
 1.1 Hand-off views
 ------------------
@@ -267,28 +270,25 @@ mean at that corner.
 ==========  ======  ============  ===============================  ==============  =========================
 Clock       Corner  Mean arrival  Reference register               Early, late     Run
 ==========  ======  ============  ===============================  ==============  =========================
-clk_core    SS      541.5 ps      u_agen.address[3][37]            503.6, 579.5    top_03_route, closing
-                                                                                   run pending
-clk_core    FF      293.2 ps      u_return.slot_data[3][254]       272.4, 314.1    top_03_route, closing
-                                                                                   run pending
-clk_fabric  SS      226.0 ps      u_regs.descriptor[145]           209.3, 242.7    top_03_route, closing
-                                                                                   run pending
-clk_fabric  FF      123.5 ps      u_regs.descriptor[252]           114.3, 132.8    top_03_route, closing
-                                                                                   run pending
+clk_core    SS      495.9 ps      u_agen.active[2][120]            461.5, 530.2    top_05_closing
+clk_core    FF      289.5 ps      u_agen.inner_left[0][10]         269.5, 309.5    top_05_closing
+clk_fabric  SS      498.4 ps      u_regs.descriptor[553]           465.4, 531.3    top_05_closing
+clk_fabric  FF      270.2 ps      u_regs.descriptor[506]           252.8, 287.5    top_05_closing
 ==========  ======  ============  ===============================  ==============  =========================
 
 The figures were measured by make handoff-views on the final database of
-top_03_route, with the flow's extracted parasitics and one corner loaded at
+top_05_closing, with the flow's extracted parasitics and one corner loaded at
 a time. A standalone SDC adds the reference register's late arrival to
 every maximum input delay and its early arrival to every minimum input
-delay, and takes them from the output delays in the same way. For example,
-ret_data[99] has a maximum input delay of 934.5 ps (355 ps and 579.5 ps)
-and a minimum of 503.6 ps at SS.
+delay, and takes them from the output delays in the same way. For example, in
+top_03_route ret_data[99] had a maximum input delay of 934.5 ps (355 ps
+and 579.5 ps) and a minimum of 503.6 ps at SS; the standalone SDC of
+top_05_closing adds 530.2 ps and 461.5 ps in the same places.
 
-At SS the block's clk_core registers lie between 510.3 and 590.0 ps behind
-the pin, a spread of 79.7 ps, and its port registers lie up to 48.5 ps from
-their own mean, over the sign-off's 45.5 ps (top_03_route, closing run
-pending).
+At SS the block's clk_core registers lie between 468.2 and 551.4 ps behind
+the pin, a spread of 83.2 ps, and its port registers of clk_core lie up to
+55.0 ps from their own mean, over the sign-off's 45.45 ps, at
+u_return.port_data[504] (top_05_closing; in the sign-off pending list).
 
 7. Resets
 =========

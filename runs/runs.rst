@@ -205,3 +205,19 @@ did not produce the figure.
      - 0
      - 0
      - \-
+   * - top_05_closing
+     - global route
+     - +10.3
+     - 0
+     - -38.8 (FF)
+     - 0
+     - \-
+     - \-
+   * - top_05_closing
+     - ECO swaps, sign-off
+     - +12.7
+     - 0
+     - +0.9 (FF)
+     - 0
+     - 0
+     - 9,687 (cells)

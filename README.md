@@ -8,26 +8,29 @@ writes the merged buckets back as 512-bit lines. It is built in ASAP7 for
 1.1 GHz at the slow corner, in two levels: the bucket partition `sre_bucket`,
 hardened once and placed four times, and the top `sre_top`.
 
-![Routed top sre_top, run top_03_route](runs/sre_top_route.png)
+![Routed top sre_top, run top_05_closing](runs/sre_top_route.png)
 
-The picture shows the routed top of run top_03_route with the partitions'
+The picture shows the routed top of run top_05_closing with the partitions'
 GDS merged (M2 blue, M3 green, M4 red, M5 yellow): the four partitions in
 mirrored pairs either side of the spine, their register files (white) at
 the south ends of the lane columns, the south strip of port registers under
-them and the channel between the pairs. The routed partition of the final
-outline is in `runs/sre_bucket_route.png`, the placed partition in
-`runs/sre_bucket_place.png` and the placed top of run top_04_clock_plan in
+them and the channel between the pairs. The routed partition is in
+`runs/sre_bucket_route.png`, the placed partition in
+`runs/sre_bucket_place.png` and the placed top of run top_05_closing in
 `runs/sre_top_place.png`.
 
 **The design is not signed off.** The partition is signed off: its whole
-sign-off run gives SIGNOFF PASS (runs/bucket_07_outline.rst). The top was
-rebuilt on the partition's final views with a planned clock tree, a closed
-grid under the south strip and a hold margin at the port inputs (run
-top_04_clock_plan); that run stands at its clock tree stage, since its
-global route stage failed in legalisation and is being fixed, so the top's
-sign-off figures below are those of run top_03_route,
-and every top miss stands in `signoff/pending`. The RTL and the south pin
-order are frozen.
+sign-off run gives SIGNOFF PASS, repeated from an empty build tree
+(runs/bucket_08_clean_rebuild.rst, runs/top_05_closing.rst). The top is
+routed to GDS on the partition's final views with its planned clock tree
+and closed strip grid (run top_05_closing): its sign-off passes setup and
+hold in both modes at every corner, IR drop, routing and LVS, and misses
+stand in `signoff/pending` (see the table below and
+runs/top_05_closing.rst). That run kept its ECO's threshold swaps on the
+routed database rather than repairing and routing again (ECO_REROUTE=0),
+and its placement to global route stages read the constraints from before
+the shift D-pin exception; a run from an empty build tree runs them with
+the committed constraints. The RTL and the south pin order are frozen.
 
 ## Targets and results
 
@@ -38,7 +41,7 @@ made at the commit that adds this table; their records are in runs/.
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Core clock, partition, SS | 0.909 ns, slack >= 0 | sign-off: setup +41.2 ps, hold +9.6 ps, no marker, SIGNOFF PASS | runs/bucket_07_outline.rst |
-| Core clock, top, SS | 0.909 ns | rebuilt top: placed +10.6 ps, clock tree -10.9 ps (one scan output), global route -62.6 ps before repair, then stopped in legalisation; previous top's sign-off: setup met, hold -1.8 ps at one port input, shift hold -284 ps on 818 crossing D pins | runs/top_04_clock_plan.rst, runs/top_03_route.rst |
+| Core clock, top, SS | 0.909 ns, slack >= 0 | sign-off: setup +12.7 ps (SS), hold +0.9 ps (FF) at one port input, func and shift both met at SS, TT and FF; no router marker | runs/top_05_closing.rst |
 | Throughput | 1,000 lines / 1,000 cycles | 1,000 | sign-off bench, runs/signoff.csv |
 | MBIST, fault-free, all 16 SRAMs | 3,000 cycles | 2,585 (checked exactly, 2,585 or 2,586 by phase) | sign-off bench, runs/signoff.csv |
 | Snoop response | 4 cycles | 3 (assertion in every run; `make target-snoop`) | testbench, all runs |
@@ -49,17 +52,17 @@ made at the commit that adds this table; their records are in runs/.
 | Top die | 54,500 um2 | 54,430 um2 (275.4 x 197.6 um) | flow/sre_top/pin_order.txt |
 | Top aspect | about 1.4:1 | 1.39 | flow/sre_top/pin_order.txt |
 | Top channels | 12 um at most | 10.8 um | doc/pin_order.rst |
-| SLVT share | 25% per level | partition 0% routed (1 of 24,795 cells); top 0.4% on the previous top | runs/bucket_07_outline.rst, runs/top_03_route.rst |
+| SLVT share | 25% per level | partition 0% routed (1 of 24,795 cells); top 0.4% routed (309 of 70,087) | runs/bucket_07_outline.rst, runs/top_05_closing.rst |
 | Static IR drop, partition share | 0.5% | VDD 0.338%, VSS 0.328% (sign-off) | runs/bucket_07_outline.rst |
-| Static IR drop, top share | 2.5% | previous top: VSS 27.3% at the strip's east end (grid fixed in the rebuilt top, not yet measured) | runs/top_03_route.rst |
+| Static IR drop, top share | 2.5% | VDD 1.72%, VSS 1.96% (sign-off); the own split script has not yet read a clean report (signoff/pending) | runs/top_05_closing.rst |
 | Functional SRAM paths | 60 ps setup slack | +385.3 ps routed (estimate) | `make target-sram-paths`, runs/bucket_07_outline.rst |
-| Scan chains | 16 of at most 1,600, within 5% | partition chains 782, 782, 781, 781; top chains of the previous top 1,502 to 1,503; shift simulation of the final netlists passes at both levels | runs/bucket_07_outline.rst, runs/top_03_route.rst |
-| Top clock balance | partition registers within 30 ps of the top's | rebuilt top's clock stage: -6.3 to -5.6 ps at SS, +4.5 to +5.2 ps at FF (placement parasitics) | runs/top_04_clock_plan.rst |
+| Scan chains | 16 of at most 1,600, within 5% | partition chains 782, 782, 781, 781; top chains 1,502 to 1,503 (spread 0.07%); shift simulation of the final netlists passes at both levels | runs/bucket_07_outline.rst, runs/top_05_closing.rst |
+| Top clock balance | partition registers within 30 ps of the top's | -0.7 to +1.5 ps at SS, +7.8 to +9.7 ps at FF (routed, own check); port skew of clk_core 55.0 ps at SS against 45.45 ps fails | runs/top_05_closing.rst |
 | Mutants (top) | 26 of 30, 14 of 20 | 30 of 30, 19 of 20 | CI (clean clone of this commit) |
 | Mutants (partition) | 26 of 30, 14 of 20 | 28 of 30, 16 of 20 | sign-off, runs/bucket_07_outline.rst |
 | Coverage (top) | 90% lines and branches | 100%, 100% | CI |
 | Coverage (partition) | 90% lines and branches | 100%, 100% | CI |
-| Flat timing, both levels | setup and hold met | previous top: func hold -5.4 ps (SS) at one port input, shift hold -284.1 ps (SS) on crossing D pins | runs/top_03_route.rst |
+| Flat timing, both levels | setup and hold met | func SS and shift SS pass; hold -13.2 ps (func FF) and -6.3 ps (shift FF) at the ret_data port registers | runs/top_05_closing.rst |
 
 ## Layout of the repository
 
@@ -88,6 +91,7 @@ and the sign-off command `signoff`. `make model` needs the Debian package
 | `make BLOCK=sre_bucket layout` | Partition to GDS, abstract and timing views |
 | `make top` | Top through placement |
 | `make top-layout` | Top to GDS with the partition's GDS merged |
+| `ECO_REROUTE=0 make top-layout` | The same, with the ECO stage keeping its threshold swaps on the routed database when misses are left, instead of repairing and routing every wire again |
 | `make check-scan scan-sim top-check-scan top-scan-sim` | Own scan checks and shift simulations of the final netlists |
 | `make targets-check flat-timing four-state` | Own checks of the targets that `signoff` does not measure |
 | `make handoff` | Both levels signed off, then `make handoff-views` |
