@@ -72,12 +72,17 @@ takes SI, so no D pin is captured. The shift constraints now except hold on
 paths between the clocks that end at scan flops' D pins (pin lists taken
 once, by capture clock), and the flow's functional timing does the same;
 the SI pins and the lockup latches stay timed. A probe on the global route
-database with the new constraints read (build/sre_top, not saved) gave::
+database with the committed constraints read (build/sre_top, not saved)
+gave::
 
     HOLD slow 23.6 fast -4.6 SETUP slow 11.0
 
-with three misses left, each a direct wire from a flop's QN to the next
-flop's SI with the capture clock 70 ps later than the launch clock at FF
+An earlier probe with a first form of the exception, which also left out
+hold within one clock into D pins, showed the lockup latches' D pins still
+timed (u_cdc.level_reference[8] to scan_lockup_15/D, +23.8 ps at FF); the
+committed form excepts fewer paths than that one. Both probes showed three
+misses left, each a direct wire from a flop's QN to the next flop's SI
+with the capture clock 70 ps later than the launch clock at FF
 (u_agen.row_address[0][17] to u_drain.result_in[2][20] SI, -4.6 ps). Why
 the hold repair's +20 ps fell back on these paths after legalisation and
 the incremental route is not settled.
@@ -134,7 +139,9 @@ has one now); clocks is open on its pending row. With the pending list as
 committed here, the same results give SIGNOFF OPEN. The run passed lvs,
 rtl (the top's RTL comparison, item 6 of the closure issue), routing,
 power, gatesim, equiv, crossings, exceptions, constrained, sdc, levels and
-goals.
+goals. The exceptions it records went from 10 to 11 and the excepted
+endpoints from 1,784 to 2,632 (runs/signoff.csv), the shift exception on
+the crossing D pins.
 
 =================================  ===========================================
 Item                               Figure
