@@ -150,5 +150,11 @@ mutant runs, and are not answered by a test.
   flat timing takes each port's clock at the mean arrival over the
   registers of both levels, unlike the top's own timing, which counts the
   top's registers only.
+- In the top's global route stage, hold repaired to +20 ps fell back to
+  -4.6 ps at FF on three direct QN-to-SI wires after legalisation and the
+  incremental route (estimate, run top_05_closing); the cause is not
+  settled. The routed top read +0.9 ps in sign-off. The ECO's hold swaps
+  cannot help such a path, since it has no cell but the two flops, and a
+  miss there leads to the ECO's full repair and reroute.
 - The standalone SDC of the hand-off is checked port by port against the
   project's SDC, so a lost internal exception would not be caught.
