@@ -190,8 +190,11 @@ Own checks
   partition utilization 53.8%, snoop response 3 cycles, and the IR split at
   the partition pass. The IR split at the top failed: the script stopped on
   the sign-off report's item "nothing fails under the pending row
-  sre_top:ir", which it does not read; the row is now removed and the
-  script has not yet run on a report without it.
+  sre_top:ir", which it does not read. With the row removed, a sign-off
+  run of ir, slack, electrical and clocks alone
+  (build/signoff/sre_top_pending) gave ir and slack PASS and electrical
+  and clocks OPEN on their pending rows, and the split script read it and
+  passed: VDD drops add up to 2.057% and VSS to 2.288%, limit 3%.
 
 The clock miss is the next work: the ret_data port registers at the west
 end of the strip (u_return.port_data[4xx] and [5xx]) are clocked up to

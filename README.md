@@ -54,7 +54,7 @@ made at the commit that adds this table; their records are in runs/.
 | Top channels | 12 um at most | 10.8 um | doc/pin_order.rst |
 | SLVT share | 25% per level | partition 0% routed (1 of 24,795 cells); top 0.4% routed (309 of 70,087) | runs/bucket_07_outline.rst, runs/top_05_closing.rst |
 | Static IR drop, partition share | 0.5% | VDD 0.338%, VSS 0.328% (sign-off) | runs/bucket_07_outline.rst |
-| Static IR drop, top share | 2.5% | VDD 1.72%, VSS 1.96% (sign-off); the own split script has not yet read a clean report (signoff/pending) | runs/top_05_closing.rst |
+| Static IR drop, top share | 2.5% | VDD 1.72%, VSS 1.96% (sign-off); split with the partition 2.057% and 2.288% of 3% (`make target-ir`) | runs/top_05_closing.rst |
 | Functional SRAM paths | 60 ps setup slack | +385.3 ps routed (estimate) | `make target-sram-paths`, runs/bucket_07_outline.rst |
 | Scan chains | 16 of at most 1,600, within 5% | partition chains 782, 782, 781, 781; top chains 1,502 to 1,503 (spread 0.07%); shift simulation of the final netlists passes at both levels | runs/bucket_07_outline.rst, runs/top_05_closing.rst |
 | Top clock balance | partition registers within 30 ps of the top's | -0.7 to +1.5 ps at SS, +7.8 to +9.7 ps at FF (routed, own check); port skew of clk_core 55.0 ps at SS against 45.45 ps fails | runs/top_05_closing.rst |
