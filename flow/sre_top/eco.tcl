@@ -89,14 +89,14 @@ proc slower_master {master} {
     return ""
 }
 
-# Drivers of the pins with a slew or capacitance miss, from the electrical
-# reports of both corners. Swapping the load cell of an input pin's miss
-# left the top's 10 misses at 13 (this run's first ECO).
-proc electrical_drivers {} {
-    global report_dir block
+# Drivers of the pins with a slew or capacitance miss, from electrical
+# reports. Swapping the load cell of an input pin's miss left the top's
+# 10 misses at 13 (run top_05_closing's first ECO).
+proc electrical_drivers {reports} {
+    global block
     set insts {}
-    foreach corner {slow fast} {
-        set handle [open $report_dir/5_2_eco_before_${corner}_electrical.rpt]
+    foreach path $reports {
+        set handle [open $path]
         while {[gets $handle line] >= 0} {
             if {[regexp {^(\S+)/(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> name pin]} {
                 set inst [$block findInst $name]
@@ -120,13 +120,18 @@ proc electrical_drivers {} {
     return [lsort -unique $insts]
 }
 
+proc electrical_count {} {
+    return [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] +
+                  [sta::max_fanout_violation_count]}]
+}
+
 # Swaps are tried first for hold misses too: routing every wire again
 # costs more than an hour at this level.
 set masters {}
 foreach inst [$block getInsts] {
     dict set masters [$inst getName] [[$inst getMaster] getName]
 }
-set drivers [electrical_drivers]
+set drivers [electrical_drivers [lmap corner {slow fast} {file join $report_dir 5_2_eco_before_${corner}_electrical.rpt}]]
 if {[llength $drivers] != $electrical} {
     puts "ECO: [llength $drivers] drivers read for $electrical electrical misses"
 }
@@ -253,6 +258,39 @@ for {set round 1} {$round <= 8} {incr round} {
         break
     }
 }
+# Slew and capacitance misses that the setup swaps made or left: each
+# round moves their drivers one flavour faster, and a driver whose swap
+# makes hold fail at either corner goes back.
+for {set round 1} {$round <= 3 && [electrical_count]} {incr round} {
+    set path $report_dir/5_2_eco_electrical_round$round.rpt
+    report_check_types -max_slew -max_capacitance -max_fanout -violators > $path
+    lassign [eco_slacks] round_setup hold_before
+    set count 0
+    set swapped {}
+    foreach inst [electrical_drivers [list $path]] {
+        set faster [faster_master [$inst getMaster]]
+        if {$faster ne ""} {
+            lappend swapped [list $inst [$inst getMaster]]
+            $inst swapMaster $faster
+            incr count
+        }
+    }
+    lassign [eco_slacks] round_setup round_hold
+    if {$round_hold < 0 && $round_hold < $hold_before} {
+        foreach swap $swapped {
+            lassign $swap inst master
+            $inst swapMaster $master
+        }
+        set count 0
+    }
+    lassign [eco_slacks] round_setup round_hold
+    puts [format "ECO: electrical round %d, %d drivers one flavour faster, %d misses left, setup %.1f ps, hold %.1f ps" \
+              $round $count [electrical_count] $round_setup $round_hold]
+    if {!$count} {
+        break
+    }
+}
+
 set swaps {}
 foreach inst [$block getInsts] {
     set name [$inst getName]
@@ -262,8 +300,7 @@ foreach inst [$block getInsts] {
     }
 }
 lassign [eco_slacks] swap_setup swap_hold
-set swap_electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] +
-                           [sta::max_fanout_violation_count]}]
+set swap_electrical [electrical_count]
 puts [format "ECO: %d threshold swaps, setup %.1f ps at slow, hold %.1f ps at slow and fast, %d electrical misses" \
           [llength $swaps] $swap_setup $swap_hold $swap_electrical]
 # ECO_REROUTE=0 keeps the swapped routed database even with misses left,
