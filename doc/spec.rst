@@ -531,8 +531,11 @@ Trunk               One buffer beside the east pin, one at the spine's centre
 Strip               A tap below the spine's centre, and the tree that the tree
                     builder grows from it over the port registers of the
                     south strip
+East channel        A tap at the centre of the clk_core registers in the
+                    channel east of the spine, and the tree grown from it
 Spine               A tap beside the spine's centre, and the tree grown from it
-                    over every other clk_core register of the top
+                    over every other clk_core register of the top, the west
+                    channel's included
 Partitions          One buffer midway between the four partitions' clock pins,
                     one level with each pair, and one beside each pin
 ==================  ==========================================================
@@ -541,17 +544,31 @@ The partition branch is symmetric about the spine's centre line and about the
 midpoint of the pins, so its four leaves match by construction. The strip and
 the spine get trees of their own because the port budgets count from the mean
 register arrival, and the port registers lie along the whole 275 um of the
-strip.
+strip. The east channel gets its own because on the spine's tree its
+registers came last, on branches that ran from the spine's centre south
+towards the strip and back north into the channel: the return data port
+registers there were clocked up to 55 ps after the mean (run
+top_05_closing). The channel ends at the east clock pins, so the trunk
+already passes it.
 
-The branches are then balanced at the slow corner. A BUFx4 delay buffer at a
-time goes ahead of the first buffer of the earliest branch until the mean
-register latency of the strip, of the spine and of the partitions (pin
-latency plus the view's 229 ps) lie within 10 ps of the latest. The
-clk_fabric tree is delayed at its pin in the same way to the mean of
+clk_fabric has one buffer beside its east pin, which feeds a tap at the
+spine's centre and a tap at the centre of the clk_fabric registers in the
+east channel, each with a tree of its own.
+
+The branches are then balanced at the slow corner against a fixed target,
+the latest branch as the trees came out. A BUFx4 delay buffer at a time goes
+ahead of the first buffer of an earlier branch until its mean register
+latency (for the partitions, pin latency plus the view's 229 ps) is within
+5 ps of the target; a branch that ends more than 5 ps after it has its own
+delay buffers moved one threshold flavour faster, one at a time. The two
+clk_fabric branches are balanced to the later of them in the same way, and
+clk_fabric as a whole is then delayed at its pin buffer to the mean of
 clk_core. In shift one tester clock drives both pins, so the crossings
 between the two domains are timed for hold in shift, and a tree 300 ps
 shorter than the other would fail them. The implementation flow therefore
-keeps hold on the crossings in functional mode as well and repairs them there.
+keeps hold on the crossings in functional mode as well and repairs them
+there, except where they end at a scan flop's D pin, which shift does not
+capture.
 
 7. Partition Ports and Budgets
 ==============================

@@ -24,15 +24,30 @@ set_wire_rc -clock -layer M5
 # Sinks
 # ----------------------------------------------------------------------
 
-# The clk_core sinks fall into three groups, each with a tap of its own:
-# the port registers in the south strip, the rest of the top's registers,
-# and the four partitions, whose clock pins are fed by a matched tree of
-# buffers. The partitions' pins leave the port's net here.
+# The clk_core sinks fall into four groups, each with a tap of its own:
+# the port registers in the south strip, the registers in the channel east
+# of the spine, the rest of the top's registers, and the four partitions,
+# whose clock pins are fed by a matched tree of buffers. The partitions'
+# pins leave the port's net here. The clk_fabric sinks fall into two
+# groups, the channel east of the spine and the rest.
+# With the east channel on the spine's tree, its registers came last on
+# branches that ran from the spine's centre south to the strip and back
+# north: after routing, the clk_core registers there were clocked 38 ps
+# after the spine's mean and the clk_fabric ones 28 ps after the fabric
+# mean, and u_return.port_data[504] set the port skew of 55.0 ps at the
+# slow corner (run top_05_closing). Everything east of the spine and
+# above the strip lies in that channel, since the partitions fill the
+# rest.
 set core_clock [[$block findBTerm clk_core] getNet]
 set strip_top  [expr {$south_y_nm - [nm $partition_halo]}]
+proc in_east_channel {inst} {
+    global spine_x1_nm
+    return [expr {[[$inst getBBox] xMin] >= $spine_x1_nm}]
+}
 set partitions {}
 set strip_sinks {}
 set spine_sinks {}
+set east_sinks {}
 foreach iterm [$core_clock getITerms] {
     set inst [$iterm getInst]
     if {[[$inst getMaster] getName] eq $partition_master} {
@@ -41,6 +56,8 @@ foreach iterm [$core_clock getITerms] {
     } elseif {[$iterm isInputSignal]} {
         if {[[$inst getBBox] yMax] <= $strip_top} {
             lappend strip_sinks $iterm
+        } elseif {[in_east_channel $inst]} {
+            lappend east_sinks $iterm
         } else {
             lappend spine_sinks $iterm
         }
@@ -49,7 +66,27 @@ foreach iterm [$core_clock getITerms] {
 if {[llength $partitions] != 4} {
     error "[llength $partitions] partition clock pins on clk_core, expected 4"
 }
-puts "Clock sinks: [llength $strip_sinks] in the strip, [llength $spine_sinks] elsewhere, 4 partitions"
+set fabric_clock [[$block findBTerm clk_fabric] getNet]
+set fabric_sinks {}
+set fabric_east_sinks {}
+foreach iterm [$fabric_clock getITerms] {
+    if {[$iterm isInputSignal]} {
+        if {[[[$iterm getInst] getBBox] yMax] > $strip_top && [in_east_channel [$iterm getInst]]} {
+            lappend fabric_east_sinks $iterm
+        } else {
+            lappend fabric_sinks $iterm
+        }
+    }
+}
+foreach {group list} [list "clk_core east channel" $east_sinks "clk_fabric east channel" $fabric_east_sinks \
+                          "clk_fabric elsewhere" $fabric_sinks] {
+    if {![llength $list]} {
+        error "no $group sinks: the grouping no longer matches the floorplan"
+    }
+}
+puts "Clock sinks: [llength $strip_sinks] in the strip, [llength $east_sinks] in the east channel,\
+      [llength $spine_sinks] elsewhere, 4 partitions; clk_fabric [llength $fabric_east_sinks] in the east\
+      channel, [llength $fabric_sinks] elsewhere"
 
 # ----------------------------------------------------------------------
 # Trunk, taps and partition tree
@@ -84,13 +121,32 @@ set trunk_net  [add_clock_buffer clock_trunk [expr {$core_x1_nm - [nm 4.0]}] $tr
 set centre_net [add_clock_buffer clock_centre $spine_x $trunk_y $trunk_net]
 set spine_tap  [add_clock_buffer clock_tap_spine [expr {$spine_x + [nm 3.0]}] $trunk_y $centre_net]
 set strip_tap  [add_clock_buffer clock_tap_strip $spine_x [expr {($core_y0_nm + $strip_top) / 2}] $centre_net]
-foreach iterm $spine_sinks {
-    $iterm disconnect
-    $iterm connect $spine_tap
+# An east channel tap stands at the centre of its sinks
+proc sink_centre {iterms} {
+    set xs [lmap iterm $iterms {lindex [centre_of_box [[$iterm getInst] getBBox]] 0}]
+    set ys [lmap iterm $iterms {lindex [centre_of_box [[$iterm getInst] getBBox]] 1}]
+    return [list [expr {round([mean $xs])}] [expr {round([mean $ys])}]]
 }
-foreach iterm $strip_sinks {
-    $iterm disconnect
-    $iterm connect $strip_tap
+set east_tap [add_clock_buffer clock_tap_east {*}[sink_centre $east_sinks] $centre_net]
+foreach {sinks tap} [list $spine_sinks $spine_tap $strip_sinks $strip_tap $east_sinks $east_tap] {
+    foreach iterm $sinks {
+        $iterm disconnect
+        $iterm connect $tap
+    }
+}
+
+# clk_fabric: a head buffer beside the port feeds a tap at the spine's
+# centre and a tap in the east channel. Delay that brings clk_fabric to
+# clk_core's mean goes ahead of the head.
+set fabric_pin  [centre_of_box [[$block findBTerm clk_fabric] getBBox]]
+set fabric_head [add_clock_buffer clock_fabric_head [expr {$core_x1_nm - [nm 8.0]}] [lindex $fabric_pin 1] $fabric_clock]
+set fabric_tap  [add_clock_buffer clock_fabric_tap_spine [expr {$spine_x - [nm 3.0]}] [lindex $fabric_pin 1] $fabric_head]
+set fabric_east_tap [add_clock_buffer clock_fabric_tap_east {*}[sink_centre $fabric_east_sinks] $fabric_head]
+foreach {sinks tap} [list $fabric_sinks $fabric_tap $fabric_east_sinks $fabric_east_tap] {
+    foreach iterm $sinks {
+        $iterm disconnect
+        $iterm connect $tap
+    }
 }
 
 # Partition tree
@@ -129,9 +185,9 @@ detailed_placement
 # ----------------------------------------------------------------------
 
 # As in the partition: BUFx16f at the root, BUFx12 in the trunk and at
-# the leaves, no dummy loads. Only the taps and clk_fabric get a tree, so
-# the trunk and the partition tree stay as placed.
-clock_tree_synthesis -clk_nets [list [$spine_tap getName] [$strip_tap getName] clk_fabric] \
+# the leaves, no dummy loads. Only the taps get a tree, so the trunks and
+# the partition tree stay as placed.
+clock_tree_synthesis -clk_nets [lmap net [list $spine_tap $strip_tap $east_tap $fabric_tap $fabric_east_tap] {$net getName}] \
     -root_buf BUFx16f_ASAP7_75t_R -buf_list BUFx12_ASAP7_75t_R \
     -sink_clustering_enable -repair_clock_nets -dont_use_dummy_load
 
@@ -173,22 +229,33 @@ proc corner_latency {pin corner} {
 }
 
 # Mean register latency of each group at one corner, as the port budgets
-# count it: strip, spine (the rest of clk_core), fabric and partitions
+# count it: strip, east channel, spine (the rest of clk_core), the two
+# clk_fabric groups and the partitions, with each clock's mean
 set strip_names {}
 foreach iterm $strip_sinks {
     dict set strip_names [$iterm getInst] 1
 }
+set east_names {}
+foreach iterm [concat $east_sinks $fabric_east_sinks] {
+    dict set east_names [$iterm getInst] 1
+}
 proc group_latencies {corner} {
-    global strip_names partitions partition_insertion
-    set values {strip {} spine {} fabric {}}
+    global strip_names east_names partitions partition_insertion
+    set values {strip {} east {} spine {} fabric {} fabric_east {}}
     set latencies [::clock_arrival::latencies [::clock_arrival::macros]]
-    foreach {clock groups} {clk_core {strip spine} clk_fabric fabric} {
+    foreach clock {clk_core clk_fabric} {
         dict for {pin corners} [dict get $latencies $clock] {
             if {![dict exists $corners $corner]} {
                 continue
             }
-            set group [lindex $groups 0]
-            if {$clock eq "clk_core" && ![dict exists $strip_names [[sta::sta_to_db_pin $pin] getInst]]} {
+            set inst [[sta::sta_to_db_pin $pin] getInst]
+            if {$clock eq "clk_fabric"} {
+                set group [expr {[dict exists $east_names $inst] ? "fabric_east" : "fabric"}]
+            } elseif {[dict exists $strip_names $inst]} {
+                set group strip
+            } elseif {[dict exists $east_names $inst]} {
+                set group east
+            } else {
                 set group spine
             }
             dict lappend values $group [sta::time_sta_ui [dict get $corners $corner]]
@@ -200,21 +267,33 @@ proc group_latencies {corner} {
         lappend partition_values [expr {[corner_latency [get_pins [$inst getName]/clk_core] $corner] + $partition_insertion}]
     }
     dict set means partitions [mean $partition_values]
-    dict set means core [mean [concat [dict get $values strip] [dict get $values spine]]]
+    dict set means core [mean [concat {*}[lmap group {strip east spine} {dict get $values $group}]]]
+    dict set means fabric_all [mean [concat [dict get $values fabric] [dict get $values fabric_east]]]
     return $means
 }
 
 # Delay ahead of a group's first buffer: one BUFx4 at a time, placed beside
-# it, until the group is within 10 ps of the latest. The fabric tree is
-# brought to clk_core's mean, so that shift, where one clock drives both
-# pins, times the crossings between the domains with no skew between them.
+# it, while the group is more than 5 ps before its target; then, while it
+# is more than 5 ps after the target, its own delay buffers are moved one
+# threshold flavour faster, one at a time (about 5 ps a step against 31 ps
+# for a BUFx4). The target is fixed: the latest clk_core group as the
+# trees came out, then the later clk_fabric group, then clk_core's mean for
+# clk_fabric as a whole, so that shift, where one clock drives both pins,
+# times the crossings between the domains with no skew between them.
+# A target that moved with the latest group chased itself: with four
+# groups and a 31 ps step, each step left another group 11 to 27 ps behind
+# (first attempt of run top_06_east_channel, stopped).
 set heads [dict create \
-    strip      [[ord::get_db_block] findInst clock_tap_strip] \
-    spine      [[ord::get_db_block] findInst clock_tap_spine] \
-    partitions [[ord::get_db_block] findInst clock_partition_centre]]
+    strip       [$block findInst clock_tap_strip] \
+    east        [$block findInst clock_tap_east] \
+    spine       [$block findInst clock_tap_spine] \
+    partitions  [$block findInst clock_partition_centre] \
+    fabric      [$block findInst clock_fabric_tap_spine] \
+    fabric_east [$block findInst clock_fabric_tap_east] \
+    fabric_all  [$block findInst clock_fabric_head]]
 set delay_count 0
 proc add_delay {head} {
-    global delay_count unit
+    global delay_count unit block
     incr delay_count
     set input [[$head findITerm A] getNet]
     lassign [centre_of_box [$head getBBox]] x y
@@ -225,38 +304,75 @@ proc add_delay {head} {
     insert_buffer -buffer_cell [lindex [get_lib_cells */BUFx4_ASAP7_75t_R] 0] -net [$input getName] \
         -load_pins $load -location [list [expr {$x / double($unit) - 1.0}] [expr {$y / double($unit)}]] \
         -buffer_name clock_delay_$delay_count -net_name clock_delay_net_$delay_count
+    # insert_buffer appends a number to the name, so the new buffer is
+    # found as the head's driver
+    return [[[[$head findITerm A] getNet] getFirstOutput] getInst]
 }
 
-for {set step 0} {$step < 40} {incr step} {
-    set means [group_latencies $balance_corner]
-    set latest [tcl::mathfunc::max {*}[lmap group {strip spine partitions} {dict get $means $group}]]
-    set late_group ""
-    foreach group {strip spine partitions} {
-        if {$latest - [dict get $means $group] > 10.0} {
-            set late_group $group
-            break
+proc faster_flavour {master} {
+    set name [$master getName]
+    foreach {from to} {_ASAP7_75t_R _ASAP7_75t_L _ASAP7_75t_L _ASAP7_75t_SL} {
+        if {[string match *$from $name]} {
+            set faster [[ord::get_db] findMaster [string range $name 0 end-[string length $from]]$to]
+            return [expr {$faster eq "NULL" ? "" : $faster}]
         }
     }
-    if {$late_group eq ""} {
-        break
-    }
-    puts [format "Balance: %s %.1f ps behind the latest group, one delay buffer added" $late_group \
-              [expr {$latest - [dict get $means $late_group]}]]
-    add_delay [dict get $heads $late_group]
-    estimate_parasitics -placement
+    return ""
 }
-for {set step 0} {$step < 40} {incr step} {
+
+# Each step is judged on a full measurement of the group's registers.
+# Following the head's output instead, with only the estimate made again
+# after each insertion, misjudged the strip by 42 ps and then stopped the
+# estimator (EST-0104, second attempt of run top_06_east_channel). The
+# trim swaps go through replace_cell, which keeps the estimate in step.
+set balance_tolerance 5.0
+proc balance_group {group target} {
+    global balance_corner balance_tolerance heads
+    set mean [dict get [group_latencies $balance_corner] $group]
+    set delays {}
+    for {set step 0} {$step < 20 && $target - $mean > $balance_tolerance} {incr step} {
+        puts [format "Balance: %s %.1f ps before its target %.1f ps, one delay buffer added" $group \
+                  [expr {$target - $mean}] $target]
+        lappend delays [add_delay [dict get $heads $group]]
+        estimate_parasitics -placement
+        set mean [dict get [group_latencies $balance_corner] $group]
+    }
+    for {set step 0} {$step < 20 && $mean - $target > $balance_tolerance} {incr step} {
+        set swapped ""
+        foreach inst $delays {
+            set faster [faster_flavour [$inst getMaster]]
+            if {$faster ne ""} {
+                set swapped [list $inst [[$inst getMaster] getName]]
+                replace_cell [$inst getName] [$faster getName]
+                break
+            }
+        }
+        if {$swapped eq ""} {
+            break
+        }
+        estimate_parasitics -placement
+        set trimmed [dict get [group_latencies $balance_corner] $group]
+        if {$target - $trimmed > $balance_tolerance && $target - $trimmed > $mean - $target} {
+            replace_cell [[lindex $swapped 0] getName] [lindex $swapped 1]
+            estimate_parasitics -placement
+            break
+        }
+        puts [format "Balance: %s %.1f ps after its target, %s one flavour faster: %+.1f ps" $group \
+                  [expr {$mean - $target}] [[lindex $swapped 0] getName] [expr {$trimmed - $target}]]
+        set mean $trimmed
+    }
+    puts [format "Balance: %s at %+.1f ps from its target (%d delay buffers)" $group [expr {$mean - $target}] [llength $delays]]
+}
+
+foreach groups {{strip east spine partitions} {fabric fabric_east}} {
     set means [group_latencies $balance_corner]
-    if {[dict get $means core] - [dict get $means fabric] <= 10.0} {
-        break
+    puts "Balance: group means [dict map {group mean} $means {format %.1f $mean}]"
+    set target [tcl::mathfunc::max {*}[lmap group $groups {dict get $means $group}]]
+    foreach group $groups {
+        balance_group $group $target
     }
-    set fabric_root [[lindex [lmap term [[[$block findBTerm clk_fabric] getNet] getITerms] {
-        expr {[$term isInputSignal] ? $term : [continue]}}] 0] getInst]
-    puts [format "Balance: clk_fabric %.1f ps ahead of clk_core, one delay buffer added" \
-              [expr {[dict get $means core] - [dict get $means fabric]}]]
-    add_delay $fabric_root
-    estimate_parasitics -placement
 }
+balance_group fabric_all [dict get [group_latencies $balance_corner] core]
 detailed_placement
 estimate_parasitics -placement
 
@@ -265,8 +381,9 @@ puts $handle [format "Partition insertion from the view at %s: %.1f ps" $balance
 puts $handle "Delay buffers added: $delay_count"
 foreach corner {slow fast} {
     set means [group_latencies $corner]
-    puts $handle [format "%-5s register means: strip %.1f, spine %.1f, partitions %.1f, clk_core %.1f, clk_fabric %.1f ps" \
-                      $corner {*}[lmap group {strip spine partitions core fabric} {dict get $means $group}]]
+    puts $handle [format "%-5s register means: strip %.1f, east %.1f, spine %.1f, partitions %.1f, clk_core %.1f;\
+                          clk_fabric east %.1f, elsewhere %.1f, all %.1f ps" $corner \
+                      {*}[lmap group {strip east spine partitions core fabric_east fabric fabric_all} {dict get $means $group}]]
     foreach inst $partitions {
         set name [$inst getName]
         set latency [corner_latency [get_pins $name/clk_core] $corner]
