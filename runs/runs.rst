@@ -221,3 +221,19 @@ did not produce the figure.
      - 0
      - 0
      - 9,687 (cells)
+   * - top_06_east_channel
+     - global route
+     - +10.2
+     - 0
+     - +9.8 (FF)
+     - 0
+     - \-
+     - \-
+   * - top_06_east_channel
+     - ECO swaps (ECO_REROUTE=0)
+     - +15.7
+     - 0
+     - +4.6 (FF)
+     - 0
+     - 0
+     - \-

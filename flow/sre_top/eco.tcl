@@ -101,6 +101,10 @@ proc electrical_drivers {reports} {
             if {[regexp {^(\S+)/(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> name pin]} {
                 set inst [$block findInst $name]
                 if {$inst eq "NULL"} {
+                    # The database keeps the escaped bus brackets of the netlist
+                    set inst [$block findInst [string map {[ \\[ ] \\]} $name]]
+                }
+                if {$inst eq "NULL"} {
                     error "electrical report names $name, which is not in the database"
                 }
                 # A slew miss at an input pin is its net's driver's to fix

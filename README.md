@@ -8,9 +8,9 @@ writes the merged buckets back as 512-bit lines. It is built in ASAP7 for
 1.1 GHz at the slow corner, in two levels: the bucket partition `sre_bucket`,
 hardened once and placed four times, and the top `sre_top`.
 
-![Routed top sre_top, run top_05_closing](runs/sre_top_route.png)
+![Routed top sre_top, run top_06_east_channel](runs/sre_top_route.png)
 
-The picture shows the routed top of run top_05_closing with the partitions'
+The picture shows the routed top of run top_06_east_channel with the partitions'
 GDS merged (M2 blue, M3 green, M4 red, M5 yellow): the four partitions in
 mirrored pairs either side of the spine, their register files (white) at
 the south ends of the lane columns, the south strip of port registers under
@@ -21,16 +21,17 @@ them and the channel between the pairs. The routed partition is in
 
 **The design is not signed off.** The partition is signed off: its whole
 sign-off run gives SIGNOFF PASS, repeated from an empty build tree
-(runs/bucket_08_clean_rebuild.rst, runs/top_05_closing.rst). The top is
-routed to GDS on the partition's final views with its planned clock tree
-and closed strip grid (run top_05_closing): its sign-off passes setup and
-hold in both modes at every corner, IR drop, routing and LVS, and misses
-stand in `signoff/pending` (see the table below and
-runs/top_05_closing.rst). That run kept its ECO's threshold swaps on the
-routed database rather than repairing and routing again (ECO_REROUTE=0),
-and its placement to global route stages read the constraints from before
-the shift D-pin exception; a run from an empty build tree runs them with
-the committed constraints. The RTL and the south pin order are frozen.
+(runs/bucket_08_clean_rebuild.rst), and with the release bars
+(`signoff run --release`, 29 checks passed, on that build). The top is
+routed to GDS on the partition's final views (run top_06_east_channel,
+runs/top_06_east_channel.rst) with a clock branch of its own for the
+channel east of the spine, which took the port skew of clk_core from
+55.0 ps to 33.5 ps at SS (own check; sign-off bar 45.45 ps). Its ECO kept
+the threshold swaps on the routed database (ECO_REROUTE=0), which leaves
+five slew misses on one net (0.397 ns against 0.32 ns) in
+`signoff/pending`; the ECO's repair and full reroute was left out for
+time. The top's sign-off result of this run is in its record.
+The RTL and the south pin order are frozen.
 
 ## Targets and results
 
