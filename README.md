@@ -42,7 +42,7 @@ made at the commit that adds this table; their records are in runs/.
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Core clock, partition, SS | 0.909 ns, slack >= 0 | sign-off: setup +41.2 ps, hold +9.6 ps, no marker, SIGNOFF PASS | runs/bucket_07_outline.rst |
-| Core clock, top, SS | 0.909 ns, slack >= 0 | sign-off: setup +12.7 ps (SS), hold +0.9 ps (FF) at one port input, func and shift both met at SS, TT and FF; no router marker | runs/top_05_closing.rst |
+| Core clock, top, SS | 0.909 ns, slack >= 0 | flow (extracted, after the ECO): setup +15.7 ps (SS), hold +4.6 ps (FF); no router marker. Sign-off of top_05_closing: setup +12.7 ps, hold +0.9 ps | runs/top_06_east_channel.rst, runs/top_05_closing.rst |
 | Throughput | 1,000 lines / 1,000 cycles | 1,000 | sign-off bench, runs/signoff.csv |
 | MBIST, fault-free, all 16 SRAMs | 3,000 cycles | 2,585 (checked exactly, 2,585 or 2,586 by phase) | sign-off bench, runs/signoff.csv |
 | Snoop response | 4 cycles | 3 (assertion in every run; `make target-snoop`) | testbench, all runs |
@@ -58,7 +58,7 @@ made at the commit that adds this table; their records are in runs/.
 | Static IR drop, top share | 2.5% | VDD 1.72%, VSS 1.96% (sign-off); split with the partition 2.057% and 2.288% of 3% (`make target-ir`) | runs/top_05_closing.rst |
 | Functional SRAM paths | 60 ps setup slack | +385.3 ps routed (estimate) | `make target-sram-paths`, runs/bucket_07_outline.rst |
 | Scan chains | 16 of at most 1,600, within 5% | partition chains 782, 782, 781, 781; top chains 1,502 to 1,503 (spread 0.07%); shift simulation of the final netlists passes at both levels | runs/bucket_07_outline.rst, runs/top_05_closing.rst |
-| Top clock balance | partition registers within 30 ps of the top's | -0.7 to +1.5 ps at SS, +7.8 to +9.7 ps at FF (routed, own check); port skew of clk_core 55.0 ps at SS against 45.45 ps fails | runs/top_05_closing.rst |
+| Top clock balance | partition registers within 30 ps of the top's | +2.1 to +8.0 ps at SS (routed, own check); port spread 33.5 ps at SS (own limit 30 ps fails; sign-off bar 45.45 ps), was 55.0 ps | runs/top_06_east_channel.rst |
 | Mutants (top) | 26 of 30, 14 of 20 | 30 of 30, 19 of 20 | CI (clean clone of this commit) |
 | Mutants (partition) | 26 of 30, 14 of 20 | 28 of 30, 16 of 20 | sign-off, runs/bucket_07_outline.rst |
 | Coverage (top) | 90% lines and branches | 100%, 100% | CI |
@@ -154,8 +154,16 @@ mutant runs, and are not answered by a test.
 - In the top's global route stage, hold repaired to +20 ps fell back to
   -4.6 ps at FF on three direct QN-to-SI wires after legalisation and the
   incremental route (estimate, run top_05_closing); the cause is not
-  settled. The routed top read +0.9 ps in sign-off. The ECO's hold swaps
+  settled. The routed top read +0.9 ps in sign-off. In run
+  top_06_east_channel, with the exception read from placement on, the
+  stage's hold at FF stayed at +9.8 ps. The ECO's hold swaps
   cannot help such a path, since it has no cell but the two flops, and a
   miss there leads to the ECO's full repair and reroute.
+- Routed slews exceed the global route stage's estimate on long nets into
+  the east channel: in run top_06_east_channel one buffer's net from the
+  spine into the channel (66 um, eight loads) read 0.397 ns after routing
+  against the 0.32 ns limit, past the stage's 15% slew margin. The ECO's
+  threshold swaps cannot fix such a net; its repair and full reroute
+  (ECO_REROUTE=1, over an hour) can, and was not run on that database.
 - The standalone SDC of the hand-off is checked port by port against the
   project's SDC, so a lost internal exception would not be caught.
