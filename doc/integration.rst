@@ -13,13 +13,14 @@ pipeline. Its ports and registers are specified in the interface
 specification, and its design in the specification.
 
 **The block is not signed off.** The partition is signed off (its whole
-sign-off run passes, runs bucket_07_outline and bucket_08_clean_rebuild).
-The top is routed to GDS on the partition's final views with a planned
-clock tree and a closed supply grid (run top_05_closing); its sign-off
-passes setup and hold in both modes at every corner and IR drop, and the
-port skew of clk_core at the ret_data port registers (55.0 ps at SS
-against 45.45 ps) and one slew miss of 1 ps stand in the sign-off pending
-list. Every figure below names the run that made it, and a figure that the
+sign-off run passes, runs bucket_07_outline and bucket_08_clean_rebuild,
+and with the release bars on the latter's build). The top was routed
+again with a clock branch of its own for the channel east of the spine
+(run top_06_east_channel), which took the port skew of clk_core at SS
+from 55.0 ps to 33.5 ps in the own check (sign-off bar 45.45 ps); five
+input pins of one net over the slew limit (0.397 ns against 0.32 ns)
+stand in the sign-off pending list. The clock arrivals of section 6.1
+are still those of run top_05_closing. Every figure below names the run that made it, and a figure that the
 closing run has not yet replaced is marked *closing run pending*, with the
 run that it comes from today. Figures that rest on the register file's
 typical-only timing view are estimates (section 11).
@@ -285,10 +286,14 @@ top_03_route ret_data[99] had a maximum input delay of 934.5 ps (355 ps
 and 579.5 ps) and a minimum of 503.6 ps at SS; the standalone SDC of
 top_05_closing adds 530.2 ps and 461.5 ps in the same places.
 
-At SS the block's clk_core registers lie between 468.2 and 551.4 ps behind
-the pin, a spread of 83.2 ps, and its port registers of clk_core lie up to
-55.0 ps from their own mean, over the sign-off's 45.45 ps, at
-u_return.port_data[504] (top_05_closing; in the sign-off pending list).
+At SS the block's clk_core registers of run top_05_closing lay between
+468.2 and 551.4 ps behind the pin, and its port registers of clk_core up
+to 55.0 ps from their own mean, at u_return.port_data[504] in the channel
+east of the spine. Run top_06_east_channel gave that channel a clock
+branch of its own; its own clock check reads the port registers at most
+33.5 ps from the mean at SS (res_data[88]), and its hand-off views, which
+will replace the table above, are not yet written (*closing run
+pending*).
 
 7. Resets
 =========
