@@ -161,7 +161,7 @@ did not buffer it.
 Sign-off
 --------
 
-SIGNOFF-RESULT
+The whole sign-off run of the top with --record (build/signoff/sre_top, -j 11) was still running when this record was first committed; checks finished by then: lock, placement, grid, size, structure, design, coverage, crossings, equiv, gatesim, power, parasitics, slack (36 of 36), corners, lvs, routing and ir passed; electrical was open on its pending row (7 of 13 items).
 
 Own checks
 ----------
@@ -172,4 +172,18 @@ Own checks
   (res_data[88], south strip), against 55.0 ps in top_05_closing. The
   farthest port registers are now the strip's, which read later after
   routing than at the clock stage, as in top_05_closing.
-- OWN-MORE
+- Flat timing (make flat-timing, both netlists and SPEF): func SS setup
+  +11.0 ps, hold +29.5 ps, pass; func FF hold -9.0 ps at one endpoint,
+  ret_data[141] to u_return.port_data[141] (was -13.2 ps at 8 endpoints);
+  shift SS pass (hold +29.5 ps); shift FF hold -2.6 ps (was -6.3 ps). In
+  that path the input counts from a port clock of 283.4 ps (the mean over
+  both levels' registers) and the capture register's clock arrives at
+  376.9 ps; why that register is clocked so late at FF was not read in
+  this session.
+- Top scan check (make top-check-scan): pass, 11,530 scan flops in 16
+  chains, all scan enables fed from scan_en.
+- Four-state simulation of both final netlists (make four-state): pass at
+  both levels.
+- Not run on this run's databases: the shift simulation of the final
+  netlists, the clock check at TT and FF, the target scripts and the
+  hand-off views.
