@@ -161,7 +161,30 @@ did not buffer it.
 Sign-off
 --------
 
-The whole sign-off run of the top with --record (build/signoff/sre_top, -j 11) was still running when this record was first committed; checks finished by then: lock, placement, grid, size, structure, design, coverage, crossings, equiv, gatesim, power, parasitics, slack (36 of 36), corners, lvs, routing and ir passed; electrical was open on its pending row (7 of 13 items).
+The whole sign-off run of the top with --record (build/signoff/sre_top,
+42 minutes at -j 11), with the pending list as committed here, ended::
+
+    SIGNOFF OPEN sre_top (not signed off): 28 passed; open: electrical;
+    not applicable: frozen, antenna, rebuilt, faults, record
+
+=================================  ===========================================
+Item                               Figure
+=================================  ===========================================
+setup, func                        +15.7 ps SS, +113.9 ps TT, +152.8 ps FF
+hold, func                         +29.5 ps SS, +18.8 ps TT, +4.3 ps FF
+setup, shift                       +1,392.0 ps SS
+hold, shift                        +29.5 ps SS, +18.8 ps TT, +4.3 ps FF
+port skew                          33.5 ps (clocks passes; was 55.0 ps)
+clock latency, skew                537.5 ps, 99.8 ps
+static IR drop                     1.96% (13.7 mV), against the top's 2.5%
+electrical                         open: the five pins of net6883 (ECO above)
+wire length                        501,851 um
+power                              257.4 mW
+=================================  ===========================================
+
+clocks, slack, ir, lvs, drc, rtl, routing, gatesim, equiv, crossings,
+sdc, levels and goals passed; the clocks row of the pending list was
+removed before the run.
 
 Own checks
 ----------

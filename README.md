@@ -30,7 +30,9 @@ channel east of the spine, which took the port skew of clk_core from
 the threshold swaps on the routed database (ECO_REROUTE=0), which leaves
 five slew misses on one net (0.397 ns against 0.32 ns) in
 `signoff/pending`; the ECO's repair and full reroute was left out for
-time. The top's sign-off result of this run is in its record.
+time. Its whole sign-off run reads SIGNOFF OPEN: 28 checks pass, clocks, slack
+(setup +15.7 ps SS, hold +4.3 ps FF), ir, lvs and drc among them, and
+electrical is open on that one net.
 The RTL and the south pin order are frozen.
 
 ## Targets and results
@@ -42,7 +44,7 @@ made at the commit that adds this table; their records are in runs/.
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Core clock, partition, SS | 0.909 ns, slack >= 0 | sign-off: setup +41.2 ps, hold +9.6 ps, no marker, SIGNOFF PASS | runs/bucket_07_outline.rst |
-| Core clock, top, SS | 0.909 ns, slack >= 0 | flow (extracted, after the ECO): setup +15.7 ps (SS), hold +4.6 ps (FF); no router marker. Sign-off of top_05_closing: setup +12.7 ps, hold +0.9 ps | runs/top_06_east_channel.rst, runs/top_05_closing.rst |
+| Core clock, top, SS | 0.909 ns, slack >= 0 | sign-off: setup +15.7 ps (SS), hold +4.3 ps (FF), func and shift at SS, TT and FF; port skew 33.5 ps; no router marker; electrical open (one net) | runs/top_06_east_channel.rst |
 | Throughput | 1,000 lines / 1,000 cycles | 1,000 | sign-off bench, runs/signoff.csv |
 | MBIST, fault-free, all 16 SRAMs | 3,000 cycles | 2,585 (checked exactly, 2,585 or 2,586 by phase) | sign-off bench, runs/signoff.csv |
 | Snoop response | 4 cycles | 3 (assertion in every run; `make target-snoop`) | testbench, all runs |
@@ -63,7 +65,7 @@ made at the commit that adds this table; their records are in runs/.
 | Mutants (partition) | 26 of 30, 14 of 20 | 28 of 30, 16 of 20 | sign-off, runs/bucket_07_outline.rst |
 | Coverage (top) | 90% lines and branches | 100%, 100% | CI |
 | Coverage (partition) | 90% lines and branches | 100%, 100% | CI |
-| Flat timing, both levels | setup and hold met | func SS and shift SS pass; hold -13.2 ps (func FF) and -6.3 ps (shift FF) at the ret_data port registers | runs/top_05_closing.rst |
+| Flat timing, both levels | setup and hold met | func SS and shift SS pass; hold -9.0 ps (func FF) and -2.6 ps (shift FF) at u_return.port_data[141] | runs/top_06_east_channel.rst |
 
 ## Layout of the repository
 
