@@ -533,9 +533,10 @@ Strip               A tap below the spine's centre, and the tree that the tree
                     south strip
 East channel        A tap at the centre of the clk_core registers in the
                     channel east of the spine, and the tree grown from it
+West channel        A tap at the centre of the clk_core registers in the
+                    channel west of the spine, and the tree grown from it
 Spine               A tap beside the spine's centre, and the tree grown from it
-                    over every other clk_core register of the top, the west
-                    channel's included
+                    over every other clk_core register of the top
 Partitions          One buffer midway between the four partitions' clock pins,
                     one level with each pair, and one beside each pin
 ==================  ==========================================================
@@ -549,7 +550,12 @@ registers came last, on branches that ran from the spine's centre south
 towards the strip and back north into the channel: the return data port
 registers there were clocked up to 55 ps after the mean (run
 top_05_closing). The channel ends at the east clock pins, so the trunk
-already passes it.
+already passes it. The west channel's 696 registers of the return buffer
+hung on the spine's tree by leaves up to 80 um from their parents, so at
+FF, where such wires shrink less than the cells, u_return.port_data[141] at
+the channel's west end was clocked 32.4 ps after the top's mean (run
+top_06_east_channel). Its five clk_fabric registers stand beside the spine
+and stay on the spine's clk_fabric tap.
 
 clk_fabric has one buffer beside its east pin, which feeds a tap at the
 spine's centre and a tap at the centre of the clk_fabric registers in the
@@ -569,6 +575,19 @@ shorter than the other would fail them. The implementation flow therefore
 keeps hold on the crossings in functional mode as well and repairs them
 there, except where they end at a scan flop's D pin, which shift does not
 capture.
+
+The routed branches do not keep the balance that placement parasitics
+gave. In run top_06_east_channel the strip's and the east channel's
+registers came 58 and 57 ps later at SS than the clock stage's estimate,
+and the spine's 34 ps, so the strip's port registers lay up to 33.5 ps from
+the clk_core mean. Global-route parasitics and the platform's correlated
+clock wire values did not predict these offsets either. The ECO therefore
+trims the clk_core branches on the extracted routes at SS: a branch whose
+mean lies more than 5 ps after the clk_core mean gets its delay buffers,
+then its tap, then the first buffer of its tree, one threshold flavour
+faster, one step at a time, while setup and hold stay within their guards.
+A threshold swap keeps the cell's footprint and pins, so the routes
+stand.
 
 7. Partition Ports and Budgets
 ==============================

@@ -24,12 +24,12 @@ set_wire_rc -clock -layer M5
 # Sinks
 # ----------------------------------------------------------------------
 
-# The clk_core sinks fall into four groups, each with a tap of its own:
-# the port registers in the south strip, the registers in the channel east
-# of the spine, the rest of the top's registers, and the four partitions,
-# whose clock pins are fed by a matched tree of buffers. The partitions'
-# pins leave the port's net here. The clk_fabric sinks fall into two
-# groups, the channel east of the spine and the rest.
+# The clk_core sinks fall into five groups, each with a tap of its own:
+# the port registers in the south strip, the registers in the channels east
+# and west of the spine, the rest of the top's registers, and the four
+# partitions, whose clock pins are fed by a matched tree of buffers. The
+# partitions' pins leave the port's net here. The clk_fabric sinks fall
+# into two groups, the channel east of the spine and the rest.
 # With the east channel on the spine's tree, its registers came last on
 # branches that ran from the spine's centre south to the strip and back
 # north: after routing, the clk_core registers there were clocked 38 ps
@@ -37,17 +37,31 @@ set_wire_rc -clock -layer M5
 # mean, and u_return.port_data[504] set the port skew of 55.0 ps at the
 # slow corner (run top_05_closing). Everything east of the spine and
 # above the strip lies in that channel, since the partitions fill the
-# rest.
+# rest. The channel west of the spine held 698 clk_core registers of the
+# return buffer on the spine's tree, whose leaves there hung on wires of up
+# to 80 um from their parents at the spine: after routing,
+# u_return.port_data[141] at the channel's west end was clocked 66.9 ps
+# through its leaf against 29.9 ps for its neighbours on the spine, and
+# 80 ps after the reference register at FF, where the long wires shrink
+# less than the cells; it missed hold by 9.0 ps in flat timing at FF (run
+# top_06_east_channel). The west channel therefore gets a tap at the
+# centre of its registers too. Its five clk_fabric registers stand at the
+# channel's east end, beside the spine, and stay on the spine's tap.
 set core_clock [[$block findBTerm clk_core] getNet]
 set strip_top  [expr {$south_y_nm - [nm $partition_halo]}]
 proc in_east_channel {inst} {
     global spine_x1_nm
     return [expr {[[$inst getBBox] xMin] >= $spine_x1_nm}]
 }
+proc in_west_channel {inst} {
+    global spine_x0_nm
+    return [expr {[[$inst getBBox] xMax] <= $spine_x0_nm}]
+}
 set partitions {}
 set strip_sinks {}
 set spine_sinks {}
 set east_sinks {}
+set west_sinks {}
 foreach iterm [$core_clock getITerms] {
     set inst [$iterm getInst]
     if {[[$inst getMaster] getName] eq $partition_master} {
@@ -58,6 +72,8 @@ foreach iterm [$core_clock getITerms] {
             lappend strip_sinks $iterm
         } elseif {[in_east_channel $inst]} {
             lappend east_sinks $iterm
+        } elseif {[in_west_channel $inst]} {
+            lappend west_sinks $iterm
         } else {
             lappend spine_sinks $iterm
         }
@@ -78,14 +94,15 @@ foreach iterm [$fabric_clock getITerms] {
         }
     }
 }
-foreach {group list} [list "clk_core east channel" $east_sinks "clk_fabric east channel" $fabric_east_sinks \
+foreach {group list} [list "clk_core east channel" $east_sinks "clk_core west channel" $west_sinks \
+                          "clk_fabric east channel" $fabric_east_sinks \
                           "clk_fabric elsewhere" $fabric_sinks] {
     if {![llength $list]} {
         error "no $group sinks: the grouping no longer matches the floorplan"
     }
 }
 puts "Clock sinks: [llength $strip_sinks] in the strip, [llength $east_sinks] in the east channel,\
-      [llength $spine_sinks] elsewhere, 4 partitions; clk_fabric [llength $fabric_east_sinks] in the east\
+      [llength $west_sinks] in the west channel, [llength $spine_sinks] elsewhere, 4 partitions; clk_fabric [llength $fabric_east_sinks] in the east\
       channel, [llength $fabric_sinks] elsewhere"
 
 # ----------------------------------------------------------------------
@@ -128,7 +145,9 @@ proc sink_centre {iterms} {
     return [list [expr {round([mean $xs])}] [expr {round([mean $ys])}]]
 }
 set east_tap [add_clock_buffer clock_tap_east {*}[sink_centre $east_sinks] $centre_net]
-foreach {sinks tap} [list $spine_sinks $spine_tap $strip_sinks $strip_tap $east_sinks $east_tap] {
+set west_tap [add_clock_buffer clock_tap_west {*}[sink_centre $west_sinks] $centre_net]
+foreach {sinks tap} [list $spine_sinks $spine_tap $strip_sinks $strip_tap $east_sinks $east_tap \
+                         $west_sinks $west_tap] {
     foreach iterm $sinks {
         $iterm disconnect
         $iterm connect $tap
@@ -187,7 +206,8 @@ detailed_placement
 # As in the partition: BUFx16f at the root, BUFx12 in the trunk and at
 # the leaves, no dummy loads. Only the taps get a tree, so the trunks and
 # the partition tree stay as placed.
-clock_tree_synthesis -clk_nets [lmap net [list $spine_tap $strip_tap $east_tap $fabric_tap $fabric_east_tap] {$net getName}] \
+clock_tree_synthesis -clk_nets [lmap net [list $spine_tap $strip_tap $east_tap $west_tap $fabric_tap $fabric_east_tap] \
+                                    {$net getName}] \
     -root_buf BUFx16f_ASAP7_75t_R -buf_list BUFx12_ASAP7_75t_R \
     -sink_clustering_enable -repair_clock_nets -dont_use_dummy_load
 
@@ -229,19 +249,23 @@ proc corner_latency {pin corner} {
 }
 
 # Mean register latency of each group at one corner, as the port budgets
-# count it: strip, east channel, spine (the rest of clk_core), the two
-# clk_fabric groups and the partitions, with each clock's mean
+# count it: strip, east and west channels, spine (the rest of clk_core),
+# the two clk_fabric groups and the partitions, with each clock's mean
 set strip_names {}
 foreach iterm $strip_sinks {
     dict set strip_names [$iterm getInst] 1
+}
+set west_names {}
+foreach iterm $west_sinks {
+    dict set west_names [$iterm getInst] 1
 }
 set east_names {}
 foreach iterm [concat $east_sinks $fabric_east_sinks] {
     dict set east_names [$iterm getInst] 1
 }
 proc group_latencies {corner} {
-    global strip_names east_names partitions partition_insertion
-    set values {strip {} east {} spine {} fabric {} fabric_east {}}
+    global strip_names east_names west_names partitions partition_insertion
+    set values {strip {} east {} west {} spine {} fabric {} fabric_east {}}
     set latencies [::clock_arrival::latencies [::clock_arrival::macros]]
     foreach clock {clk_core clk_fabric} {
         dict for {pin corners} [dict get $latencies $clock] {
@@ -255,6 +279,8 @@ proc group_latencies {corner} {
                 set group strip
             } elseif {[dict exists $east_names $inst]} {
                 set group east
+            } elseif {[dict exists $west_names $inst]} {
+                set group west
             } else {
                 set group spine
             }
@@ -267,7 +293,7 @@ proc group_latencies {corner} {
         lappend partition_values [expr {[corner_latency [get_pins [$inst getName]/clk_core] $corner] + $partition_insertion}]
     }
     dict set means partitions [mean $partition_values]
-    dict set means core [mean [concat {*}[lmap group {strip east spine} {dict get $values $group}]]]
+    dict set means core [mean [concat {*}[lmap group {strip east west spine} {dict get $values $group}]]]
     dict set means fabric_all [mean [concat [dict get $values fabric] [dict get $values fabric_east]]]
     return $means
 }
@@ -286,6 +312,7 @@ proc group_latencies {corner} {
 set heads [dict create \
     strip       [$block findInst clock_tap_strip] \
     east        [$block findInst clock_tap_east] \
+    west        [$block findInst clock_tap_west] \
     spine       [$block findInst clock_tap_spine] \
     partitions  [$block findInst clock_partition_centre] \
     fabric      [$block findInst clock_fabric_tap_spine] \
@@ -364,7 +391,7 @@ proc balance_group {group target} {
     puts [format "Balance: %s at %+.1f ps from its target (%d delay buffers)" $group [expr {$mean - $target}] [llength $delays]]
 }
 
-foreach groups {{strip east spine partitions} {fabric fabric_east}} {
+foreach groups {{strip east west spine partitions} {fabric fabric_east}} {
     set means [group_latencies $balance_corner]
     puts "Balance: group means [dict map {group mean} $means {format %.1f $mean}]"
     set target [tcl::mathfunc::max {*}[lmap group $groups {dict get $means $group}]]
@@ -381,9 +408,10 @@ puts $handle [format "Partition insertion from the view at %s: %.1f ps" $balance
 puts $handle "Delay buffers added: $delay_count"
 foreach corner {slow fast} {
     set means [group_latencies $corner]
-    puts $handle [format "%-5s register means: strip %.1f, east %.1f, spine %.1f, partitions %.1f, clk_core %.1f;\
-                          clk_fabric east %.1f, elsewhere %.1f, all %.1f ps" $corner \
-                      {*}[lmap group {strip east spine partitions core fabric_east fabric fabric_all} {dict get $means $group}]]
+    puts $handle [format "%-5s register means: strip %.1f, east %.1f, west %.1f, spine %.1f, partitions %.1f,\
+                          clk_core %.1f; clk_fabric east %.1f, elsewhere %.1f, all %.1f ps" $corner \
+                      {*}[lmap group {strip east west spine partitions core fabric_east fabric fabric_all} \
+                              {dict get $means $group}]]
     foreach inst $partitions {
         set name [$inst getName]
         set latency [corner_latency [get_pins $name/clk_core] $corner]

@@ -94,6 +94,17 @@ global_route -end_incremental -congestion_report_file $report_dir/5_1_congestion
 estimate_parasitics -global_routing
 report_timing_stage 5_1_global_route_after_hold slow
 repair_timing -setup -setup_margin 10 -repair_tns 100
+
+# Slew and capacitance again on the rerouted nets
+# The design repair above ran before the hold buffers and the new routes.
+# After them, net6883, a BUFx3 at the spine driving five loads 66 um away
+# in the east channel, read 356 ps of slew at its far loads against the
+# 320 ps limit, and 397 ps once routed, which the ECO's driver swaps could
+# not bring down (run top_06_east_channel). The design repair therefore
+# runs once more as the stage's last repair, with the same margin, and
+# what it adds is legalised and routed with the setup repair's changes.
+estimate_parasitics -global_routing
+repair_design -slew_margin 15
 global_route -start_incremental
 detailed_placement -max_displacement {1000 200}
 global_route -end_incremental -congestion_report_file $report_dir/5_1_congestion_setup.rpt
