@@ -34,31 +34,7 @@ foreach corner $corners {
 report_timing_stage 5_2_eco_before_slow slow
 report_timing_stage 5_2_eco_before_fast fast
 
-# A routed database without misses is kept as it is, since routing every
-# wire again costs most of an hour and changes slack by a few picoseconds.
-# Extraction drops the router's patches, so the database is copied as it
-# was written rather than saved from this session.
-set setup_worst [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene slow] max]]
-set hold_worst  [sta::time_sta_ui [expr {min([sta::worst_slack_scene [sta::find_scene slow] min],
-                                               [sta::worst_slack_scene [sta::find_scene fast] min])}]]
-set electrical  [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] +
-                       [sta::max_fanout_violation_count]}]
-puts [format "ECO: setup %.1f ps at slow, hold %.1f ps at slow and fast, %d electrical misses" \
-          $setup_worst $hold_worst $electrical]
-# Setup aims at 10 ps of slack at the slow corner, so that sign-off's own
-# extraction and reference pins leave the design met.
-set setup_target 10.0
-if {$setup_worst >= $setup_target && $hold_worst >= 5 && $electrical == 0} {
-    puts "ECO: no misses, routed database kept"
-    file copy -force $build_dir/5_route.odb $build_dir/5_2_eco.odb
-    file mtime $build_dir/5_2_eco.odb [clock seconds]
-    exit
-}
-
-# Setup and slew misses are first repaired by threshold swaps. A swap keeps
-# the cell's footprint and pins, so the routing stands. The swaps are made
-# on a second copy of the routed database, read from its file, since the
-# copy in this session lost the router's patches to extraction.
+# Worst setup at slow and hold at both corners
 proc eco_slacks {} {
     return [list [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene slow] max]] \
                 [sta::time_sta_ui [expr {min([sta::worst_slack_scene [sta::find_scene slow] min],
@@ -88,6 +64,236 @@ proc slower_master {master} {
     }
     return ""
 }
+
+# Cells as routed. Every swap below is found against this list and made
+# again on a fresh copy of the routed database.
+set masters {}
+foreach inst [$block getInsts] {
+    dict set masters [$inst getName] [[$inst getMaster] getName]
+}
+
+# ----------------------------------------------------------------------
+# Clock balance on the routed trees
+# ----------------------------------------------------------------------
+
+# The clock stage balances its branches within 5 ps on placement
+# parasitics, but the routed branches part again: in run
+# top_06_east_channel the strip's and the east channel's registers came
+# 58 and 57 ps later at SS than that stage's estimate, the spine's 34 ps,
+# so the strip's port registers reached 33.5 ps from the clk_core mean
+# against the own 30 ps. Global-route parasitics and the platform's
+# correlated clock wire values missed the same offsets by 12 to 43 ps. The
+# branches are therefore trimmed here, on the extracted routes: a branch
+# whose mean lies more than 5 ps after the clk_core mean has its delay
+# buffers, then its tap, then the first buffer of its tree, moved one
+# threshold flavour faster, one step at a time. A threshold swap keeps the
+# routes. A step that takes hold below its guard, or setup below its
+# start, goes back and ends that branch's trim.
+proc eco_corner_latency {pin corner} {
+    set vertex [lindex [$pin vertices] 0]
+    dict for {clock corners} [::clock_arrival::at_vertex $vertex rise] {
+        if {[dict exists $corners $corner]} {
+            return [sta::time_sta_ui [dict get $corners $corner]]
+        }
+    }
+    error "no clock arrival at [get_full_name $pin] at $corner"
+}
+
+proc eco_view_insertion {corner} {
+    global partition_lib
+    set text [read_file $partition_lib($corner)]
+    foreach side {min max} {
+        if {![regexp "timing_type : ${side}_clock_tree_path;\\s*cell_rise\\(scalar\\)\\s*.\\s*values\\(\"(\[-0-9.e\]+)\"\\)" \
+                  $text -> value($side)]} {
+            error "$partition_lib($corner) has no $side clock tree path"
+        }
+    }
+    return [expr {($value(min) + $value(max)) / 2.0}]
+}
+
+# Branch of a clk_core register, by where it stands, as the clock stage
+# made the branches
+set strip_top [expr {$south_y_nm - [nm $partition_halo]}]
+proc clock_branch {inst} {
+    global strip_top spine_x0_nm spine_x1_nm
+    set box [$inst getBBox]
+    if {[$box yMax] <= $strip_top} {
+        return strip
+    } elseif {[$box xMin] >= $spine_x1_nm} {
+        return east
+    } elseif {[$box xMax] <= $spine_x0_nm} {
+        return west
+    }
+    return spine
+}
+
+set partition_insts {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq $partition_master} {
+        lappend partition_insts $inst
+    }
+}
+
+# Mean clk_core latency of each branch and of the top's registers at one
+# corner; the partitions count their clock pin plus the view's insertion
+proc branch_means {corner} {
+    global partition_insts
+    set values {strip {} east {} west {} spine {}}
+    set latencies [::clock_arrival::latencies [::clock_arrival::macros]]
+    dict for {pin corners} [dict get $latencies clk_core] {
+        if {[dict exists $corners $corner]} {
+            set inst [[sta::sta_to_db_pin $pin] getInst]
+            dict lappend values [clock_branch $inst] [sta::time_sta_ui [dict get $corners $corner]]
+        }
+    }
+    set means [dict map {branch times} $values {average $times}]
+    dict set means core [average [concat {*}[dict values $values]]]
+    dict set means registers [dict map {branch times} $values {llength $times}]
+    set insertion [eco_view_insertion $corner]
+    dict set means partitions [average [lmap inst $partition_insts {
+        expr {[eco_corner_latency [get_pins [$inst getName]/clk_core] $corner] + $insertion}}]]
+    return $means
+}
+
+proc average {values} {
+    if {![llength $values]} {
+        error "no clock latencies to average"
+    }
+    return [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}]
+}
+
+# Trim steps of a branch: its delay buffers from the tap upwards, the tap,
+# then the one buffer that the tap drives
+proc trim_cells {head_name} {
+    global block
+    set head [$block findInst $head_name]
+    if {$head eq "NULL"} {
+        error "no clock buffer $head_name"
+    }
+    set cells {}
+    set driver [[[$head findITerm A] getNet] getFirstOutput]
+    while {$driver ne "NULL" && [string match clock_delay_* [[$driver getInst] getName]]} {
+        lappend cells [$driver getInst]
+        set driver [[[[$driver getInst] findITerm A] getNet] getFirstOutput]
+    }
+    lappend cells $head
+    set loads [lmap iterm [[[$head findITerm Y] getNet] getITerms] {
+        expr {[$iterm isInputSignal] ? [$iterm getInst] : [continue]}}]
+    if {[llength $loads] == 1 && ![[[lindex $loads 0] getMaster] isBlock]} {
+        lappend cells [lindex $loads 0]
+    }
+    return $cells
+}
+
+set trim_heads {strip clock_tap_strip east clock_tap_east west clock_tap_west spine clock_tap_spine
+                partitions clock_partition_centre}
+set trim_queue {}
+dict for {branch head} $trim_heads {
+    dict set trim_queue $branch [trim_cells $head]
+}
+set balance_tolerance 5.0
+lassign [eco_slacks] setup_start hold_start
+set hold_guard [expr {$hold_start < 2.0 ? $hold_start : min($hold_start, 5.0) - 2.0}]
+set setup_guard [expr {min($setup_start, 0.0)}]
+# A trimmed cell moves every register behind it by the change of its own
+# output's arrival, so a step is judged from that pin, and the branches are
+# measured in full before and after.
+set balance_before [dict create slow [branch_means slow] fast [branch_means fast]]
+set means [dict get $balance_before slow]
+set registers [dict get $means registers]
+set register_count [tcl::mathop::+ {*}[dict values $registers]]
+set trims {}
+for {set step 0} {$step < 24} {incr step} {
+    set core [dict get $means core]
+    set latest ""
+    set latest_offset $balance_tolerance
+    foreach branch [dict keys $trim_queue] {
+        set offset [expr {[dict get $means $branch] - $core}]
+        if {$offset > $latest_offset && [llength [dict get $trim_queue $branch]]} {
+            set latest $branch
+            set latest_offset $offset
+        }
+    }
+    if {$latest eq ""} {
+        break
+    }
+    set cells [dict get $trim_queue $latest]
+    set inst [lindex $cells 0]
+    set faster [faster_master [$inst getMaster]]
+    if {$faster eq ""} {
+        dict set trim_queue $latest [lrange $cells 1 end]
+        continue
+    }
+    set master [$inst getMaster]
+    set output [get_pins [$inst getName]/Y]
+    set arrival [eco_corner_latency $output slow]
+    $inst swapMaster $faster
+    lassign [eco_slacks] trim_setup trim_hold
+    if {$trim_hold < $hold_guard || $trim_setup < $setup_guard} {
+        $inst swapMaster $master
+        dict set trim_queue $latest {}
+        puts [format "ECO: clock trim of %s at %s taken back, setup %.1f ps, hold %.1f ps" $latest \
+                  [$inst getName] $trim_setup $trim_hold]
+        continue
+    }
+    set delta [expr {[eco_corner_latency $output slow] - $arrival}]
+    dict set means $latest [expr {[dict get $means $latest] + $delta}]
+    if {$latest ne "partitions"} {
+        dict set means core [expr {$core + $delta * [dict get $registers $latest] / double($register_count)}]
+    }
+    lappend trims [list $latest [$inst getName] [$faster getName]]
+    puts [format "ECO: clock branch %s %+.1f ps from the clk_core mean, %s to %s (%+.1f ps), setup %.1f ps,\
+                  hold %.1f ps" $latest $latest_offset [$inst getName] [$faster getName] $delta $trim_setup $trim_hold]
+}
+set balance_after [dict create slow [branch_means slow] fast [branch_means fast]]
+set handle [open $report_dir/5_2_eco_clock_balance.txt w]
+puts $handle "Clock trims on the routed trees: [llength $trims]"
+foreach trim $trims {
+    puts $handle "  $trim"
+}
+foreach corner {slow fast} {
+    foreach {label table} [list before $balance_before after $balance_after] {
+        set means [dict get $table $corner]
+        puts $handle [format "%-5s %-6s strip %.1f, east %.1f, west %.1f, spine %.1f, partitions %.1f, clk_core %.1f ps" \
+                          $corner $label {*}[lmap branch {strip east west spine partitions core} {dict get $means $branch}]]
+    }
+}
+close $handle
+puts [read_file $report_dir/5_2_eco_clock_balance.txt]
+
+# The port delays count from the trimmed trees' mean
+if {[llength $trims]} {
+    read_constraints $sdc_func
+    foreach corner $corners {
+        read_spef -corner $corner $build_dir/5_route.spef
+    }
+}
+
+# A routed database without misses is kept as it is, since routing every
+# wire again costs most of an hour and changes slack by a few picoseconds.
+# Extraction drops the router's patches, so the database is copied as it
+# was written rather than saved from this session.
+set setup_worst [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene slow] max]]
+set hold_worst  [sta::time_sta_ui [expr {min([sta::worst_slack_scene [sta::find_scene slow] min],
+                                               [sta::worst_slack_scene [sta::find_scene fast] min])}]]
+set electrical  [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] +
+                       [sta::max_fanout_violation_count]}]
+puts [format "ECO: setup %.1f ps at slow, hold %.1f ps at slow and fast, %d electrical misses" \
+          $setup_worst $hold_worst $electrical]
+# Setup aims at 10 ps of slack at the slow corner, so that sign-off's own
+# extraction and reference pins leave the design met.
+set setup_target 10.0
+if {$setup_worst >= $setup_target && $hold_worst >= 5 && $electrical == 0 && ![llength $trims]} {
+    puts "ECO: no misses, routed database kept"
+    file copy -force $build_dir/5_route.odb $build_dir/5_2_eco.odb
+    file mtime $build_dir/5_2_eco.odb [clock seconds]
+    exit
+}
+
+# Setup and slew misses are first repaired by threshold swaps. A swap keeps
+# the cell's footprint and pins, so the routing stands. The swaps are made
+# on a second copy of the routed database, read from its file, since the
+# copy in this session lost the router's patches to extraction.
 
 # Drivers of the pins with a slew or capacitance miss, from electrical
 # reports. Swapping the load cell of an input pin's miss left the top's
@@ -131,10 +337,6 @@ proc electrical_count {} {
 
 # Swaps are tried first for hold misses too: routing every wire again
 # costs more than an hour at this level.
-set masters {}
-foreach inst [$block getInsts] {
-    dict set masters [$inst getName] [[$inst getMaster] getName]
-}
 set drivers [electrical_drivers [lmap corner {slow fast} {file join $report_dir 5_2_eco_before_${corner}_electrical.rpt}]]
 if {[llength $drivers] != $electrical} {
     puts "ECO: [llength $drivers] drivers read for $electrical electrical misses"
