@@ -174,8 +174,26 @@ set hold_tns  [sta::time_sta_ui [sta::total_negative_slack_cmd min]]
 set summary [format "%-10s %-5s %-4s setup WNS %7.1f ps  TNS %8.1f ps  hold WNS %7.1f ps  TNS %8.1f ps" \
                  $design $mode $corner $setup_wns $setup_tns $hold_wns $hold_tns]
 
+# The port delays count from the register nearest each clock's mean
+# arrival over the registers of both levels, which the constraints chose
+# when they were read. The report names it, with its early and late
+# arrival, since the integration notes state the top's reference, which
+# counts the top's own registers only.
+set references {}
+foreach key [lsort [array names ::clock_arrival::chosen]] {
+    lassign [split $key ,] clock label
+    set pin $::clock_arrival::chosen($key)
+    set early [get_property $pin arrival_min_rise]
+    set late  [get_property $pin arrival_max_rise]
+    lappend references [format "%s at %s (rise, early %.1f ps, late %.1f ps)" $clock $label $early $late]
+}
+if {![llength $references]} {
+    set references [list "none (the port delays count from the clock edge at the pin)"]
+}
+
 set handle [open $report w]
 puts $handle "Flat timing of $design, mode $mode, corner $corner"
+puts $handle "Port clock reference: [join $references {; }]"
 puts $handle "Netlists: $netlists"
 puts $handle "SPEF: $spefs, partition copies: [expr {[llength $copies] ? $copies : {none}}]"
 puts $handle "Constraints: $sdc"
