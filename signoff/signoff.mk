@@ -133,8 +133,8 @@ define handoff_timing
 endef
 
 # Standalone SDC of level $(1) (settings $(2)) in mode $(3) at corner $(4),
-# with the SPEF $(5), written and then checked port by port against the
-# level's own SDC
+# with the SPEF $(5), written and then checked against the level's own SDC
+# at every port and by clock pair inside
 define handoff_sdc
 	$(call handoff_run,$(1)_sdc_$(3)_$(4),STEP=write MODE=$(3) CORNER=$(4) SPEF=$(5) \
 	    SDC_OUT=$(HANDOFF)/$(1)/$(1)_$(3)_$(4).sdc $(HANDOFF_$(2)_ENV) $(OPENROAD) flow/handoff/sdc.tcl)
@@ -153,7 +153,7 @@ define handoff_slack
 
 endef
 
-.PHONY: handoff-views
+.PHONY: handoff-views handoff-sdc-fault
 
 handoff: signoff-top
 	$(MAKE) handoff-views
@@ -185,3 +185,40 @@ handoff-views:
 # Manifest, with the same checks again after packing
 	$(HANDOFF_MANIFEST)
 	@ls -l $(HANDOFF)/*
+
+# ----------------------------------------------------------------------
+# Standalone SDC check on a bad input
+# ----------------------------------------------------------------------
+
+# One packed standalone SDC, less the one command that matches
+# HANDOFF_FAULT_COMMAND, must fail the check inside. The default drops the
+# top's scan enable case analysis in func mode, which no port shows.
+HANDOFF_FAULT_LEVEL   ?= sre_top
+HANDOFF_FAULT_MODE    ?= func
+HANDOFF_FAULT_CORNER  ?= slow
+HANDOFF_FAULT_COMMAND ?= ^set_case_analysis 0 .*scan_en
+HANDOFF_FAULT_DIR     ?= $(HANDOFF_WORK)/fault
+
+HANDOFF_FAULT_TOP      = $(filter sre_top,$(HANDOFF_FAULT_LEVEL))
+HANDOFF_FAULT_SETTINGS = $(if $(HANDOFF_FAULT_TOP),TOP,BUCKET)
+HANDOFF_FAULT_SPEF     = $(if $(HANDOFF_FAULT_TOP),$(HANDOFF_TOP)/6_final_$(HANDOFF_FAULT_CORNER).spef,$(HANDOFF_BUCKET)/6_final.spef)
+HANDOFF_FAULT_NAME     = $(HANDOFF_FAULT_LEVEL)_$(HANDOFF_FAULT_MODE)_$(HANDOFF_FAULT_CORNER)
+HANDOFF_FAULT_RECORDS  = $(HANDOFF_WORK)/$(HANDOFF_FAULT_LEVEL)/$(HANDOFF_FAULT_MODE)_$(HANDOFF_FAULT_CORNER)_project
+
+# Commands in the written SDC run over continued lines, so each one is
+# joined before it is matched, and exactly one must match. The check runs
+# in a folder of its own, on copies of the write step's records, and its
+# BUILD_DIR comes after the level's so that it replaces that one.
+handoff-sdc-fault:
+	@mkdir -p $(HANDOFF_FAULT_DIR)
+	cp $(HANDOFF_FAULT_RECORDS).slack $(HANDOFF_FAULT_RECORDS).internal $(HANDOFF_FAULT_DIR)/
+	awk -v pattern='$(HANDOFF_FAULT_COMMAND)' \
+	    '{ block = block $$0 "\n"; joined = joined $$0 } \
+	     /\\$$/ { sub(/\\$$/, " ", joined); next } \
+	     { gsub(/[ \t]+/, " ", joined); if (joined ~ pattern) dropped++; else printf "%s", block; block = ""; joined = "" } \
+	     END { if (dropped != 1) { printf "%d commands match %s\n", dropped, pattern > "/dev/stderr"; exit 1 } }' \
+	    $(HANDOFF)/$(HANDOFF_FAULT_LEVEL)/$(HANDOFF_FAULT_NAME).sdc > $(HANDOFF_FAULT_DIR)/$(HANDOFF_FAULT_NAME).sdc
+	$(call expect_failure,STEP=check MODE=$(HANDOFF_FAULT_MODE) CORNER=$(HANDOFF_FAULT_CORNER) SPEF=$(HANDOFF_FAULT_SPEF) \
+	  SDC_OUT=$(HANDOFF_FAULT_DIR)/$(HANDOFF_FAULT_NAME).sdc $(HANDOFF_$(HANDOFF_FAULT_SETTINGS)_ENV) \
+	  BUILD_DIR=$(HANDOFF_FAULT_DIR) $(OPENROAD) flow/handoff/sdc.tcl,\
+	  $(HANDOFF_FAULT_DIR)/$(HANDOFF_FAULT_NAME)_check.log,internal timing figures differ)

@@ -5,7 +5,8 @@
 # STEP=write sources the level's own SDC on its final database and writes
 # it back resolved, with each port delay's reference pin replaced by that
 # pin's clock arrival. STEP=check reads the written file in a new session
-# and compares every port's slack with the level's own SDC.
+# and compares every port's slack, and the internal timing by clock pair,
+# with the level's own SDC.
 source [file dirname [info script]]/../common/openroad.tcl
 source [file dirname [info script]]/../$block_name/setup.tcl
 
@@ -61,6 +62,64 @@ proc port_slacks {} {
     return $table
 }
 
+# Worst slack, violating endpoints and timed endpoints of the paths that
+# the options select, on one side. An endpoint under a delay bound also
+# ends a path in its clock's group, so each endpoint counts once, at its
+# worst slack.
+proc path_summary {side options} {
+    set worst none
+    set endpoints {}
+    foreach path [find_timing_paths {*}$options -path_delay $side -group_path_count 1000000 -endpoint_path_count 1] {
+        set slack [get_property $path slack]
+        set pin [get_property $path endpoint]
+        if {![dict exists $endpoints $pin] || $slack < [dict get $endpoints $pin]} {
+            dict set endpoints $pin $slack
+        }
+        if {$worst eq "none" || $slack < $worst} {
+            set worst $slack
+        }
+    }
+    set negative 0
+    dict for {pin slack} $endpoints {
+        if {$slack < 0} {
+            incr negative
+        }
+    }
+    return [list $worst $negative [dict size $endpoints]]
+}
+
+# Internal timing as rows of labels and a value: every launch and capture
+# clock pair, register to register, and the arcs held off by constants.
+# A lost false path, delay bound or clock group moves a pair's figures. A
+# lost case analysis need not move any slack, since the top's scan enable
+# has no input delay in func mode, but it frees the arcs behind the pin.
+proc internal_timing {} {
+    set clocks [lsort [lmap object [all_clocks] {get_name $object}]]
+    set selections {}
+    foreach launch $clocks {
+        foreach capture $clocks {
+            lappend selections $launch>$capture [list -from [get_clocks $launch] -to [get_clocks $capture]]
+        }
+    }
+    lappend selections registers [list -from [all_registers -clock_pins] -to [all_registers -data_pins]]
+    set table {}
+    foreach {label options} $selections {
+        foreach side {max min} check {setup hold} {
+            lassign [path_summary $side $options] worst negative endpoints
+            lappend table [list $label $check worst $worst] [list $label $check negative $negative] \
+                [list $label $check endpoints $endpoints]
+        }
+    }
+    set constant 0
+    foreach edge [sta::disabled_edges_sorted] {
+        if {[$edge is_disabled_constant]} {
+            incr constant
+        }
+    }
+    lappend table [list constant arcs $constant]
+    return $table
+}
+
 proc write_slacks {path table} {
     set handle [open $path w]
     foreach row $table {
@@ -77,6 +136,7 @@ if {$step eq "write"} {
     set ::clock_tree_built 1
     read_constraints [set sdc_$mode]
     write_slacks $work_dir/${mode}_${corner}_project.slack [port_slacks]
+    write_slacks $work_dir/${mode}_${corner}_project.internal [internal_timing]
 
     set resolved $work_dir/${mode}_${corner}_resolved.sdc
     write_sdc -no_timestamp -digits 4 $resolved
@@ -157,6 +217,8 @@ foreach word {reference_pin at_mean_arrival mean_clock_arrival /opt/signoff} {
 read_sdc $output
 set standalone [port_slacks]
 write_slacks $work_dir/${mode}_${corner}_standalone.slack $standalone
+set internal [internal_timing]
+write_slacks $work_dir/${mode}_${corner}_standalone.internal $internal
 
 # Every port must have the same slack, on both sides, as with the project's
 # SDC.
@@ -190,10 +252,49 @@ foreach row $standalone {
 if {[dict size $project] != [llength $standalone]} {
     error "port count differs: [dict size $project] with the project's SDC, [llength $standalone] standalone"
 }
-if {[llength $differ]} {
-    error "[llength $differ] port slacks differ by more than $slack_tolerance ps, first: [lrange $differ 0 4]"
+
+# The internal figures must agree as well, slacks within the tolerance and
+# counts exactly. Both comparisons are made before either fails, so that a
+# lost exception that also moves a port still shows inside.
+set project_internal {}
+foreach line [split [string trim [read_file $work_dir/${mode}_${corner}_project.internal]] "\n"] {
+    dict set project_internal [lrange $line 0 end-1] [lindex $line end]
 }
-puts [format "Standalone constraints check: %d ports, largest slack difference %.3f ps" [llength $standalone] $worst]
+if {[dict size $project_internal] != [llength $internal]} {
+    error "internal figure count differs: [dict size $project_internal] with the project's SDC, [llength $internal] standalone"
+}
+set worst_internal 0.0
+set moved {}
+foreach row $internal {
+    set label [lrange $row 0 end-1]
+    set new [lindex $row end]
+    if {![dict exists $project_internal $label]} {
+        error "internal figure '$label' has no value under the project's SDC"
+    }
+    set old [dict get $project_internal $label]
+    if {[lindex $label end] eq "worst" && [string is double -strict $new] && [string is double -strict $old]} {
+        set delta [expr {abs($new - $old)}]
+        set worst_internal [expr {max($worst_internal, $delta)}]
+        if {$delta > $slack_tolerance} {
+            lappend moved "{$label} $old/$new"
+        }
+    } elseif {$new ne $old} {
+        lappend moved "{$label} $old/$new"
+    }
+}
+
+set failures {}
+if {[llength $differ]} {
+    lappend failures "[llength $differ] port slacks differ by more than $slack_tolerance ps, first: [lrange $differ 0 4]"
+}
+if {[llength $moved]} {
+    lappend failures "[llength $moved] internal timing figures differ (slack by more than $slack_tolerance ps), first: [lrange $moved 0 4]"
+}
+if {[llength $failures]} {
+    error [join $failures "; "]
+}
+puts [format "Standalone constraints check: %d ports, largest slack difference %.3f ps; %d internal figures, largest slack difference %.3f ps" \
+          [llength $standalone] $worst [llength $internal] $worst_internal]
 
 # Worst slack by interface, named by the ports' prefix
 set groups {}

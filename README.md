@@ -99,6 +99,7 @@ and the sign-off command `signoff`. `make model` needs the Debian package
 | `make targets-check flat-timing four-state` | Own checks of the targets that `signoff` does not measure |
 | `make handoff` | Both levels signed off, then `make handoff-views` |
 | `make handoff-views` | GDS, LEF, Liberty by corner, netlists, SPEF, standalone SDC and a manifest of both levels in build/handoff, from the builds as they are |
+| `make handoff-sdc-fault` | The standalone SDC check on a copy of one packed SDC with one exception removed, which must fail (after `make handoff-views`) |
 | `make model` | Runs the Murphi models (outside CI) |
 | `make ci` | The continuous-integration checks (the test command) |
 | `make signoff` | Both levels to GDS, the sign-off with `--record` at each, and every own check: scan checks and shift simulations, clock checks, target checks, flat timing and four-state simulation (hours, outside CI) |
@@ -167,5 +168,9 @@ mutant runs, and are not answered by a test.
   against the 0.32 ns limit, past the stage's 15% slew margin. The ECO's
   threshold swaps cannot fix such a net; its repair and full reroute
   (ECO_REROUTE=1, over an hour) can, and was not run on that database.
-- The standalone SDC of the hand-off is checked port by port against the
-  project's SDC, so a lost internal exception would not be caught.
+- The hand-off check compares each standalone SDC with the project's SDC at
+  every port, and inside by the worst slack and the violating and timed
+  endpoints of each clock pair and between registers, and by the arcs that
+  constants hold off. A lost exception would still pass where its paths
+  are neither the worst of their clock pair nor failing, and their
+  endpoints are timed through other paths anyway.
