@@ -278,10 +278,12 @@ the floorplan, so they are recorded with their fixes in the same form.
        48.5 ps from their mean against 45.5 ps.
      - high
      - A planned tree: trunk to the spine's centre, taps of their own for the
-       strip, the channel east of the spine and the spine, and a symmetric
-       buffer tree to the four partition pins, each branch delayed to the
-       latest at SS; clk_fabric with taps for the east channel and the rest,
-       delayed to clk_core's mean (the specification, section 6.3).
+       strip, the channels east and west of the spine and the spine, and a
+       symmetric buffer tree to the four partition pins, each branch delayed
+       to the latest at SS; clk_fabric with taps for the east channel and the
+       rest, delayed to clk_core's mean. The ECO trims the routed branches
+       that lie more than 5 ps after the mean by threshold swaps (the
+       specification, section 6.3).
      - top clock check and the sign-off's clocks check on the routed top
    * - C2
      - The M5 straps of the top's rows stopped at the partitions' keep-out,

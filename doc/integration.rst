@@ -271,29 +271,28 @@ mean at that corner.
 ==========  ======  ============  ===============================  ==============  =========================
 Clock       Corner  Mean arrival  Reference register               Early, late     Run
 ==========  ======  ============  ===============================  ==============  =========================
-clk_core    SS      495.9 ps      u_agen.active[2][120]            461.5, 530.2    top_05_closing
-clk_core    FF      289.5 ps      u_agen.inner_left[0][10]         269.5, 309.5    top_05_closing
-clk_fabric  SS      498.4 ps      u_regs.descriptor[553]           465.4, 531.3    top_05_closing
-clk_fabric  FF      270.2 ps      u_regs.descriptor[506]           252.8, 287.5    top_05_closing
+clk_core    SS      542.1 ps      u_drain.merged_partial[123]      504.0, 580.1    top_07_west_channel
+clk_core    FF      317.4 ps      u_agen.address[3][28]            295.5, 339.3    top_07_west_channel
+clk_fabric  SS      517.0 ps      u_cdc.mbist_result[13]           482.4, 551.5    top_07_west_channel
+clk_fabric  FF      288.9 ps      u_regs.descriptor[460]           270.4, 307.4    top_07_west_channel
 ==========  ======  ============  ===============================  ==============  =========================
 
-The figures were measured by make handoff-views on the final database of
-top_05_closing, with the flow's extracted parasitics and one corner loaded at
-a time. A standalone SDC adds the reference register's late arrival to
+The figures were measured in func mode by the write step of the standalone
+SDC (the step that make handoff-views runs) on the final database of
+top_07_west_channel, with the flow's extracted parasitics and one corner
+loaded at a time; the rest of make handoff-views was not run on that
+database. A standalone SDC adds the reference register's late arrival to
 every maximum input delay and its early arrival to every minimum input
-delay, and takes them from the output delays in the same way. For example, in
-top_03_route ret_data[99] had a maximum input delay of 934.5 ps (355 ps
-and 579.5 ps) and a minimum of 503.6 ps at SS; the standalone SDC of
-top_05_closing adds 530.2 ps and 461.5 ps in the same places.
+delay, and takes them from the output delays in the same way. For example,
+ret_data[99] has a maximum input delay of 355 ps and a minimum of 0 ps
+against the mean arrival, so the standalone SDC of top_07_west_channel at SS
+holds 935.1 ps (355 ps and 580.1 ps) and 504.0 ps.
 
-At SS the block's clk_core registers of run top_05_closing lay between
-468.2 and 551.4 ps behind the pin, and its port registers of clk_core up
-to 55.0 ps from their own mean, at u_return.port_data[504] in the channel
-east of the spine. Run top_06_east_channel gave that channel a clock
-branch of its own; its own clock check reads the port registers at most
-33.5 ps from the mean at SS (res_data[88]), and its hand-off views, which
-will replace the table above, are not yet written (*closing run
-pending*).
+At SS the block's clk_core registers of run top_07_west_channel lie between
+527.6 and 554.2 ps behind the pin, and its port registers of clk_core at
+most 15.0 ps from their mean (19.0 ps at FF), after the clock branches of
+the channels east and west of the spine and the ECO's trims of the routed
+branches (own clock check).
 
 7. Resets
 =========

@@ -237,3 +237,19 @@ did not produce the figure.
      - 0
      - 0
      - \-
+   * - top_07_west_channel
+     - global route
+     - +11.0
+     - 0
+     - +8.5 (FF)
+     - 0
+     - \-
+     - \-
+   * - top_07_west_channel
+     - ECO trims and swaps
+     - +11.1
+     - 0
+     - +12.9 (FF)
+     - 0
+     - 0
+     - \-

@@ -153,21 +153,33 @@ mutant runs, and are not answered by a test.
 - The four-state simulation runs the kit's cell models in zero delay, and
   flat timing takes each port's clock at the mean arrival over the
   registers of both levels, unlike the top's own timing, which counts the
-  top's registers only.
+  top's registers only. In run top_07_west_channel that reference was a
+  partition register (early arrival 283.5 ps at FF), and func hold at FF
+  missed by 0.5 ps at one port register (u_return.port_data[183]).
 - In the top's global route stage, hold repaired to +20 ps fell back to
   -4.6 ps at FF on three direct QN-to-SI wires after legalisation and the
   incremental route (estimate, run top_05_closing); the cause is not
-  settled. The routed top read +0.9 ps in sign-off. In run
-  top_06_east_channel, with the exception read from placement on, the
-  stage's hold at FF stayed at +9.8 ps. The ECO's hold swaps
+  settled. The routed top read +0.9 ps in sign-off. In runs
+  top_06_east_channel and top_07_west_channel, with the exception read from
+  placement on, the stage's hold at FF stayed at +9.8 and +8.5 ps. The ECO's hold swaps
   cannot help such a path, since it has no cell but the two flops, and a
   miss there leads to the ECO's full repair and reroute.
-- Routed slews exceed the global route stage's estimate on long nets into
-  the east channel: in run top_06_east_channel one buffer's net from the
-  spine into the channel (66 um, eight loads) read 0.397 ns after routing
-  against the 0.32 ns limit, past the stage's 15% slew margin. The ECO's
-  threshold swaps cannot fix such a net; its repair and full reroute
-  (ECO_REROUTE=1, over an hour) can, and was not run on that database.
+- Routed slews can exceed the global route stage's estimate on long nets.
+  In run top_06_east_channel one buffer's net from the spine into the east
+  channel (66 um, eight loads) read 0.397 ns after routing against the
+  0.32 ns limit, after a hold repair and reroute that no design repair
+  followed. The stage now ends with a design repair; in run
+  top_07_west_channel the routed database still had three slew misses (up
+  to 354 ps), which the ECO's driver swaps cleared. A miss whose driver is
+  already the fastest flavour still needs the ECO's repair and full
+  reroute (over an hour).
+- The ECO's clock trims can only make a routed branch earlier, by
+  threshold swaps of its delay buffers, tap and first tree buffer, and they
+  stop within 5 ps of the clk_core mean. A branch that routes early cannot
+  be delayed without a reroute. In run top_07_west_channel the global
+  route stage's hold repair inserted 1,293 buffers against 7 in the run
+  before, which added the west channel's tree; which paths needed them was
+  not read.
 - The hand-off check compares each standalone SDC with the project's SDC at
   every port, and inside by the worst slack and the violating and timed
   endpoints of each clock pair and between registers, and by the arcs that
