@@ -190,3 +190,44 @@ Own checks
 - Standalone SDC write step for func at SS and FF on the final database,
   for the integration notes' clock arrival table; the rest of
   make handoff-views was not run.
+- Target scripts (make targets-check): SLVT share 0.3% at the top (240 of
+  68,678 cells), 0.0% in the partition; IR split 2.056% VDD and 2.288% VSS
+  of 3%; partition SRAM paths +385.3 ps (estimate) and utilization 53.8%;
+  snoop response 3 cycles. All pass.
+
+Sign-off
+--------
+
+The whole sign-off run of the top with --record (build/signoff/sre_top,
+47 minutes at -j 8, beside the own checks), with the pending list as
+committed here, ended::
+
+    SIGNOFF PASS sre_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+=================================  ===========================================
+Item                               Figure
+=================================  ===========================================
+setup, func                        +11.1 ps SS, +116.4 ps TT, +169.4 ps FF
+hold, func                         +37.9 ps SS, +25.4 ps TT, +11.5 ps FF
+setup, shift                       +1,391.6 ps SS
+hold, shift                        +37.9 ps SS, +25.4 ps TT, +11.5 ps FF
+port skew                          19.0 ps (was 33.5 ps)
+clock latency, skew                542.1 ps, 95.7 ps
+static IR drop                     1.96% (13.7 mV), against the top's 2.5%
+electrical                         13 of 13 items pass
+wire length, vias                  505,244 um, 757,135
+router and DRC markers             0, 0
+power                              256.8 mW
+=================================  ===========================================
+
+The electrical row of the pending list was removed before the run, since
+the ECO left no miss; the top_clock row was removed after the own clock
+check passed. runs/signoff.csv carries the run's figures.
+
+Not run
+-------
+
+- The rest of make handoff-views (Liberty by corner, the standalone SDC of
+  shift mode and of the partition, their checks and the manifest).
+- A build from an empty tree: the top continued from top_06_east_channel's
+  placement and stitch, and the partition's build is bucket_08's.

@@ -8,9 +8,9 @@ writes the merged buckets back as 512-bit lines. It is built in ASAP7 for
 1.1 GHz at the slow corner, in two levels: the bucket partition `sre_bucket`,
 hardened once and placed four times, and the top `sre_top`.
 
-![Routed top sre_top, run top_06_east_channel](runs/sre_top_route.png)
+![Routed top sre_top, run top_07_west_channel](runs/sre_top_route.png)
 
-The picture shows the routed top of run top_06_east_channel with the partitions'
+The picture shows the routed top of run top_07_west_channel with the partitions'
 GDS merged (M2 blue, M3 green, M4 red, M5 yellow): the four partitions in
 mirrored pairs either side of the spine, their register files (white) at
 the south ends of the lane columns, the south strip of port registers under
@@ -19,20 +19,18 @@ them and the channel between the pairs. The routed partition is in
 `runs/sre_bucket_place.png` and the placed top of run top_05_closing in
 `runs/sre_top_place.png`.
 
-**The design is not signed off.** The partition is signed off: its whole
-sign-off run gives SIGNOFF PASS, repeated from an empty build tree
+**Both levels are signed off; release 1.0 is not made.** The partition's
+whole sign-off run gives SIGNOFF PASS, repeated from an empty build tree
 (runs/bucket_08_clean_rebuild.rst), and with the release bars
-(`signoff run --release`, 29 checks passed, on that build). The top is
-routed to GDS on the partition's final views (run top_06_east_channel,
-runs/top_06_east_channel.rst) with a clock branch of its own for the
-channel east of the spine, which took the port skew of clk_core from
-55.0 ps to 33.5 ps at SS (own check; sign-off bar 45.45 ps). Its ECO kept
-the threshold swaps on the routed database (ECO_REROUTE=0), which leaves
-five slew misses on one net (0.397 ns against 0.32 ns) in
-`signoff/pending`; the ECO's repair and full reroute was left out for
-time. Its whole sign-off run reads SIGNOFF OPEN: 28 checks pass, clocks, slack
-(setup +15.7 ps SS, hold +4.3 ps FF), ir, lvs and drc among them, and
-electrical is open on that one net.
+(`signoff run --release`, 29 checks passed, on that build). The top's whole
+sign-off run gives SIGNOFF PASS with 29 checks (run top_07_west_channel,
+runs/top_07_west_channel.rst): setup +11.1 ps at SS, hold +11.5 ps at FF,
+port skew 19.0 ps, no electrical miss, no router or DRC marker. That run
+has clock branches of its own for the channels east and west of the
+spine, and its ECO trims the routed clock branches by threshold swaps.
+The own clock check passes at SS, TT and FF. Flat timing misses hold by
+0.5 ps at one port register in func mode at FF (`signoff/pending`). The
+top was rebuilt from its clock stage, not from an empty build tree.
 The RTL and the south pin order are frozen.
 
 ## Targets and results
@@ -44,7 +42,7 @@ made at the commit that adds this table; their records are in runs/.
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Core clock, partition, SS | 0.909 ns, slack >= 0 | sign-off: setup +41.2 ps, hold +9.6 ps, no marker, SIGNOFF PASS | runs/bucket_07_outline.rst |
-| Core clock, top, SS | 0.909 ns, slack >= 0 | sign-off: setup +15.7 ps (SS), hold +4.3 ps (FF), func and shift at SS, TT and FF; port skew 33.5 ps; no router marker; electrical open (one net) | runs/top_06_east_channel.rst |
+| Core clock, top, SS | 0.909 ns, slack >= 0 | sign-off: setup +11.1 ps (SS), hold +11.5 ps (FF), func and shift at SS, TT and FF; port skew 19.0 ps; no router marker; SIGNOFF PASS | runs/top_07_west_channel.rst |
 | Throughput | 1,000 lines / 1,000 cycles | 1,000 | sign-off bench, runs/signoff.csv |
 | MBIST, fault-free, all 16 SRAMs | 3,000 cycles | 2,585 (checked exactly, 2,585 or 2,586 by phase) | sign-off bench, runs/signoff.csv |
 | Snoop response | 4 cycles | 3 (assertion in every run; `make target-snoop`) | testbench, all runs |
@@ -55,17 +53,17 @@ made at the commit that adds this table; their records are in runs/.
 | Top die | 54,500 um2 | 54,430 um2 (275.4 x 197.6 um) | flow/sre_top/pin_order.txt |
 | Top aspect | about 1.4:1 | 1.39 | flow/sre_top/pin_order.txt |
 | Top channels | 12 um at most | 10.8 um | doc/pin_order.rst |
-| SLVT share | 25% per level | partition 0% routed (1 of 24,795 cells); top 0.4% routed (309 of 70,087) | runs/bucket_07_outline.rst, runs/top_05_closing.rst |
+| SLVT share | 25% per level | partition 0% routed (1 of 24,795 cells); top 0.3% routed (240 of 68,678) | runs/bucket_07_outline.rst, runs/top_07_west_channel.rst |
 | Static IR drop, partition share | 0.5% | VDD 0.338%, VSS 0.328% (sign-off) | runs/bucket_07_outline.rst |
-| Static IR drop, top share | 2.5% | VDD 1.72%, VSS 1.96% (sign-off); split with the partition 2.057% and 2.288% of 3% (`make target-ir`) | runs/top_05_closing.rst |
+| Static IR drop, top share | 2.5% | VDD 1.72%, VSS 1.96% (sign-off); split with the partition 2.056% and 2.288% of 3% (`make target-ir`) | runs/top_07_west_channel.rst |
 | Functional SRAM paths | 60 ps setup slack | +385.3 ps routed (estimate) | `make target-sram-paths`, runs/bucket_07_outline.rst |
-| Scan chains | 16 of at most 1,600, within 5% | partition chains 782, 782, 781, 781; top chains 1,502 to 1,503 (spread 0.07%); shift simulation of the final netlists passes at both levels | runs/bucket_07_outline.rst, runs/top_05_closing.rst |
-| Top clock balance | partition registers within 30 ps of the top's | +2.1 to +8.0 ps at SS (routed, own check); port spread 33.5 ps at SS (own limit 30 ps fails; sign-off bar 45.45 ps), was 55.0 ps | runs/top_06_east_channel.rst |
+| Scan chains | 16 of at most 1,600, within 5% | partition chains 782, 782, 781, 781; top chains 1,502 to 1,503 (spread 0.07%); shift simulation of the final netlists passes at both levels | runs/bucket_07_outline.rst, runs/top_07_west_channel.rst |
+| Top clock balance | partition registers within 30 ps of the top's | -6.5 to +12.8 ps at SS, TT and FF; port spread 15.0 ps (SS), 16.2 ps (TT), 19.0 ps (FF) against the own 30 ps (routed, own check) | runs/top_07_west_channel.rst |
 | Mutants (top) | 26 of 30, 14 of 20 | 30 of 30, 19 of 20 | CI (clean clone of this commit) |
 | Mutants (partition) | 26 of 30, 14 of 20 | 28 of 30, 16 of 20 | sign-off, runs/bucket_07_outline.rst |
 | Coverage (top) | 90% lines and branches | 100%, 100% | CI |
 | Coverage (partition) | 90% lines and branches | 100%, 100% | CI |
-| Flat timing, both levels | setup and hold met | func SS and shift SS pass; hold -9.0 ps (func FF) and -2.6 ps (shift FF) at u_return.port_data[141] | runs/top_06_east_channel.rst |
+| Flat timing, both levels | setup and hold met | func SS, shift SS and shift FF pass; func FF hold -0.5 ps at u_return.port_data[183] | runs/top_07_west_channel.rst |
 
 ## Layout of the repository
 
