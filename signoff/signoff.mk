@@ -33,12 +33,22 @@ ci-early: ci-flow
 # Whole sign-off (hours; outside CI)
 # ----------------------------------------------------------------------
 
+# Thread counts of each level's layout stages. OpenROAD's results repeat
+# exactly only at a fixed count, so the whole runs pin the counts that the
+# recorded runs used (bucket_08_clean_rebuild, top_07_west_channel).
+BUCKET_THREADS       := 4
+BUCKET_ROUTE_THREADS := 10
+TOP_THREADS          := 6
+TOP_ROUTE_THREADS    := 14
+BUCKET_PINNED := THREADS=$(BUCKET_THREADS) ROUTE_THREADS=$(BUCKET_ROUTE_THREADS)
+TOP_PINNED    := THREADS=$(TOP_THREADS) ROUTE_THREADS=$(TOP_ROUTE_THREADS)
+
 # Every step runs, and the target fails at the end if any step failed.
 signoff:
 	$(MAKE) -k signoff-bucket signoff-top
 
 signoff-bucket:
-	$(MAKE) BLOCK=sre_bucket layout
+	$(MAKE) BLOCK=sre_bucket layout $(BUCKET_PINNED)
 	@status=0; \
 	$(MAKE) -k BLOCK=sre_bucket check CHECK_DB=build/sre_bucket/6_final.odb check-scan check-clock \
 	    scan-sim scan-sim-fault || status=1; \
@@ -48,8 +58,8 @@ signoff-bucket:
 # The top's stitch reads the partition's chain report, and the target checks
 # read both levels' sign-off runs.
 signoff-top:
-	$(MAKE) BLOCK=sre_bucket layout check-scan
-	$(MAKE) top-layout
+	$(MAKE) BLOCK=sre_bucket layout check-scan $(BUCKET_PINNED)
+	$(MAKE) top-layout $(TOP_PINNED)
 	@status=0; \
 	$(MAKE) -k top-check-scan top-scan-sim top-scan-sim-fault top-check-clock || status=1; \
 	$(SIGNOFF) signoff/sre_top.toml --record -j $(SIGNOFF_CORES) --out build/signoff/sre_top || status=1; \
