@@ -288,6 +288,13 @@ ret_data[99] has a maximum input delay of 355 ps and a minimum of 0 ps
 against the mean arrival, so the standalone SDC of top_07_west_channel at SS
 holds 935.1 ps (355 ps and 580.1 ps) and 504.0 ps.
 
+Flat timing of both levels (make flat-timing) reads these standalone SDCs,
+so its port paths count from the same reference registers and arrivals.
+The mean over the registers of both levels would be another reference.
+In top_07_west_channel the register nearest it was a partition register
+with an early arrival of 283.5 ps at FF, 12 ps before the stated one, and
+func hold at FF then read -0.5 ps at ret_data[183] in place of +11.5 ps.
+
 At SS the block's clk_core registers of run top_07_west_channel lie between
 527.6 and 554.2 ps behind the pin, and its port registers of clk_core at
 most 15.0 ps from their mean (19.0 ps at FF), after the clock branches of

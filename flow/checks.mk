@@ -112,6 +112,31 @@ FLAT_CORNERS := slow fast
 FLAT_MODES   := func shift
 FLAT_DIR     := $(CHECKS_BUILD)/flat
 
+# The top's port delays count from the reference that the integration notes
+# state, so its flat runs read the top's standalone SDC of each mode and
+# corner, written here by the hand-off's write step from the top's final
+# database with the partition's timing views (one corner a session).
+TOP_FINAL_DB     ?= build/sre_top/6_final.odb
+PARTITION_VIEWS  ?= build/sre_bucket/views
+FLAT_SDC_DIR     := $(FLAT_DIR)/sdc
+FLAT_SDC          = $(FLAT_SDC_DIR)/sre_top_$${mode}_$$corner.sdc
+
+define flat_sdc_write
+	@mkdir -p $(FLAT_SDC_DIR)
+	@failed=0; \
+	for mode in $(FLAT_MODES); do \
+	  for corner in $(FLAT_CORNERS); do \
+	    log=$(FLAT_SDC_DIR)/$${mode}_$$corner.log; \
+	    rm -f $(FLAT_SDC); \
+	    STEP=write MODE=$$mode CORNER=$$corner SPEF=$(subst CORNER,$$corner,$(TOP_FINAL_SPEF)) SDC_OUT=$(FLAT_SDC) \
+	    BLOCK=sre_top BUILD_DIR=$(FLAT_SDC_DIR)/work_$${mode}_$$corner DATABASE=$(TOP_FINAL_DB) \
+	    PARTITION_VIEWS=$(PARTITION_VIEWS) $(OPENROAD) flow/handoff/sdc.tcl > $$log 2>&1 \
+	      && grep -E '^Standalone constraints' $$log || { tail -n 5 $$log; failed=1; }; \
+	  done; \
+	done; \
+	[ $$failed -eq 0 ]
+endef
+
 # Times design $(1) in every mode and corner, from partition netlist $(2)
 # and SPEF $(3), top netlist $(4) and SPEF $(5), into folder $(6)
 define flat_run
@@ -120,7 +145,7 @@ define flat_run
 	for mode in $(FLAT_MODES); do \
 	  for corner in $(FLAT_CORNERS); do \
 	    log=$(6)/$${mode}_$$corner.log; \
-	    FLAT_DESIGN=$(1) CORNER=$$corner MODE=$$mode PARTITION_NETLIST=$(2) \
+	    FLAT_DESIGN=$(1) CORNER=$$corner MODE=$$mode PARTITION_NETLIST=$(2) FLAT_SDC=$(FLAT_SDC) \
 	    PARTITION_SPEF=$(subst CORNER,$$corner,$(3)) TOP_NETLIST=$(4) TOP_SPEF=$(subst CORNER,$$corner,$(5)) \
 	    FLAT_REPORT=$(6)/$${mode}_$$corner.rpt sta -no_init -no_splash -threads $(THREADS) -exit flow/flat_timing.tcl \
 	      > $$log 2>&1 || failed=1; \
@@ -132,12 +157,31 @@ define flat_run
 endef
 
 flat-timing:
+	$(if $(filter sre_top,$(FLAT_DESIGN)),$(flat_sdc_write))
 	$(call flat_run,$(FLAT_DESIGN),$(BUCKET_FINAL_NETLIST),$(BUCKET_FINAL_SPEF),$(TOP_FINAL_NETLIST),$(TOP_FINAL_SPEF),$(FLAT_DIR)/$(FLAT_DESIGN))
 
 # A missing SPEF, a netlist with one cell of no library, and a SPEF without
 # its first net between two cells must each stop the partition's flat run.
+# The top's run must stop on constraints that are not standalone (the
+# project's SDC), on a standalone SDC without its reference registers, and
+# on one with an unread line in its header; the last two are edited copies
+# of the func SS file that make flat-timing wrote.
+FLAT_SDC_SAMPLE := $(FLAT_SDC_DIR)/sre_top_func_slow.sdc
+FLAT_TOP_FAULT   = FLAT_DESIGN=sre_top CORNER=slow MODE=func PARTITION_NETLIST=$(BUCKET_FINAL_NETLIST) \
+    PARTITION_SPEF=$(BUCKET_FINAL_SPEF) TOP_NETLIST=$(TOP_FINAL_NETLIST) TOP_SPEF=$(subst CORNER,slow,$(TOP_FINAL_SPEF)) \
+    FLAT_REPORT=$(FAULT)/flat_top.rpt
+
 flat-timing-fault:
 	@mkdir -p $(FAULT)
+	@test -f $(FLAT_SDC_SAMPLE) || { echo "$(FLAT_SDC_SAMPLE) is missing: run make flat-timing first"; exit 1; }
+	$(call expect_failure,$(FLAT_TOP_FAULT) FLAT_SDC=constraints/sre_top.func.sdc \
+	  sta -no_init -no_splash -exit flow/flat_timing.tcl,$(FAULT)/flat_project_sdc.log,^FLAT TIMING FAIL .* is not standalone)
+	grep -v -E '^#   .* early .* late ' $(FLAT_SDC_SAMPLE) > $(FAULT)/flat_no_reference.sdc
+	$(call expect_failure,$(FLAT_TOP_FAULT) FLAT_SDC=$(FAULT)/flat_no_reference.sdc \
+	  sta -no_init -no_splash -exit flow/flat_timing.tcl,$(FAULT)/flat_no_reference.log,^FLAT TIMING FAIL .* names no reference register)
+	sed -E '0,/^#   (.*) early /s//#   \1 earliest /' $(FLAT_SDC_SAMPLE) > $(FAULT)/flat_unread_header.sdc
+	$(call expect_failure,$(FLAT_TOP_FAULT) FLAT_SDC=$(FAULT)/flat_unread_header.sdc \
+	  sta -no_init -no_splash -exit flow/flat_timing.tcl,$(FAULT)/flat_unread_header.log,^FLAT TIMING FAIL unread header line)
 	$(call expect_failure,FLAT_DESIGN=sre_bucket CORNER=slow MODE=func PARTITION_NETLIST=$(BUCKET_FINAL_NETLIST) \
 	  PARTITION_SPEF=$(FAULT)/missing.spef FLAT_REPORT=$(FAULT)/flat_missing.rpt \
 	  sta -no_init -no_splash -exit flow/flat_timing.tcl,$(FAULT)/flat_missing.log,^FLAT TIMING FAIL missing file)

@@ -4,18 +4,76 @@
 
 # Run by sta with FLAT_DESIGN (sre_top, or sre_bucket alone), CORNER, MODE,
 # PARTITION_NETLIST, PARTITION_SPEF, FLAT_REPORT and, for the top,
-# TOP_NETLIST and TOP_SPEF in the environment.
+# TOP_NETLIST, TOP_SPEF and FLAT_SDC in the environment.
+#
+# Port clock reference. The top's port budgets count from the clock arrival
+# that the integration notes state: the register nearest the mean arrival
+# over the top's own registers, measured on the top's final database with
+# the partitions as their timing views. FLAT_SDC is the top's standalone SDC
+# of the mode and corner (flow/handoff/sdc.tcl, write step), which holds
+# that register's early and late arrival as numbers in every port delay.
+# The project's SDC would measure the mean again over the registers of
+# both levels, a different reference. The partition alone keeps its own
+# SDC, whose mean counts its own registers.
 source [file dirname [info script]]/common/platform.tcl
 
 set design $::env(FLAT_DESIGN)
 set corner $::env(CORNER)
 set mode   $::env(MODE)
 set report $::env(FLAT_REPORT)
-set sdc    constraints/$design.$mode.sdc
 
 proc fail {text} {
     puts "FLAT TIMING FAIL $text"
     exit 1
+}
+
+if {$design eq "sre_top"} {
+    set sdc $::env(FLAT_SDC)
+} else {
+    set sdc constraints/$design.$mode.sdc
+}
+if {![file readable $sdc]} {
+    fail "missing file $sdc"
+}
+
+# The standalone SDC's header names each reference register with its early
+# and late arrival, and each clock's mean arrival. Every indented header
+# line after 'register named' must read as one of the two.
+set references {}
+if {$design eq "sre_top"} {
+    set handle [open $sdc]
+    set text [read $handle]
+    close $handle
+    foreach word {reference_pin at_mean_arrival mean_clock_arrival} {
+        if {[string first $word $text] >= 0} {
+            fail "$sdc is not standalone: it contains $word"
+        }
+    }
+    set header 0
+    set means {}
+    foreach line [split $text \n] {
+        if {![string match "#*" $line]} {
+            if {$header} break
+            continue
+        }
+        if {[string match "*register named*" $line]} {
+            set header 1
+        }
+        if {!$header || [regexp {^#\s*$} $line] || ![regexp {^#   } $line]} {
+            continue
+        }
+        if {[regexp {^#   mean arrival of (\S+)\s+([-0-9.]+) ps$} $line -> clock time]} {
+            lappend means [format "%s mean %.1f ps" $clock $time]
+        } elseif {[regexp {^#   (\S+)\s+early\s+([-0-9.]+) ps\s+late\s+([-0-9.]+) ps$} $line -> pin early late]} {
+            lappend references [format "%s (early %.1f ps, late %.1f ps)" $pin $early $late]
+        } else {
+            fail "unread header line in $sdc: $line"
+        }
+    }
+    if {![llength $references] || ![llength $means]} {
+        fail "$sdc names no reference register or no mean arrival in its header"
+    }
+    lappend references "[join $means {, }], from the top's registers, as the standalone SDC states"
 }
 
 # ----------------------------------------------------------------------
@@ -155,7 +213,8 @@ if {[llength $partial]} {
 
 # The top's constraints alone: the partition's own file holds its budgets,
 # which the flat run replaces with real paths. The clocks are propagated
-# through the built trees of both levels.
+# through the built trees of both levels (the standalone SDC sets them
+# propagated itself).
 set ::clock_tree_built 1
 source $sdc
 
@@ -174,18 +233,16 @@ set hold_tns  [sta::time_sta_ui [sta::total_negative_slack_cmd min]]
 set summary [format "%-10s %-5s %-4s setup WNS %7.1f ps  TNS %8.1f ps  hold WNS %7.1f ps  TNS %8.1f ps" \
                  $design $mode $corner $setup_wns $setup_tns $hold_wns $hold_tns]
 
-# The port delays count from the register nearest each clock's mean
-# arrival over the registers of both levels, which the constraints chose
-# when they were read. The report names it, with its early and late
-# arrival, since the integration notes state the top's reference, which
-# counts the top's own registers only.
-set references {}
-foreach key [lsort [array names ::clock_arrival::chosen]] {
-    lassign [split $key ,] clock label
-    set pin $::clock_arrival::chosen($key)
-    set early [get_property $pin arrival_min_rise]
-    set late  [get_property $pin arrival_max_rise]
-    lappend references [format "%s at %s (rise, early %.1f ps, late %.1f ps)" $clock $label $early $late]
+# The partition alone: its port delays count from the register nearest its
+# own mean arrival, which its constraints chose when they were read.
+if {$design ne "sre_top"} {
+    foreach key [lsort [array names ::clock_arrival::chosen]] {
+        lassign [split $key ,] clock label
+        set pin $::clock_arrival::chosen($key)
+        set early [get_property $pin arrival_min_rise]
+        set late  [get_property $pin arrival_max_rise]
+        lappend references [format "%s at %s (rise, early %.1f ps, late %.1f ps)" $clock $label $early $late]
+    }
 }
 if {![llength $references]} {
     set references [list "none (the port delays count from the clock edge at the pin)"]

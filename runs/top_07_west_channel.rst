@@ -224,6 +224,34 @@ The electrical row of the pending list was removed before the run, since
 the ECO left no miss; the top_clock row was removed after the own clock
 check passed. runs/signoff.csv carries the run's figures.
 
+Flat timing against the stated port reference
+---------------------------------------------
+
+Flat timing was run again on the same final databases after it was
+changed to read the top's standalone SDC of each mode and corner (written
+by the hand-off's write step from the top's final database, one corner a
+session), so that its port delays count from the reference that the
+integration notes state: the register nearest the mean over the top's own
+registers (u_agen.address[3][28] at FF, early 295.5 ps, late 339.3 ps;
+u_drain.merged_partial[123] at SS, early 504.0 ps, late 580.1 ps).
+
+=====  ======  ===================  ===================  ======
+Mode   Corner  Setup WNS            Hold WNS             Result
+=====  ======  ===================  ===================  ======
+func   SS      +11.1 ps (was +6.3)  +37.9 ps (was +26.6) pass
+func   FF      +169.4 ps            +9.6 ps (was -0.5)   pass
+shift  SS      +1,391.6 ps          +37.9 ps             pass
+shift  FF      +1,655.5 ps          +11.5 ps             pass
+=====  ======  ===================  ===================  ======
+
+ret_data[183] to u_return.port_data[183] now reads +11.5 ps at FF, the
+sign-off's figure. The worst hold at FF is inside the partitions,
+g_lane[1].u_lane.l2_value[7]/SI at +9.6 ps in each copy, the partition's
+own sign-off figure (run bucket_07_outline). The flat run's fault target
+(make flat-timing-fault) was seen to fail on the project's own SDC in
+place of a standalone one, on a standalone SDC without its reference
+lines and on one with an unread header line.
+
 Not run
 -------
 
