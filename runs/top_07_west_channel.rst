@@ -129,6 +129,21 @@ endpoint was a scan input in the return buffer
 last design repair found 7 slew misses and inserted 8 buffers on them; the
 stage ended with no electrical miss.
 
+A later probe on this run's clock and global route databases replayed the
+stage up to its hold repair and traced each new buffer to its endpoint.
+The repair runs on the first global route of the clock nets, made before
+the constraints are read, where clock_centre_net's wires to the strip's
+and east channel's first delay buffers took 81.1 and 102.9 ps against 50.8
+and 53.7 ps on the final routes. Median late FF capture arrivals there
+were 381.8 ps (strip) and 408.1 ps (east) against 350.3 and 379.0 ps in
+top_06_east_channel, so ret_data into u_return.port_data took 856 buffers
+(227 before), and about 370 buffers are not needed on the final routes.
+About 1,100 buffers in both runs are short scan hops that the step from
+the clock stage's 15 ps margin to this stage's 20 ps catches. The database
+holds 2,506 new hold buffers where the log reports 1,293, and
+top_06_east_channel's holds 1,667; the difference from the log was not
+explained.
+
 ECO. The stage read 2 setup misses (-20.2 ps), hold +11.6 ps at FF and 3
 slew misses (_088765_/B at 354 ps the worst). The trims::
 

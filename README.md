@@ -181,10 +181,23 @@ mutant runs, and are not answered by a test.
 - The ECO's clock trims can only make a routed branch earlier, by
   threshold swaps of its delay buffers, tap and first tree buffer, and they
   stop within 5 ps of the clk_core mean. A branch that routes early cannot
-  be delayed without a reroute. In run top_07_west_channel the global
-  route stage's hold repair inserted 1,293 buffers against 7 in the run
-  before, which added the west channel's tree; which paths needed them was
-  not read.
+  be delayed without a reroute.
+- The global route stage repairs hold on the first global route of the
+  clock nets, which it routes before the constraints are read. A probe on
+  run top_07_west_channel's databases replayed the stage up to its repair
+  (FF, worst -59.1 ps, as the stage read) and traced the buffers. On that
+  first route the wire of clock_centre_net to the strip's and east
+  channel's first delay buffers took 81.1 and 102.9 ps, against 50.8 and
+  53.7 ps on the stage's final routes, so the port registers there looked
+  30 to 49 ps later than they end up. The 856 buffers on ret_data into
+  u_return.port_data and about 370 others (by the probe's count) are not
+  needed on the final routes. About 1,100 more, in this run and the one
+  before, come from the step of the hold margin from 15 ps in the clock
+  stage to 20 ps here on short scan hops. The database holds 2,506 new
+  hold buffers from this stage where its log reports 1,293 (1,667 in
+  top_06_east_channel, whose record gives 7); the difference was not
+  explained. The flow stays as it is for release 1.0, whose build repeats
+  this run.
 - The hand-off check compares each standalone SDC with the project's SDC at
   every port, and inside by the worst slack and the violating and timed
   endpoints of each clock pair and between registers, and by the arcs that
