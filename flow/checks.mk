@@ -200,6 +200,65 @@ flat-timing-fault:
 	  $(FAULT)/flat_unannotated.log,^FLAT TIMING FAIL [0-9]+ drivers without extracted parasitics)
 
 # ----------------------------------------------------------------------
+# Partition port budgets
+# ----------------------------------------------------------------------
+
+# What the top gives each pin of each partition copy in flat timing, against
+# the partition's own budgets: setup at SS and hold at FF, with the top's
+# standalone SDC that make flat-timing wrote. The old pin files go first, so
+# that a failed run cannot leave a passing table.
+BUDGET_DIR    := $(FLAT_DIR)/budgets
+BUDGET_SDC    := constraints/sre_bucket.func.sdc
+BUDGET_SCRIPT := flow/checks/partition_budgets.tcl
+BUDGET_INPUTS := MODE=func PARTITION_NETLIST=$(BUCKET_FINAL_NETLIST) TOP_NETLIST=$(TOP_FINAL_NETLIST)
+BUDGET_SLOW   := STEP=measure CORNER=slow $(BUDGET_INPUTS) TOP_SPEF=$(subst CORNER,slow,$(TOP_FINAL_SPEF))
+BUDGET_TABLE  := STEP=table MODE=func PARTITION_SDC=$(BUDGET_SDC)
+BUDGET_STA    := sta -no_init -no_splash -threads $(THREADS) -exit $(BUDGET_SCRIPT)
+
+.PHONY: partition-budgets partition-budgets-fault
+
+partition-budgets:
+	@mkdir -p $(BUDGET_DIR)
+	@rm -f $(BUDGET_DIR)/func_*.pins $(BUDGET_DIR)/func.rpt
+	@failed=0; \
+	for corner in slow fast; do \
+	  log=$(BUDGET_DIR)/func_$$corner.log; \
+	  STEP=measure CORNER=$$corner $(BUDGET_INPUTS) PARTITION_SPEF=$(BUCKET_FINAL_SPEF) \
+	  TOP_SPEF=$(subst CORNER,$$corner,$(TOP_FINAL_SPEF)) FLAT_SDC=$(FLAT_SDC_DIR)/sre_top_func_$$corner.sdc \
+	  BUDGET_DIR=$(BUDGET_DIR) $(BUDGET_STA) > $$log 2>&1 || failed=1; \
+	  grep -E '^BUDGET' $$log || { tail -n 5 $$log; failed=1; }; \
+	  if grep -E 'Warning.* not found|Error' $$log; then failed=1; fi; \
+	done; \
+	[ $$failed -eq 0 ]
+	$(call show_verdict,$(BUDGET_TABLE) BUDGET_DIR=$(BUDGET_DIR) BUDGET_REPORT=$(BUDGET_DIR)/func.rpt $(BUDGET_STA),\
+	  $(BUDGET_DIR)/func_table.log,^BUDGET)
+
+# A missing partition SPEF, SS pin data without one copy, and an SS run
+# whose constraints take every path through u_bucket1/drn_valid out of
+# timing must each fail. The last two start from the files that make
+# partition-budgets wrote.
+BUDGET_FAULT := $(FAULT)/budgets
+
+partition-budgets-fault:
+	@mkdir -p $(BUDGET_FAULT)/copy $(BUDGET_FAULT)/false_path
+	@test -f $(BUDGET_DIR)/func_slow.pins -a -f $(BUDGET_DIR)/func_fast.pins || \
+	  { echo "$(BUDGET_DIR) has no pin files: run make partition-budgets first"; exit 1; }
+	$(call expect_failure,$(BUDGET_SLOW) FLAT_SDC=$(FLAT_SDC_DIR)/sre_top_func_slow.sdc PARTITION_SPEF=$(BUDGET_FAULT)/missing.spef \
+	  BUDGET_DIR=$(BUDGET_FAULT) $(BUDGET_STA),\
+	  $(BUDGET_FAULT)/missing.log,^BUDGET FAIL missing file)
+	grep -v '^pin u_bucket3 ' $(BUDGET_DIR)/func_slow.pins > $(BUDGET_FAULT)/copy/func_slow.pins
+	cp $(BUDGET_DIR)/func_fast.pins $(BUDGET_FAULT)/copy/
+	$(call expect_failure,$(BUDGET_TABLE) BUDGET_DIR=$(BUDGET_FAULT)/copy BUDGET_REPORT=$(BUDGET_FAULT)/copy/func.rpt $(BUDGET_STA),\
+	  $(BUDGET_FAULT)/copy.log,^BUDGET FAIL u_bucket3/.* not measured at slow)
+	cp $(FLAT_SDC_DIR)/sre_top_func_slow.sdc $(BUDGET_FAULT)/false_path.sdc
+	echo 'set_false_path -through [get_pins u_bucket1/drn_valid]' >> $(BUDGET_FAULT)/false_path.sdc
+	$(BUDGET_SLOW) FLAT_SDC=$(BUDGET_FAULT)/false_path.sdc PARTITION_SPEF=$(BUCKET_FINAL_SPEF) BUDGET_DIR=$(BUDGET_FAULT)/false_path \
+	  $(BUDGET_STA) > $(BUDGET_FAULT)/false_path_slow.log 2>&1 || { tail -n 5 $(BUDGET_FAULT)/false_path_slow.log; exit 1; }
+	cp $(BUDGET_DIR)/func_fast.pins $(BUDGET_FAULT)/false_path/
+	$(call expect_failure,$(BUDGET_TABLE) BUDGET_DIR=$(BUDGET_FAULT)/false_path BUDGET_REPORT=$(BUDGET_FAULT)/false_path/func.rpt \
+	  $(BUDGET_STA),$(BUDGET_FAULT)/false_path.log,^BUDGET FAIL Drain commands .*u_bucket1/drn_valid has no timed path)
+
+# ----------------------------------------------------------------------
 # Four-state simulation
 # ----------------------------------------------------------------------
 

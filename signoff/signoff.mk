@@ -63,7 +63,7 @@ signoff-top:
 	@status=0; \
 	$(MAKE) -k top-check-scan top-scan-sim top-scan-sim-fault top-check-clock || status=1; \
 	$(SIGNOFF) signoff/sre_top.toml --record -j $(SIGNOFF_CORES) --out build/signoff/sre_top || status=1; \
-	$(MAKE) -k targets-check flat-timing four-state || status=1; \
+	$(MAKE) -k targets-check flat-timing partition-budgets four-state || status=1; \
 	exit $$status
 
 # ----------------------------------------------------------------------

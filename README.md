@@ -98,12 +98,13 @@ and the sign-off command `signoff`. `make model` needs the Debian package
 | `make check-scan scan-sim top-check-scan top-scan-sim` | Own scan checks and shift simulations of the final netlists |
 | `make targets-check flat-timing four-state` | Own checks of the targets that `signoff` does not measure; flat timing first writes the top's standalone SDC of each mode and corner, whose port reference it reads |
 | `make flat-timing-fault` | Flat timing on bad inputs, each of which must fail (after `make flat-timing`) |
+| `make partition-budgets` | What the top gives each partition pin in flat timing against the partition's own port budgets, setup at SS and hold at FF (after `make flat-timing`); `make partition-budgets-fault` runs it on bad inputs |
 | `make handoff` | Both levels signed off, then `make handoff-views` |
 | `make handoff-views` | GDS, LEF, Liberty by corner, netlists, SPEF, standalone SDC and a manifest of both levels in build/handoff, from the builds as they are |
 | `make handoff-sdc-fault` | The standalone SDC check on a copy of one packed SDC with one exception removed, which must fail (after `make handoff-views`) |
 | `make model` | Runs the Murphi models (outside CI) |
 | `make ci` | The continuous-integration checks (the test command) |
-| `make signoff` | Both levels to GDS, the sign-off with `--record` at each, and every own check: scan checks and shift simulations, clock checks, target checks, flat timing and four-state simulation (about eight hours, outside CI). Each level's layout runs at the thread counts of its recorded run (partition 4, detailed route 10; top 6, detailed route 14), since the results repeat exactly only at a fixed count |
+| `make signoff` | Both levels to GDS, the sign-off with `--record` at each, and every own check: scan checks and shift simulations, clock checks, target checks, flat timing, partition port budgets and four-state simulation (about eight hours, outside CI). Each level's layout runs at the thread counts of its recorded run (partition 4, detailed route 10; top 6, detailed route 14), since the results repeat exactly only at a fixed count |
 
 The test command is `make ci`, which `.ci/run` calls. It runs `signoff` with
 the checks lock, design, bench, coverage and mutants at both levels, takes the
