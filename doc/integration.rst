@@ -12,25 +12,26 @@ placed beside the slice pipeline with its south edge facing that
 pipeline. Its ports and registers are specified in the interface
 specification, and its design in the specification.
 
-**The block is not signed off.** The partition is signed off (its whole
-sign-off run passes, runs bucket_07_outline and bucket_08_clean_rebuild,
-and with the release bars on the latter's build). The top was routed
-again with a clock branch of its own for the channel east of the spine
-(run top_06_east_channel), which took the port skew of clk_core at SS
-from 55.0 ps to 33.5 ps in the own check (sign-off bar 45.45 ps); five
-input pins of one net over the slew limit (0.397 ns against 0.32 ns)
-stand in the sign-off pending list. The clock arrivals of section 6.1
-are still those of run top_05_closing. Every figure below names the run that made it, and a figure that the
-closing run has not yet replaced is marked *closing run pending*, with the
-run that it comes from today. Figures that rest on the register file's
-typical-only timing view are estimates (section 11).
+**Both levels are signed off.** Each gives SIGNOFF PASS in its whole
+sign-off run. For the partition these are runs bucket_07_outline and
+bucket_08_clean_rebuild, and the latter's build also passes with the
+release bars. For the top it is run top_07_west_channel, with 29 checks
+passed. Flat timing of both levels passes in func and shift at SS and FF
+(top_07_west_channel). The top of that run was rebuilt from its clock
+stage on the placement of an earlier run, not from an empty build tree.
+Release 1.0, one build of both levels from an empty tree, is not yet made
+(section 11). Every figure below names the run that made it. Figures that
+rest on the register file's typical-only timing view are estimates
+(section 11).
 
 1.1 Hand-off views
 ------------------
 
 The views are built by make handoff, which first rebuilds and signs off
 both levels, or by make handoff-views, which packs the existing builds
-only. Both write the folder build/handoff, listed below.
+only. Both write the folder build/handoff, listed below. Its present
+contents were packed by make handoff-views from the final databases of
+top_07_west_channel and of the partition's build (bucket_08_clean_rebuild).
 
 .. list-table::
    :header-rows: 1
@@ -92,7 +93,7 @@ Die                             275.4 x 197.64 um    pin order of the frozen out
 Core                            272.808 x 195.48 um  pin order of the frozen outline
 Aspect ratio                    1.393                pin order of the frozen outline
 Partition die                   104.328 x 86.4 um    bucket_07_outline
-Placed standard cells (top)     67,329               top_03_route, closing run pending
+Placed standard cells (top)     68,678               top_07_west_channel
 ==============================  ===================  ==========================================
 
 The abstract has one orientation, R0, with the wide interfaces on the south
@@ -156,18 +157,18 @@ from y = 99.900 um to 109.644 um (the pin order of the frozen outline).
 
 The block uses the layers listed below. The wire lengths are those of the
 block's own routing, partitions aside, in the sign-off run of
-top_03_route (closing run pending).
+top_07_west_channel (505,244 um in all).
 
 =======  ===============================================  ==============
 Layer    Use                                              Wire (um)
 =======  ===============================================  ==============
 M1       Supply rails                                     0
-M2       Supply rails, signals                            99,051
-M3       Signals                                          152,570
-M4       Signals, clock, east pins                        128,711
-M5       Signals, clock, south pins, supply straps        50,520
-M6       Signals, clock, east pins, supply straps         37,416
-M7       Signals, clock, supply straps                    33,834
+M2       Supply rails, signals                            98,343
+M3       Signals                                          157,809
+M4       Signals, clock, east pins                        128,973
+M5       Signals, clock, south pins, supply straps        53,209
+M6       Signals, clock, east pins, supply straps         39,454
+M7       Signals, clock, supply straps                    27,456
 M8       Supply straps                                    0
 M9       Supply straps, which are the supply pins         0
 =======  ===============================================  ==============
@@ -206,10 +207,11 @@ grid must feed each net where its M9 straps cross its M8 straps, over the
 stacked vias there. That gives 117 points for VDD and 117 for VSS, in 13
 columns 21.6 um apart by 9 rows 21.6 um apart. The first point of VDD is at
 (9.296, 12.080 um) and that of VSS at (6.696, 9.480 um). The power grid
-stage of the block writes every point to its report 3_pdn_sources.toml
-(top_03_route, closing run pending). The partitions are fed by the block's
-M6 straps, which drop onto the partitions' M5 supply pins wherever they
-cross.
+stage of the block writes every point to its report 3_pdn_sources.toml.
+The points above are those of the final database of top_07_west_channel,
+whose power grid was built in run top_05_closing and kept by the runs
+after it. The partitions are fed by the block's M6 straps, which drop onto
+the partitions' M5 supply pins wherever they cross.
 
 5.2 IR drop
 -----------
@@ -222,17 +224,20 @@ between them as listed below.
 Level      Share  At 0.63 V               Measured
 =========  =====  ======================  ==================================
 Partition  0.5%   3.2 mV                  VDD 0.338%, VSS 0.328%
-                                          (bucket_06_route, closing run
-                                          pending)
-Top        2.5%   15.8 mV                 VSS 27.3% at (273.0, 11.9 um),
-                                          the strip's east end, VDD within
-                                          its share (top_03_route, closing
-                                          run pending)
-Total      3%     18.9 mV
+                                          (bucket_07_outline and
+                                          bucket_08_clean_rebuild, sign-off)
+Top        2.5%   15.8 mV                 VDD 1.72%, VSS 1.96%, both over
+                                          u_bucket1 near (53.6, 153.4 um)
+                                          (top_07_west_channel, sign-off)
+Total      3%     18.9 mV                 VDD 2.056%, VSS 2.288% (split
+                                          check, top_07_west_channel)
 =========  =====  ======================  ==================================
 
-The top's VSS drop misses its share. The grid at the strip's east end is
-the next fix, and the closing run gives the figure that holds.
+Each level keeps within its share, and each rail within the 3% limit. The
+split check adds the partition's sign-off drop to the top's. The sign-off
+gives its percentages of 0.70 V (13.7 mV for the top's VSS, 2.29 mV for
+the partition's). In millivolts the drops also stay within the shares at
+0.63 V.
 
 6. Clocks
 =========
@@ -280,10 +285,11 @@ clk_fabric  FF      288.9 ps      u_regs.descriptor[460]           270.4, 307.4 
 The figures were measured in func mode by the write step of the standalone
 SDC (the step that make handoff-views runs) on the final database of
 top_07_west_channel, with the flow's extracted parasitics and one corner
-loaded at a time; the rest of make handoff-views was not run on that
-database. A standalone SDC adds the reference register's late arrival to
-every maximum input delay and its early arrival to every minimum input
-delay, and takes them from the output delays in the same way. For example,
+loaded at a time. The standalone SDCs that make handoff-views later packed
+from that database name the same registers and arrivals in both modes.
+A standalone SDC adds the reference register's late arrival to every
+maximum input delay and its early arrival to every minimum input delay,
+and takes them from the output delays in the same way. For example,
 ret_data[99] has a maximum input delay of 355 ps and a minimum of 0 ps
 against the mean arrival, so the standalone SDC of top_07_west_channel at SS
 holds 935.1 ps (355 ps and 580.1 ps) and 504.0 ps.
@@ -356,8 +362,8 @@ The delays outside the block are given below by interface, with the worst
 slack that the block's final database leaves inside its budget. The
 slack is measured from the flow's extracted parasitics with the block's own
 constraints, port by port, by make handoff-views on the database of
-top_03_route (closing run pending). The minimum delay outside is 0 for
-every port.
+top_07_west_channel (func mode). The minimum delay outside is 0 for every
+port.
 
 .. list-table::
    :header-rows: 1
@@ -375,66 +381,118 @@ every port.
      - req\_*
      - 47
      - 355 ps
-     - +47.7 ps
-     - +20.5 ps
-     - +9.3 ps
+     - +79.6 ps
+     - +45.6 ps
+     - +19.5 ps
      - req_ready
    * - Return
      - ret\_*
      - 519
      - 355 ps
-     - +155.6 ps
-     - -1.8 ps
-     - -1.4 ps
-     - ret_data[99]
+     - +20.0 ps
+     - +37.9 ps
+     - +11.5 ps
+     - ret_data[244] (SS), ret_data[183] (FF)
    * - Snoop
      - snp\_*
      - 43
      - 400 ps
-     - +186.5 ps
-     - +30.2 ps
-     - +8.2 ps
-     - snp_addr[7]
+     - +44.8 ps
+     - +87.8 ps
+     - +27.2 ps
+     - snp_addr[21] (SS), snp_addr[11] (FF)
    * - Result
      - res\_*
      - 554
      - 355 ps
-     - +207.7 ps
-     - +66.9 ps
-     - +23.2 ps
+     - +215.7 ps
+     - +58.1 ps
+     - +20.6 ps
      - res_ready
    * - Register port
      - ahb\_*
      - 95
      - 625 ps
-     - +1.9 ps
-     - +126.8 ps
-     - +66.6 ps
-     - ahb_haddr[3], ahb_haddr[6]
+     - +16.6 ps
+     - +61.4 ps
+     - +27.1 ps
+     - ahb_hwdata[29] (SS), ahb_hwdata[0] (FF)
    * - Scan
      - scan\_*
      - 33
      - 545 ps
-     - +5.2 ps
-     - +53.0 ps
-     - +21.1 ps
-     - scan_in[5]
+     - +21.4 ps
+     - +44.8 ps
+     - +16.9 ps
+     - scan_in[0]
    * - Resets
      - rst\_*
      - 2
      - 909 ps to every register
-     - +708.1 ps
+     - +767.0 ps
      - none
      - none
      - \-
 
-The register port and the scan outputs keep the least setup margin
-(ahb_haddr[2] and scan_out[1]). The return port misses hold at ret_data[99]
-by 1.8 ps at SS and 1.4 ps at FF, as in the sign-off run of top_03_route,
-which also reads -2.7 ps at TT, and the miss stands in the pending list.
-test_mode reaches no timed path. In shift every port has 3,000 ps outside,
-60% of the 5 ns period, and the scan ports keep 545 ps in func, 60% of the
-clk_core period, although they carry no functional data.
+The register port, the return data and the scan outputs keep the least
+setup margin (ahb_hrdata[13], ret_data[392] and scan_out[7]). The return
+port keeps the least hold margin, +11.5 ps at ret_data[183] at FF. The hold miss of ret_data[99] in run
+top_03_route (-1.8 ps at SS) is gone, and no port stands in the sign-off
+pending list. test_mode reaches no timed path. In shift every port has
+3,000 ps outside, 60% of the 5 ns period, and the scan ports keep 545 ps in
+func, 60% of the clk_core period, although they carry no functional data.
+In shift the ports keep the hold slack of func and at least +1,391.6 ps of
+setup (ahb_hrdata[13] at SS).
+
+
+8.1 Flat timing
+---------------
+
+Flat timing reads both levels' final netlists and SPEF together, each
+partition copy with its own instance path, and the block's standalone SDC
+of each mode and corner (section 6.1). Its results on run
+top_07_west_channel are listed below.
+
+=====  ======  ===========  ===========  =====================================
+Mode   Corner  Setup WNS    Hold WNS     Worst hold endpoint
+=====  ======  ===========  ===========  =====================================
+func   SS      +11.1 ps     +37.9 ps     block's own registers
+func   FF      +169.4 ps    +9.6 ps      g_lane[1].u_lane.l2_value[7]/SI in
+                                         every partition copy
+shift  SS      +1,391.6 ps  +37.9 ps     block's own registers
+shift  FF      +1,655.5 ps  +11.5 ps     u_return.port_data[183]
+=====  ======  ===========  ===========  =====================================
+
+8.2 Partition port budgets
+--------------------------
+
+Each partition is built to budgets of 545 ps outside its pins at SS and
+0 ps at FF, counted from the mean clk_core arrival at its own registers
+(the specification, section 7). The table below gives what the block's
+own logic takes of them in flat timing, the worst of the four copies, with
+the copy's own mean arrival as reference (late at SS, early at FF). A
+negative hold margin means that the block's side of the path takes more
+hold than the budget assumes. The flat path through every such pin still
+meets hold, and that is the requirement (make partition-budgets, run
+top_07_west_channel).
+
+==============  ======  =======  ==============  ===========  ================
+Interface       Dir     Pins     Outside at SS   Outside at   Least flat slack
+                                 (margin)        FF (margin)  (SS, FF)
+==============  ======  =======  ==============  ===========  ================
+Elements        input   4 x 146  315.9 (+229.1)  +39.8        +324.0, +42.8
+Drain commands  input   4 x 15   279.4 (+265.6)  +55.3        +384.3, +72.4
+BIST            input   4 x 13   277.6 (+267.4)  +49.6        +372.6, +60.9
+Drain results   output  4 x 66   271.8 (+273.2)  -42.7        +427.8, +40.1
+BIST results    output  4 x 4    72.7 (+472.3)   -40.4        +642.2, +28.1
+Scan out        output  4 x 4    67.0 (+478.0)   -56.1        +596.9, +33.5
+==============  ======  =======  ==============  ===========  ================
+
+Figures are in ps. The partition's reset input reaches its synchronizer
+216.6 ps after the block's rst_core_n pin, against its 909 ps bound. The
+scan inputs come from the clk_fabric lockup latches and are bounded as a
+crossing (at least +573.8 ps). scan_en is constant in func mode, and
+test_mode and drn_format[2:0] reach no cell in the partition.
 
 9. Scan
 =======
@@ -456,10 +514,10 @@ Chains        clk_fabric flops     clk_core flops            Total
 The chains hold 1,502 or 1,503 flops each (limit 1,600, balanced within
 0.07%), each of the 11,530 scan flops outside the partitions is in a
 chain, and every chain changes clock domain once, through its lockup latch
-(top_03_route, closing run pending). Lockup latch 5 was sized to DLLx2 by
-repair. The scan shift simulation of the final netlists shifts a pattern
-through every chain and compares it at every scan output, and it passes
-(top_03_route).
+(scan check of top_07_west_channel). The lockup latch of chain 4 is a
+DLLx2 and the others are DLLx1. The scan shift simulation of the final
+netlists shifts a pattern through every chain and compares it at every
+scan output, and it passes (top_07_west_channel).
 
 The test pins are used as listed below.
 
@@ -475,11 +533,16 @@ scan_in     Chain inputs, timed from clk_fabric
 scan_out    Chain outputs, timed from clk_core
 ==========  ===========================================================
 
-Shift runs at 200 MHz with one tester clock on clk_core and clk_fabric. In
-shift the block's timing misses hold by up to 284 ps at SS on 818 data pins
-of the crossings between the two domains, which no shift captures, because
-scan_en holds every scan flop on its scan input (top_03_route, closing run
-pending). Capture cycles are not a timed mode.
+Shift runs at 200 MHz with one tester clock on clk_core and clk_fabric.
+The shift constraints hold scan_en at 1 by case analysis, so every scan
+flop takes its scan input and no D pin is captured in shift. For that
+reason they except hold on the paths between the two clocks that end at a
+scan flop's D pin, the crossings' data pins among them. Paths within one
+clock, the scan inputs and the lockup latches' D pins stay timed, so each
+chain's own crossing is still checked. The standalone shift SDCs carry the
+exception as lists of pins. With it, shift hold is +37.9 ps at SS and
++11.5 ps at FF, at return data ports, in the sign-off and in flat timing
+of top_07_west_channel. Capture cycles are not a timed mode.
 
 10. MBIST
 =========
@@ -545,22 +608,29 @@ MBIST operation in full.
 11. Open Points and Estimates
 =============================
 
-The block is not signed off, and the points below are open.
+Both levels are signed off, with the sign-off pending list empty, and the
+points below are open.
 
+- Release 1.0, one build of both levels from an empty build tree with the
+  sign-off and every own check, is not yet made. The top of
+  top_07_west_channel continued from the placement of top_06_east_channel
+  and the power grid of top_05_closing. The partition's build was made
+  from an empty tree (bucket_08_clean_rebuild). The outline and the pin
+  order are frozen and do not change.
 - The register file has a typical-only timing view, which every corner
   reads, with its own arcs derated by 10% early and late. Every
   figure on a register-file path, and the partition's timing views, which
   include those paths, are estimates. The functional register-file paths
-  keep +369.6 ps of setup slack at SS on that view (bucket_06_route), against
-  the 60 ps that the specification asks.
-- The closing run of both levels may change the outlines, and with them
-  the east pin places, the feed points and every figure marked *closing
-  run pending*. The pin order does not change.
-- The top's static VSS drop (section 5.2), the hold slack at ret_data[99]
-  (section 8), the shift hold of the crossings (section 9), the port
-  register skew (section 6.1), the partitions' clock balance and the
-  partition's three router markers stand in the sign-off pending list.
+  keep +385.3 ps of setup slack at SS on that view (bucket_07_outline,
+  and the target check of top_07_west_channel), against the 60 ps that
+  the specification asks.
 - The timing models were written from the final database by
   write_timing_model and have not been compared with the flat netlist in
-  the SoC's context. The SPEF of both corners comes from one extraction
-  with the kit's single set of rules.
+  the SoC's context.
+- The SPEF of both corners comes from one extraction with the kit's single
+  set of rules, so the sign-off reads the same wire capacitance (92.0 pF)
+  at SS and FF.
+- The return port keeps the least hold margin, +11.5 ps at ret_data[183]
+  at FF (section 8), counted from the reference register of section 6.1.
+  A slice register whose clock arrives more than 11.5 ps before that
+  reference at FF, with no delay outside the block, fails hold there.
