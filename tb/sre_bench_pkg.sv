@@ -1268,7 +1268,7 @@ package sre_bench_pkg;
       clear_mbist_times();
 
       // A stuck bit in each SRAM, reported in exactly its own bit
-      for (int sram = 0; sram < 15; sram++) begin
+      for (int sram = 0; sram < 16; sram++) begin
         set_stuck_fault(sram);
         run_mbist(cycles, result);
         check_fault_result(result, sram);
