@@ -1137,7 +1137,7 @@ package sre_bench_pkg;
       effect = ahb.write_effect_cycle;
       wait_core(50);
       d = make_stream(OP_MIN, SIGNED | 4'd4, 7'd40, 30, 1, 64);
-      job = slice.add_job(2, d, -1, effect + 2560);
+      job = slice.add_job(2, d, -1, effect + MBIST_CYCLES - 4);
       ahb.program_stream(2, d);
       ahb.start_stream(2);
       wait_core(10);
@@ -1162,10 +1162,12 @@ package sre_bench_pkg;
       started = slice.job_started(job);
     endtask
 
-    // START and MBIST_CTRL written back to back, with a fabric reset a
-    // fraction of a cycle after the MBIST_CTRL write. The stream runs or is
-    // cancelled, and the MBIST request is dropped, refused or run. A run that
-    // goes ahead holds the next start and must pass.
+    // START and MBIST_CTRL written back to back, with a fabric reset from a
+    // fraction of a cycle to several cycles after the MBIST_CTRL write. The
+    // stream runs or is cancelled, and the MBIST request is dropped, refused
+    // or run. A run that goes ahead holds the next start and must pass. The
+    // later resets let the start reach the core first, so that both outcomes
+    // of the stream occur.
     task mbist_reset_sweep();
       stream_t   d;
       int        job;
@@ -1178,14 +1180,14 @@ package sre_bench_pkg;
       clear_sweep_counts();
       slice.latency_min = 20;
       slice.latency_max = 20;
-      for (int i = 0; i < 12; i++) begin
+      for (int i = 0; i < 16; i++) begin
         s = 1 + i % 3;
         d = make_stream(OP_ADD, 4'd0, 7'(8 * s), 1, 1, 64);
         prepare(s, d, -1, job);
         ahb.cycles(i % 3);
         ahb.start_stream(s);
         ahb.write(MBIST_CTRL, 32'd1);
-        #(0.03 + 0.04 * (i % 8));
+        #(0.03 + 0.04 * (i % 8) + (i < 12 ? 0.0 : 1.1 * (i - 11)));
         ahb.reset(6.0 * fabric_period, status);
         if (status[7:4] != 0 || status[8])
           fail($sformatf("STATUS 0x%08h after a fabric reset: pending or mbist_busy not cleared", status));
@@ -1219,8 +1221,8 @@ package sre_bench_pkg;
       end
       $display("mbist: fabric reset after START and MBIST_CTRL, %0d MBIST runs, %0d streams ran, %0d requests dropped or refused",
                sweep_runs, sweep_streams, sweep_dropped);
-      if (sweep_runs == 0 || sweep_dropped == 0)
-        fail("the sweep did not reach both a run and a dropped MBIST request next to a fabric reset");
+      if (sweep_runs == 0 || sweep_dropped == 0 || sweep_streams == 0 || sweep_streams == 16)
+        fail("the sweep did not reach a run and a dropped MBIST request, and a stream that ran and one that was cancelled, next to a fabric reset");
     endtask
 
     // ----------------------------------------------------------------------
