@@ -1,0 +1,64 @@
+==========================================
+Release 1.0 build from an empty build tree
+==========================================
+
+Release 1.0 is built by make signoff from an empty build tree, in a
+checkout of its own whose build/ is a new, empty folder. Each level's
+layout runs at the thread counts of its recorded run (partition 4, with 10
+for detailed routing; top 6, with 14), which make signoff now pins, so
+that the build can repeat runs bucket_08_clean_rebuild and
+top_07_west_channel exactly. The build is not finished: it takes about
+eight hours, longer than one working session, and it goes on from its
+last finished stage, since every stage reruns only when the content of
+its inputs changes.
+
+Partition
+---------
+
+make signoff started on commit fcfdd69 with build/ empty. The partition's
+layout took 43 minutes (synthesis to GDS and views). Its final DEF, netlist,
+abstract and timing views are byte for byte those of
+bucket_08_clean_rebuild, and its SPEF differs only in its header.
+
+The first partition sign-off ran in a checkout beside no copy of the
+locked limits, so its lock check read "not applicable". The checkout was
+then laid again where the locked limits are found, on commit a828c52,
+with the same build folder, and make signoff-bucket repeated the own
+checks and the sign-off with --record::
+
+    SIGNOFF PASS sre_bucket: 28 passed; not applicable: frozen, antenna,
+    rebuilt, levels, faults, record
+
+It wrote the same 17 figures to runs/signoff.csv as before (setup
++41.2 ps at SS, hold +9.6 ps at FF). The scan check passed with
+chains of 782, 782, 781 and 781 flops, and the shift simulation and its
+fault case behaved as they must. signoff run --release on that build
+(build/signoff/sre_bucket_release)::
+
+    SIGNOFF PASS sre_bucket: 29 passed; not applicable: frozen, antenna,
+    rebuilt, levels, faults
+
+Later commits of the same session changed the testbench (the MBIST fault
+and sweep runs), which the sign-off's bench, coverage and mutant checks
+read, so the partition's sign-off is to be repeated at the release commit.
+
+Top
+---
+
+Synthesis ran beside the partition's layout in the first checkout (make
+top-synth), and the first make signoff went on to the top's scan,
+floorplan and power grid stages before it was stopped early in placement.
+Those stages were kept, and make signoff-top in the second checkout began
+with placement. The placed DEF differs from top_06_east_channel's in the orientation
+of one cell (_100443_, S against FS), as in that run's own repeat, and the
+stitched database that the clock stage reads is byte for byte the one of
+top_06_east_channel and top_07_west_channel.
+
+Stage times on 6 threads: placement 25 min, stitch 2 min.
+
+Not run yet
+-----------
+
+The stages from the clock tree on, the top's own checks and sign-off,
+flat timing, the partition port budgets, four-state simulation, make
+handoff-views and signoff run --release at the top.
