@@ -54,11 +54,24 @@ of one cell (_100443_, S against FS), as in that run's own repeat, and the
 stitched database that the clock stage reads is byte for byte the one of
 top_06_east_channel and top_07_west_channel.
 
-Stage times on 6 threads: placement 25 min, stitch 2 min.
+Stage times on 6 threads: placement 25 min, stitch 2 min, clock tree
+89 min, global route 35 min.
+
+The clock stage's log departs from top_07_west_channel's in two lines of
+its last detailed placement (27,987 cells mirrored against 27,986, HPWL
+420,666.4 against 420,666.1 um), so the build is not an exact repeat from
+the clock stage on, although the stage read the same stitched database.
+Its balance report is that run's (28 delay buffers; SS register means
+strip 508.9, east 508.3, west 508.2, spine 502.5, partitions 501.7 ps).
+The global route stage reported the same figures as in
+top_07_west_channel: no overflow (607,190 um), 1,293 hold buffers, and
+at its end setup +11.0 ps at SS and hold +8.5 ps at FF with no setup
+miss.
 
 Not run yet
 -----------
 
-The stages from the clock tree on, the top's own checks and sign-off,
+The stages from detailed routing on (running at the end of the session),
+the top's own checks and sign-off,
 flat timing, the partition port budgets, four-state simulation, make
 handoff-views and signoff run --release at the top.
