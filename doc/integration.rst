@@ -597,6 +597,23 @@ rest. The mbist_fault run finds a stuck-at fault in each of the 16 register
 files, reported in its own bit, and a coupling fault between neighbouring
 words.
 
+The testbench's two MBIST runs check the results listed below (make sim,
+10 runs passing, and the sign-off's bench at both levels).
+
+===========  ==========================================  ===================================
+Run          Case                                        Checked result
+===========  ==========================================  ===================================
+mbist        fault-free runs from every start phase      2,585 or 2,586 cycles, both seen,
+             (0 to 7) and next to fabric resets          MBIST_RESULT 0
+mbist_fault  one stuck-at bit in each of the 16          MBIST_RESULT has exactly the
+             register files in turn                      failing file's bit
+mbist_fault  coupling fault (rising bit b of word i      exactly that file's bit
+             sets bit b + 1 of word i + 1)
+mbist_fault  neighbourhood fault, which only the         exactly the faulted files' bits
+             checkerboard background finds, in all 16
+             files at word 126 and in a random set
+===========  ==========================================  ===================================
+
 The run is refused, with EVENT.mbist_refused set and MBIST_RESULT left at
 0, when a stream is busy or a start is pending in the core. Starts written
 during a run wait until it ends. A core reset during a run stops it and

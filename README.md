@@ -35,6 +35,17 @@ clock stage, not from an empty build tree; the build for release 1.0 from
 an empty tree is in progress.
 The RTL and the south pin order are frozen.
 
+## Release 1.0
+
+Release 1.0 is not made yet. Its build runs make signoff from an empty
+build tree, at the thread counts that the recorded runs used, and takes
+about eight hours, so it goes on from its last finished stage in the next
+session. The partition is built and passes sign-off with `--record` and
+with `--release`, and the top has reached detailed routing
+(runs/release_1_0.rst). The hand-off views of run top_07_west_channel were
+packed by make handoff-views, and the release's own hand-off follows its
+build.
+
 ## Targets and results
 
 Each figure names the run that made it. Figures that rest on the register
