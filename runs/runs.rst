@@ -253,3 +253,19 @@ did not produce the figure.
      - 0
      - 0
      - \-
+   * - release_1_0, partition
+     - sign-off
+     - +41.2
+     - 0
+     - +9.6 (FF)
+     - 0
+     - 0
+     - 3,250.7
+   * - release_1_0, top
+     - global route
+     - +11.0
+     - 0
+     - +8.5 (FF)
+     - 0
+     - \-
+     - \-
