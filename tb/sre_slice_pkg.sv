@@ -122,6 +122,7 @@ package sre_slice_pkg;
     int unsigned job_next        [MAX_JOBS];
     int unsigned job_results     [MAX_JOBS];
     int unsigned job_skips       [MAX_JOBS];
+    int unsigned served_since    [longint];
     longint      job_first       [MAX_JOBS];
     int          job_count = 0;
     int          jobs_active [$];
@@ -392,6 +393,23 @@ package sre_slice_pkg;
         end
       end
       job_skips[job] = 0;
+
+      // Round-robin by pairs: while a running stream waits, no other stream
+      // is served twice
+      foreach (jobs_active[i]) begin
+        int    other;
+        longint key;
+        other = jobs_active[i];
+        if (other != job && job_state[other] == JOB_RUNNING && job_next[other] < job_lines[other]) begin
+          key = longint'(other) * MAX_JOBS + job;
+          served_since[key] = served_since.exists(key) ? served_since[key] + 1 : 1;
+          if (served_since[key] > 1)
+            fail($sformatf("round-robin: %s served %0d times while %s waited", describe_job(job), served_since[key],
+                           describe_job(other)));
+        end
+      end
+      foreach (jobs_active[i])
+        served_since.delete(longint'(job) * MAX_JOBS + jobs_active[i]);
 
       job_next[job]++;
       requests_new++;

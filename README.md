@@ -157,12 +157,6 @@ mutant runs, and are not answered by a test.
   synchronizers. In silicon, busy can fall one fabric cycle before the done
   event is set, where the interface states the same cycle. RTL simulation
   cannot show it.
-- The testbench's round-robin check lets a stream be passed over as many
-  times as there are streams running, one more than strict round-robin
-  allows, because a stream that issues its last line legitimately gives
-  one extra skip. An arbiter that serves one stream twice in a round with
-  two streams running would pass, with correct results. A check per pair
-  of streams is not written yet.
 - A mutant that leaves the armed start out of the core's busy term for
   MBIST requests (`any_busy` in `sre_agen`) passes every run, found by a
   probe outside the mutant draw. With START and MBIST_CTRL written back
