@@ -55,7 +55,7 @@ stitched database that the clock stage reads is byte for byte the one of
 top_06_east_channel and top_07_west_channel.
 
 Stage times on 6 threads: placement 25 min, stitch 2 min, clock tree
-89 min, global route 35 min.
+89 min, global route 35 min, detailed route 70 min on 14 threads.
 
 The clock stage's log departs from top_07_west_channel's in two lines of
 its last detailed placement (27,987 cells mirrored against 27,986, HPWL
@@ -68,10 +68,19 @@ top_07_west_channel: no overflow (607,190 um), 1,293 hold buffers, and
 at its end setup +11.0 ps at SS and hold +8.5 ps at FF with no setup
 miss.
 
+Detailed routing converged to 0 violations after 11 passes (27,016 after
+the first, against 26,776 in top_07_west_channel), with 505,341 um of
+wire and 756,384 vias (505,244 um and 757,135 in that run).
+
+make signoff-top was stopped as the ECO stage began, so that the session
+ended between stages, and make top-layout was then started again from
+the ECO stage on the same checkout, updated to a later commit that changed
+no input of the layout stages.
+
 Not run yet
 -----------
 
-The stages from detailed routing on (running at the end of the session),
-the top's own checks and sign-off,
+The stages from the ECO on (running at the end of the session), the
+top's own checks and sign-off,
 flat timing, the partition port budgets, four-state simulation, make
 handoff-views and signoff run --release at the top.

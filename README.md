@@ -31,8 +31,8 @@ spine, and its ECO trims the routed clock branches by threshold swaps.
 The own clock check passes at SS, TT and FF, and flat timing of both
 levels passes in func and shift at SS and FF, with the port clock
 reference that the integration notes state. The top was rebuilt from its
-clock stage, not from an empty build tree; the build for release 1.0 from
-an empty tree is in progress.
+clock stage, not from an empty build tree. The build for release 1.0 from
+an empty tree is in progress (see below).
 The RTL and the south pin order are frozen.
 
 ## Release 1.0
@@ -41,7 +41,7 @@ Release 1.0 is not made yet. Its build runs make signoff from an empty
 build tree, at the thread counts that the recorded runs used, and takes
 about eight hours, so it goes on from its last finished stage in the next
 session. The partition is built and passes sign-off with `--record` and
-with `--release`, and the top has reached detailed routing
+with `--release`, and the top is routed with no router violation
 (runs/release_1_0.rst). The hand-off views of run top_07_west_channel were
 packed by make handoff-views, and the release's own hand-off follows its
 build.
