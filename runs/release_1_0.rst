@@ -72,6 +72,16 @@ Detailed routing converged to 0 violations after 11 passes (27,016 after
 the first, against 26,776 in top_07_west_channel), with 505,341 um of
 wire and 756,384 vias (505,244 um and 757,135 in that run).
 
+The ECO stage (23 min) read setup -13.3 ps at SS, hold +13.5 ps and 3
+electrical misses on the extracted routes, made 9 clock trims and ended
+with no miss, keeping the routed database::
+
+    slow  before strip 559.6, east 566.3, west 547.2, spine 539.9, partitions 546.4, clk_core 545.7 ps
+    slow  after  strip 539.1, east 542.2, west 538.8, spine 540.0, partitions 532.2, clk_core 539.8 ps
+    ECO: 95 threshold swaps, setup 11.2 ps at slow, hold 13.5 ps at slow and fast, 0 electrical misses
+
+top_07_west_channel's ECO ended at +11.1 ps and +12.9 ps with 162 swaps.
+
 make signoff-top was stopped as the ECO stage began, so that the session
 ended between stages, and make top-layout was then started again from
 the ECO stage on the same checkout, updated to a later commit that changed
@@ -80,7 +90,7 @@ no input of the layout stages.
 Not run yet
 -----------
 
-The stages from the ECO on (running at the end of the session), the
-top's own checks and sign-off,
+The final stage and GDS (running at the end of the session), the top's
+own checks and sign-off,
 flat timing, the partition port budgets, four-state simulation, make
 handoff-views and signoff run --release at the top.

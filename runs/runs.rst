@@ -269,3 +269,11 @@ did not produce the figure.
      - 0
      - \-
      - \-
+   * - release_1_0, top
+     - ECO trims and swaps
+     - +11.2
+     - 0
+     - +13.5 (FF)
+     - 0
+     - 0
+     - \-
