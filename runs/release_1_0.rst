@@ -82,6 +82,11 @@ with no miss, keeping the routed database::
 
 top_07_west_channel's ECO ended at +11.1 ps and +12.9 ps with 162 swaps.
 
+The final stage's report, with the flow's extraction, read setup +11.2 ps
+at SS and hold +13.5 ps at FF with no violation, and make top-layout
+streamed the GDS with the partitions merged and wrote its picture
+(rc 0, at the end of the session).
+
 make signoff-top was stopped as the ECO stage began, so that the session
 ended between stages, and make top-layout was then started again from
 the ECO stage on the same checkout, updated to a later commit that changed
@@ -90,7 +95,6 @@ no input of the layout stages.
 Not run yet
 -----------
 
-The final stage and GDS (running at the end of the session), the top's
-own checks and sign-off,
+The top's own checks and sign-off,
 flat timing, the partition port budgets, four-state simulation, make
 handoff-views and signoff run --release at the top.

@@ -41,7 +41,7 @@ Release 1.0 is not made yet. Its build runs make signoff from an empty
 build tree, at the thread counts that the recorded runs used, and takes
 about eight hours, so it goes on from its last finished stage in the next
 session. The partition is built and passes sign-off with `--record` and
-with `--release`, and the top is routed with no router violation and through its ECO (setup +11.2 ps at SS, hold +13.5 ps, no electrical miss)
+with `--release`, and the top is built to GDS with no router violation (after its ECO, setup +11.2 ps at SS, hold +13.5 ps at FF, no electrical miss, in the flow's own timing); its sign-off and own checks follow
 (runs/release_1_0.rst). The hand-off views of run top_07_west_channel were
 packed by make handoff-views, and the release's own hand-off follows its
 build.
