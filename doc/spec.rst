@@ -942,8 +942,8 @@ the crossing assertions described after the table.
    * - mbist
      - Fault-free run with FIGURE mbist_cycles, held to the exact run time
        of the interface specification, section 10, refusal while streams
-       run, start held while MBIST runs, MBIST requests next to a fabric
-       reset
+       run, start held while MBIST runs, MBIST_CTRL written in the transfer
+       after START and refused, MBIST requests next to a fabric reset
    * - mbist_fault
      - A stuck-at fault in each of the 16 SRAMs, reported per instance, a
        coupling fault between neighbouring words, and neighbourhood faults in

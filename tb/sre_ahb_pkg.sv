@@ -349,6 +349,34 @@ package sre_ahb_pkg;
       rdata = bus.hrdata;
     endtask
 
+    // Two writes in consecutive transfers. Edges counts the clk_core edges
+    // between the two clk_fabric edges at which the writes take effect.
+    task write_pair(input bit [11:0] first, input bit [31:0] first_data, input bit [11:0] second,
+                    input bit [31:0] second_data, output longint edges);
+      longint first_effect;
+      @(posedge bus.clk_fabric);
+      address(1'b1, first, 3'd2);
+      @(posedge bus.clk_fabric);
+      while (ready() !== 1'b1)
+        @(posedge bus.clk_fabric);
+      address(1'b1, second, 3'd2);
+      bus.hwdata <= first_data;
+      @(posedge bus.clk_fabric);
+      first_effect = bus.core_cycle;
+      if (bus.hreadyout !== 1'b1 || bus.hresp !== 1'b0)
+        fail($sformatf("AHB write of 0x%08h to 0x%03h directly before a write did not complete with OKAY", first_data,
+                       first));
+      noise();
+      bus.hwdata <= second_data;
+      @(posedge bus.clk_fabric);
+      write_effect_cycle = bus.core_cycle;
+      if (bus.hreadyout !== 1'b1 || bus.hresp !== 1'b0)
+        fail($sformatf("AHB write of 0x%08h to 0x%03h directly after a write did not complete with OKAY", second_data,
+                       second));
+      edges = write_effect_cycle - first_effect;
+      bus.hwdata <= 32'(random64());
+    endtask
+
     // Pairs of a write and, directly after it, a read, in every other cycle
     // until a read has a bit of mask set. The write still in flight then
     // gets write data 0. Each read's data is kept in pair_reads.

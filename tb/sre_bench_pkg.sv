@@ -28,6 +28,8 @@ package sre_bench_pkg;
     int                 sweep_runs;
     int                 sweep_streams;
     int                 sweep_dropped;
+    int                 pairs_close;
+    int                 pairs_apart;
     int                 region_count;
     int                 result_areas;
     longint             mbist_shortest;
@@ -69,6 +71,11 @@ package sre_bench_pkg;
       sweep_runs    = 0;
       sweep_streams = 0;
       sweep_dropped = 0;
+    endfunction
+
+    function void clear_pair_counts();
+      pairs_close = 0;
+      pairs_apart = 0;
     endfunction
 
     // ----------------------------------------------------------------------
@@ -1150,6 +1157,9 @@ package sre_bench_pkg;
       wait_done_event(2, job, 4000);
       settle("after MBIST");
 
+      mbist_after_start();
+      settle("after MBIST requests right behind a start");
+
       mbist_reset_sweep();
       settle("after MBIST requests cut by fabric resets");
     endtask
@@ -1160,6 +1170,51 @@ package sre_bench_pkg;
       while (!slice.job_started(job) && slice.cycle - start < limit)
         @(posedge core.clk_core);
       started = slice.job_started(job);
+    endtask
+
+    // START and MBIST_CTRL in consecutive transfers. The start request reaches
+    // the core's synchronizer output no later than the MBIST request, so the
+    // MBIST request is refused and the stream runs. With one clk_core edge
+    // between the writes, the MBIST request is checked before the core has
+    // taken the start, and only the pending request holds the test off.
+    task mbist_after_start();
+      stream_t d;
+      int      job;
+      int      s;
+      longint  edges;
+      realtime edge_time;
+
+      clear_pair_counts();
+      slice.latency_min = 10;
+      slice.latency_max = 14;
+      for (int i = 0; i < 8; i++) begin
+        s = i % 4;
+        d = make_stream(OP_ADD, 4'd0, 7'(16 * s), 2, 1, 64);
+        prepare(s, d, -1, job);
+        ahb.cycles(i % 3);
+        ahb.write_pair(stream_register(s, START), 32'd1, MBIST_CTRL, 32'd1, edges);
+        if (edges <= 1)
+          pairs_close++;
+        else
+          pairs_apart++;
+        ahb.wait_value(EVENT, 32'h300, 32'h200, 100,
+                       $sformatf("EVENT.mbist_refused for MBIST_CTRL written right after START, %0d core edges apart",
+                                 edges));
+        ahb.check(STATUS, 32'h0, 32'h100, "STATUS.mbist_busy after a request refused for a pending start");
+        ahb.check(MBIST_RESULT, 32'h0, 32'hffff_ffff, "MBIST_RESULT after a request refused for a pending start");
+        ahb.write(EVENT, 32'h200);
+        wait_done_event(s, job, 2000);
+        ahb.check(EVENT, 32'h0, 32'h3ff, "EVENT after a stream whose start refused an MBIST request");
+      end
+      $display("mbist: MBIST_CTRL right after START, %0d pairs at most 1 core edge apart, %0d pairs further apart",
+               pairs_close, pairs_apart);
+
+      // A core period under half the fabric period puts 2 edges between any pair
+      @(posedge core.clk_core);
+      edge_time = $realtime;
+      @(posedge core.clk_core);
+      if (pairs_close == 0 && 2.0 * ($realtime - edge_time) > fabric_period)
+        fail("no START and MBIST_CTRL pair had its writes at most 1 core edge apart");
     endtask
 
     // START and MBIST_CTRL written back to back, with a fabric reset from a

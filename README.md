@@ -157,14 +157,13 @@ mutant runs, and are not answered by a test.
   synchronizers. In silicon, busy can fall one fabric cycle before the done
   event is set, where the interface states the same cycle. RTL simulation
   cannot show it.
-- A mutant that leaves the armed start out of the core's busy term for
-  MBIST requests (`any_busy` in `sre_agen`) passes every run, found by a
-  probe outside the mutant draw. With START and MBIST_CTRL written back
-  to back, the start is busy before the MBIST request arrives in every run,
-  so the window that the term covers is not reached. Whether any write
-  order reaches it was not settled.
 - The exact MBIST time (2,585 or 2,586 cycles) that the testbench checks
-  assumes that each synchronizer takes its input at the first edge.
+  assumes that each synchronizer takes its input at the first edge. It
+  also rests on the specified clock periods (0.909 and 1.25 ns), at which
+  the end's crossing to the fabric takes 4 or 5 core edges. With a slower
+  core it can take 3: make sim-one TEST=mbist read 2,584 cycles and failed
+  the exact check on the unchanged RTL with TB_PERIOD at 1.1, 1.2 and
+  1.3 ns, and passed at 1.0 and 1.15 ns, where the phase fell otherwise.
 - The top's RTL comparison passes through the check's second reading of the
   RTL, which reshapes arrays as synthesis does (`u_drain.assembly`,
   `u_tracker.entry_line`, `u_tracker.entry_state`); a literal reading by
