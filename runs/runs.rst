@@ -277,3 +277,11 @@ did not produce the figure.
      - 0
      - 0
      - \-
+   * - release_1_0, top
+     - sign-off
+     - +11.8
+     - 0
+     - +13.5 (FF)
+     - 0
+     - 0
+     - 9,566.1

@@ -25,11 +25,11 @@ sre_top,core_area_um2,53328.5
 sre_top,die_area_um2,54430.1
 sre_top,excepted_endpoints,2632
 sre_top,exceptions,11
-sre_top,hold_slack_ns,0.011541
+sre_top,hold_slack_ns,0.013544
 sre_top,max_delays_ns,5.909
 sre_top,period_ns,0.909
-sre_top,power_mw,256.784
-sre_top,setup_slack_ns,0.011111
+sre_top,power_mw,256.782
+sre_top,setup_slack_ns,0.01177
 sre_top,synth_cells,61412
 sre_top,timed_endpoints,48854
-sre_top,wire_length_um,505244
+sre_top,wire_length_um,505341

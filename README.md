@@ -8,9 +8,9 @@ writes the merged buckets back as 512-bit lines. It is built in ASAP7 for
 1.1 GHz at the slow corner, in two levels: the bucket partition `sre_bucket`,
 hardened once and placed four times, and the top `sre_top`.
 
-![Routed top sre_top, run top_07_west_channel](runs/sre_top_route.png)
+![Routed top sre_top, release 1.0](runs/sre_top_route.png)
 
-The picture shows the routed top of run top_07_west_channel with the partitions'
+The picture shows the routed top of the release 1.0 build with the partitions'
 GDS merged (M2 blue, M3 green, M4 red, M5 yellow): the four partitions in
 mirrored pairs either side of the spine, their register files (white) at
 the south ends of the lane columns, the south strip of port registers under
@@ -19,64 +19,75 @@ them and the channel between the pairs. The routed partition is in
 `runs/sre_bucket_place.png` and the placed top of run top_05_closing in
 `runs/sre_top_place.png`.
 
-**Both levels are signed off; release 1.0 is not made.** The partition's
-whole sign-off run gives SIGNOFF PASS, repeated from an empty build tree
-(runs/bucket_08_clean_rebuild.rst), and with the release bars
-(`signoff run --release`, 29 checks passed, on that build). The top's whole
-sign-off run gives SIGNOFF PASS with 29 checks (run top_07_west_channel,
-runs/top_07_west_channel.rst): setup +11.1 ps at SS, hold +11.5 ps at FF,
-port skew 19.0 ps, no electrical miss, no router or DRC marker. That run
-has clock branches of its own for the channels east and west of the
-spine, and its ECO trims the routed clock branches by threshold swaps.
-The own clock check passes at SS, TT and FF, and flat timing of both
-levels passes in func and shift at SS and FF, with the port clock
-reference that the integration notes state. The top was rebuilt from its
-clock stage, not from an empty build tree. The build for release 1.0 from
-an empty tree is in progress (see below).
-The RTL and the south pin order are frozen.
+**Both levels are signed off, and release 1.0 is made.** One make signoff
+run from an empty build tree, at commit df09cf1, gave SIGNOFF PASS at the
+partition (28 checks) and at the top (29 checks), both with `--record`,
+and every own check passed: scan checks and shift simulations of both
+final netlists, the top's clock check at SS, TT and FF, the target
+checks, flat timing of both levels in func and shift at SS and FF, the
+partition port budgets and four-state simulation of both final
+netlists (runs/release_1_0.rst). The top reads setup +11.8 ps at SS,
+hold +13.5 ps at FF, port skew 22.0 ps, no electrical miss and no router
+or DRC marker. `signoff run --release` passes at both levels on the same
+builds. The RTL and the south pin order are frozen.
 
 ## Release 1.0
 
-Release 1.0 is not made yet. Its build runs make signoff from an empty
-build tree, at the thread counts that the recorded runs used, and takes
-about eight hours, so it goes on from its last finished stage in the next
-session. The partition is built and passes sign-off with `--record` and
-with `--release`, and the top is built to GDS with no router violation (after its ECO, setup +11.2 ps at SS, hold +13.5 ps at FF, no electrical miss, in the flow's own timing); its sign-off and own checks follow
-(runs/release_1_0.rst). The hand-off views of run top_07_west_channel were
-packed by make handoff-views, and the release's own hand-off follows its
-build.
+Release 1.0 is the build of commit df09cf1. make signoff built both
+levels from an empty build tree, in a checkout of its own, at the thread
+counts of the recorded runs, over two sessions (about eight hours of
+layout), and its last pass ran every check (runs/release_1_0.rst):
+
+| Step | Result |
+|---|---|
+| Partition sign-off, `--record` | SIGNOFF PASS, 28 checks |
+| Partition, `--release` | SIGNOFF PASS, 29 checks |
+| Top sign-off, `--record` | SIGNOFF PASS, 29 checks |
+| Top, `--release` | SIGNOFF PASS, 30 checks |
+| Own checks | all pass |
+
+The partition's final DEF, netlist, abstract and timing views are byte
+for byte those of run bucket_08_clean_rebuild. The top departs from run
+top_07_west_channel from its clock stage on by one mirrored cell, and its
+figures differ from that run's by a few picoseconds. make handoff-views
+packed the hand-off views of both levels from the release build into
+build/handoff; its manifest, with each file's size, stage and commit, is
+kept as runs/release_1_0_manifest.txt. The integration notes
+(doc/integration.rst) give the release build's figures. Commits after
+df09cf1 change tests and documents only, and the continuous-integration
+run checks each of them at both levels.
 
 ## Targets and results
 
 Each figure names the run that made it. Figures that rest on the register
-file's typical-only timing view are estimates. Runs named build/... were
-made at the commit that adds this table; their records are in runs/.
+file's typical-only timing view are estimates. Release 1.0 is the make
+signoff run of commit df09cf1 from an empty build tree.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock, partition, SS | 0.909 ns, slack >= 0 | sign-off: setup +41.2 ps, hold +9.6 ps, no marker, SIGNOFF PASS | runs/bucket_07_outline.rst |
-| Core clock, top, SS | 0.909 ns, slack >= 0 | sign-off: setup +11.1 ps (SS), hold +11.5 ps (FF), func and shift at SS, TT and FF; port skew 19.0 ps; no router marker; SIGNOFF PASS | runs/top_07_west_channel.rst |
-| Throughput | 1,000 lines / 1,000 cycles | 1,000 | sign-off bench, runs/signoff.csv |
-| MBIST, fault-free, all 16 SRAMs | 3,000 cycles | 2,585 (checked exactly, 2,585 or 2,586 by phase) | sign-off bench, runs/signoff.csv |
+| Core clock, partition, SS | 0.909 ns, slack >= 0 | sign-off: setup +41.2 ps, hold +9.6 ps, no marker, SIGNOFF PASS | release_1_0 (df09cf1), runs/release_1_0.rst |
+| Core clock, top, SS | 0.909 ns, slack >= 0 | sign-off: setup +11.8 ps (SS), hold +13.5 ps (FF), func and shift at SS, TT and FF; port skew 22.0 ps; no router marker; SIGNOFF PASS | release_1_0 (df09cf1), runs/release_1_0.rst |
+| Throughput | 1,000 lines / 1,000 cycles | 1,000 | sign-off bench, release_1_0 (df09cf1), runs/release_1_0.rst, runs/signoff.csv |
+| MBIST, fault-free, all 16 SRAMs | 3,000 cycles | 2,585 (checked exactly, 2,585 or 2,586 by phase) | sign-off bench, release_1_0 (df09cf1), runs/release_1_0.rst, runs/signoff.csv |
 | Snoop response | 4 cycles | 3 (assertion in every run; `make target-snoop`) | testbench, all runs |
-| Partition cells | 24,000 (estimate) | 22,527 synthesized | runs/signoff.csv |
-| Top cells of its own | 61,000 (planned, specification section 11.2) | 61,486 synthesized | runs/top_01_spine.rst |
-| Partition utilization | 54% | 53.8% routed (304 rows) | runs/bucket_07_outline.rst |
-| Partition die | 9,100 um2 | 9,014 um2 | runs/signoff.csv |
-| Top die | 54,500 um2 | 54,430 um2 (275.4 x 197.6 um) | flow/sre_top/pin_order.txt |
+| Partition cells | 24,000 (estimate) | 22,527 synthesized | release_1_0 (df09cf1), runs/release_1_0.rst, runs/signoff.csv |
+| Top cells of its own | 61,000 (planned, specification section 11.2) | 61,412 synthesized | release_1_0 (df09cf1), runs/release_1_0.rst, runs/signoff.csv |
+| Partition utilization | 54% | 53.8% routed (304 rows) | release_1_0 (df09cf1), runs/release_1_0.rst (target check) |
+| Partition die | 9,100 um2 | 9,014 um2 | release_1_0 (df09cf1), runs/release_1_0.rst, runs/signoff.csv |
+| Top die | 54,500 um2 | 54,430 um2 (275.4 x 197.6 um) | release_1_0 (df09cf1), runs/release_1_0.rst, runs/signoff.csv; outline in flow/sre_top/pin_order.txt |
 | Top aspect | about 1.4:1 | 1.39 | flow/sre_top/pin_order.txt |
 | Top channels | 12 um at most | 10.8 um | doc/pin_order.rst |
-| SLVT share | 25% per level | partition 0% routed (1 of 24,795 cells); top 0.3% routed (240 of 68,678) | runs/bucket_07_outline.rst, runs/top_07_west_channel.rst |
-| Static IR drop, partition share | 0.5% | VDD 0.338%, VSS 0.328% (sign-off) | runs/bucket_07_outline.rst |
-| Static IR drop, top share | 2.5% | VDD 1.72%, VSS 1.96% (sign-off); split with the partition 2.056% and 2.288% of 3% (`make target-ir`) | runs/top_07_west_channel.rst |
-| Functional SRAM paths | 60 ps setup slack | +385.3 ps routed (estimate) | `make target-sram-paths`, runs/bucket_07_outline.rst |
-| Scan chains | 16 of at most 1,600, within 5% | partition chains 782, 782, 781, 781; top chains 1,502 to 1,503 (spread 0.07%); shift simulation of the final netlists passes at both levels | runs/bucket_07_outline.rst, runs/top_07_west_channel.rst |
-| Top clock balance | partition registers within 30 ps of the top's | -6.5 to +12.8 ps at SS, TT and FF; port spread 15.0 ps (SS), 16.2 ps (TT), 19.0 ps (FF) against the own 30 ps (routed, own check) | runs/top_07_west_channel.rst |
-| Mutants (top) | 26 of 30, 14 of 20 | 30 of 30, 19 of 20 | CI (clean clone of this commit) |
-| Mutants (partition) | 26 of 30, 14 of 20 | 28 of 30, 16 of 20 | sign-off, runs/bucket_07_outline.rst |
-| Coverage (top) | 90% lines and branches | 100%, 100% | CI |
-| Coverage (partition) | 90% lines and branches | 100%, 100% | CI |
-| Flat timing, both levels | setup and hold met | pass in func and shift at SS and FF: setup +11.1 ps (func SS), hold +9.6 ps (func FF, inside the partitions), port register u_return.port_data[183] +11.5 ps | runs/top_07_west_channel.rst (flat timing against the stated reference) |
+| SLVT share | 25% per level | partition 0% routed (1 of 24,795 cells); top 0.3% routed (229 of 68,678) | release_1_0 (df09cf1), runs/release_1_0.rst (target check) |
+| Static IR drop, partition share | 0.5% | VDD 0.338%, VSS 0.328% (sign-off) | release_1_0 (df09cf1), runs/release_1_0.rst |
+| Static IR drop, top share | 2.5% | VDD 1.717%, VSS 1.960% (sign-off); split with the partition 2.056% and 2.288% of 3% (`make target-ir`) | release_1_0 (df09cf1), runs/release_1_0.rst |
+| Functional SRAM paths | 60 ps setup slack | +385.3 ps routed (estimate) | `make target-sram-paths`, release_1_0 (df09cf1), runs/release_1_0.rst |
+| Scan chains | 16 of at most 1,600, within 5% | partition chains 782, 782, 781, 781; top chains 1,502 to 1,503 (spread 0.07%); shift simulation of the final netlists passes at both levels | release_1_0 (df09cf1), runs/release_1_0.rst |
+| Top clock balance | partition registers within 30 ps of the top's | -8.7 to +10.2 ps at SS, TT and FF; port spread 19.4 ps (SS), 19.4 ps (TT), 22.0 ps (FF) against the own 30 ps (routed, own check) | release_1_0 (df09cf1), runs/release_1_0.rst |
+| Mutants (top) | 26 of 30, 14 of 20 | 30 of 30, 19 of 20 | sign-off, release_1_0 (df09cf1), runs/release_1_0.rst; CI of each later commit |
+| Mutants (partition) | 26 of 30, 14 of 20 | 28 of 30, 16 of 20 | sign-off, release_1_0 (df09cf1), runs/release_1_0.rst; CI of each later commit |
+| Coverage (top) | 90% lines and branches | 100%, 100% | sign-off, release_1_0 (df09cf1), runs/release_1_0.rst; CI |
+| Coverage (partition) | 90% lines and branches | 100%, 100% | sign-off, release_1_0 (df09cf1), runs/release_1_0.rst; CI |
+| Flat timing, both levels | setup and hold met | pass in func and shift at SS and FF: setup +11.8 ps (func SS), hold +9.6 ps (func FF, inside the partitions), +13.5 ps (shift FF) | release_1_0 (df09cf1), runs/release_1_0.rst (flat timing against the stated reference) |
 
 ## Layout of the repository
 
