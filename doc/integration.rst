@@ -12,26 +12,28 @@ placed beside the slice pipeline with its south edge facing that
 pipeline. Its ports and registers are specified in the interface
 specification, and its design in the specification.
 
-**Both levels are signed off.** Each gives SIGNOFF PASS in its whole
-sign-off run. For the partition these are runs bucket_07_outline and
-bucket_08_clean_rebuild, and the latter's build also passes with the
-release bars. For the top it is run top_07_west_channel, with 29 checks
-passed. Flat timing of both levels passes in func and shift at SS and FF
-(top_07_west_channel). The top of that run was rebuilt from its clock
-stage on the placement of an earlier run, not from an empty build tree.
-Release 1.0, one build of both levels from an empty tree, is not yet made
-(section 11). Every figure below names the run that made it. Figures that
-rest on the register file's typical-only timing view are estimates
-(section 11).
+**Both levels are signed off.** Release 1.0 is one build of both levels
+from an empty build tree at commit df09cf1, and its make signoff run
+(release_1_0) gives SIGNOFF PASS at both levels, with 28 checks passed for
+the partition and 29 for the top. Both levels also pass the sign-off with
+the release bars. The same run passes the own checks of both levels, the
+scan shift simulation, the target checks, the partition budgets, the
+four-state simulation and flat timing of both levels in func and shift at
+SS and FF. The partition of release_1_0 is the build of
+bucket_08_clean_rebuild, with the same final DEF, netlist, abstract and
+timing models byte for byte, so its figures are also those of
+bucket_07_outline and bucket_08_clean_rebuild. Every figure below names
+the run that made it. Figures that rest on the register file's
+typical-only timing view are estimates (section 11).
 
 1.1 Hand-off views
 ------------------
 
 The views are built by make handoff, which first rebuilds and signs off
 both levels, or by make handoff-views, which packs the existing builds
-only. Both write the folder build/handoff, listed below. Its present
-contents were packed by make handoff-views from the final databases of
-top_07_west_channel and of the partition's build (bucket_08_clean_rebuild).
+only. Both write the folder build/handoff, listed below. For release 1.0
+it was packed by make handoff-views from the final databases of both
+levels of release_1_0 (commit df09cf1).
 
 .. list-table::
    :header-rows: 1
@@ -93,7 +95,7 @@ Die                             275.4 x 197.64 um    pin order of the frozen out
 Core                            272.808 x 195.48 um  pin order of the frozen outline
 Aspect ratio                    1.393                pin order of the frozen outline
 Partition die                   104.328 x 86.4 um    bucket_07_outline
-Placed standard cells (top)     68,678               top_07_west_channel
+Placed standard cells (top)     68,678               release_1_0
 ==============================  ===================  ==========================================
 
 The abstract has one orientation, R0, with the wide interfaces on the south
@@ -157,18 +159,18 @@ from y = 99.900 um to 109.644 um (the pin order of the frozen outline).
 
 The block uses the layers listed below. The wire lengths are those of the
 block's own routing, partitions aside, in the sign-off run of
-top_07_west_channel (505,244 um in all).
+release_1_0 (505,341 um in all).
 
 =======  ===============================================  ==============
 Layer    Use                                              Wire (um)
 =======  ===============================================  ==============
 M1       Supply rails                                     0
-M2       Supply rails, signals                            98,343
-M3       Signals                                          157,809
-M4       Signals, clock, east pins                        128,973
-M5       Signals, clock, south pins, supply straps        53,209
-M6       Signals, clock, east pins, supply straps         39,454
-M7       Signals, clock, supply straps                    27,456
+M2       Supply rails, signals                            98,279
+M3       Signals                                          157,971
+M4       Signals, clock, east pins                        129,208
+M5       Signals, clock, south pins, supply straps        53,105
+M6       Signals, clock, east pins, supply straps         39,317
+M7       Signals, clock, supply straps                    27,462
 M8       Supply straps                                    0
 M9       Supply straps, which are the supply pins         0
 =======  ===============================================  ==============
@@ -208,10 +210,9 @@ stacked vias there. That gives 117 points for VDD and 117 for VSS, in 13
 columns 21.6 um apart by 9 rows 21.6 um apart. The first point of VDD is at
 (9.296, 12.080 um) and that of VSS at (6.696, 9.480 um). The power grid
 stage of the block writes every point to its report 3_pdn_sources.toml.
-The points above are those of the final database of top_07_west_channel,
-whose power grid was built in run top_05_closing and kept by the runs
-after it. The partitions are fed by the block's M6 straps, which drop onto
-the partitions' M5 supply pins wherever they cross.
+The points above are taken from that report in release_1_0. The
+partitions are fed by the block's M6 straps, which drop onto the
+partitions' M5 supply pins wherever they cross.
 
 5.2 IR drop
 -----------
@@ -228,9 +229,9 @@ Partition  0.5%   3.2 mV                  VDD 0.338%, VSS 0.328%
                                           bucket_08_clean_rebuild, sign-off)
 Top        2.5%   15.8 mV                 VDD 1.72%, VSS 1.96%, both over
                                           u_bucket1 near (53.6, 153.4 um)
-                                          (top_07_west_channel, sign-off)
+                                          (release_1_0, sign-off)
 Total      3%     18.9 mV                 VDD 2.056%, VSS 2.288% (split
-                                          check, top_07_west_channel)
+                                          check, release_1_0)
 =========  =====  ======================  ==================================
 
 Each level keeps within its share, and each rail within the 3% limit. The
@@ -273,39 +274,41 @@ does the opposite. The mean arrivals are listed below, with the arrival at
 the register that each standalone SDC measures from, the one nearest the
 mean at that corner.
 
-==========  ======  ============  ===============================  ==============  =========================
-Clock       Corner  Mean arrival  Reference register               Early, late     Run
-==========  ======  ============  ===============================  ==============  =========================
-clk_core    SS      542.1 ps      u_drain.merged_partial[123]      504.0, 580.1    top_07_west_channel
-clk_core    FF      317.4 ps      u_agen.address[3][28]            295.5, 339.3    top_07_west_channel
-clk_fabric  SS      517.0 ps      u_cdc.mbist_result[13]           482.4, 551.5    top_07_west_channel
-clk_fabric  FF      288.9 ps      u_regs.descriptor[460]           270.4, 307.4    top_07_west_channel
-==========  ======  ============  ===============================  ==============  =========================
+==========  ======  ============  ============================================  ==============  ===========
+Clock       Corner  Mean arrival  Reference register                            Early, late     Run
+==========  ======  ============  ============================================  ==============  ===========
+clk_core    SS      539.8 ps      u_drain.assembly[1][128]                      503.9, 575.7    release_1_0
+clk_core    FF      315.4 ps      u_tracker.snoop_line[27]                      293.8, 336.9    release_1_0
+clk_fabric  SS      521.1 ps      u_cdc.u_mbist_acknowledge_sync.sync_stage[0]  486.1, 555.7    release_1_0
+clk_fabric  FF      292.3 ps      u_cdc.u_start_acknowledge_sync.sync_stage[5]  273.4, 311.0    release_1_0
+==========  ======  ============  ============================================  ==============  ===========
 
 The figures were measured in func mode by the write step of the standalone
 SDC (the step that make handoff-views runs) on the final database of
-top_07_west_channel, with the flow's extracted parasitics and one corner
-loaded at a time. The standalone SDCs that make handoff-views later packed
-from that database name the same registers and arrivals in both modes.
+release_1_0, with the flow's extracted parasitics and one corner loaded at
+a time. The standalone SDCs that make handoff-views packed from that
+database name the same registers and arrivals in both modes, and they are
+identical to the ones that flat timing of release_1_0 read.
 A standalone SDC adds the reference register's late arrival to every
 maximum input delay and its early arrival to every minimum input delay,
 and takes them from the output delays in the same way. For example,
 ret_data[99] has a maximum input delay of 355 ps and a minimum of 0 ps
-against the mean arrival, so the standalone SDC of top_07_west_channel at SS
-holds 935.1 ps (355 ps and 580.1 ps) and 504.0 ps.
+against the mean arrival, so the standalone SDC of release_1_0 at SS holds
+930.7 ps (355 ps and 575.7 ps) and 503.9 ps.
 
 Flat timing of both levels (make flat-timing) reads these standalone SDCs,
 so its port paths count from the same reference registers and arrivals.
 The mean over the registers of both levels would be another reference.
 In top_07_west_channel the register nearest it was a partition register
-with an early arrival of 283.5 ps at FF, 12 ps before the stated one, and
-func hold at FF then read -0.5 ps at ret_data[183] in place of +11.5 ps.
+with an early arrival of 283.5 ps at FF, 12 ps before that run's reference
+register (295.5 ps), and func hold at FF then read -0.5 ps at
+ret_data[183] in place of +11.5 ps.
 
-At SS the block's clk_core registers of run top_07_west_channel lie between
-527.6 and 554.2 ps behind the pin, and its port registers of clk_core at
-most 15.0 ps from their mean (19.0 ps at FF), after the clock branches of
-the channels east and west of the spine and the ECO's trims of the routed
-branches (own clock check).
+At SS the block's clk_core registers of run release_1_0 lie between 525.0
+and 552.7 ps behind the pin, and its port registers of both clocks at most
+19.4 ps from their clock's mean (22.0 ps at FF), after the clock branches
+of the channels east and west of the spine and the ECO's trims of the
+routed branches (own clock check).
 
 7. Resets
 =========
@@ -362,7 +365,7 @@ The delays outside the block are given below by interface, with the worst
 slack that the block's final database leaves inside its budget. The
 slack is measured from the flow's extracted parasitics with the block's own
 constraints, port by port, by make handoff-views on the database of
-top_07_west_channel (func mode). The minimum delay outside is 0 for every
+release_1_0 (func mode). The minimum delay outside is 0 for every
 port.
 
 .. list-table::
@@ -381,68 +384,69 @@ port.
      - req\_*
      - 47
      - 355 ps
-     - +79.6 ps
-     - +45.6 ps
-     - +19.5 ps
+     - +78.1 ps
+     - +46.7 ps
+     - +18.9 ps
      - req_ready
    * - Return
      - ret\_*
      - 519
      - 355 ps
-     - +20.0 ps
-     - +37.9 ps
-     - +11.5 ps
+     - +11.8 ps
+     - +41.7 ps
+     - +13.9 ps
      - ret_data[244] (SS), ret_data[183] (FF)
    * - Snoop
      - snp\_*
      - 43
      - 400 ps
-     - +44.8 ps
-     - +87.8 ps
-     - +27.2 ps
-     - snp_addr[21] (SS), snp_addr[11] (FF)
+     - +47.4 ps
+     - +90.5 ps
+     - +27.0 ps
+     - snp_addr[11]
    * - Result
      - res\_*
      - 554
      - 355 ps
-     - +215.7 ps
-     - +58.1 ps
-     - +20.6 ps
+     - +214.5 ps
+     - +59.8 ps
+     - +20.1 ps
      - res_ready
    * - Register port
      - ahb\_*
      - 95
      - 625 ps
-     - +16.6 ps
-     - +61.4 ps
-     - +27.1 ps
-     - ahb_hwdata[29] (SS), ahb_hwdata[0] (FF)
+     - +15.8 ps
+     - +65.1 ps
+     - +29.5 ps
+     - ahb_hwdata[0]
    * - Scan
      - scan\_*
      - 33
      - 545 ps
-     - +21.4 ps
-     - +44.8 ps
-     - +16.9 ps
+     - +18.1 ps
+     - +44.1 ps
+     - +16.7 ps
      - scan_in[0]
    * - Resets
      - rst\_*
      - 2
      - 909 ps to every register
-     - +767.0 ps
+     - +766.5 ps
      - none
      - none
      - \-
 
-The register port, the return data and the scan outputs keep the least
-setup margin (ahb_hrdata[13], ret_data[392] and scan_out[7]). The return
-port keeps the least hold margin, +11.5 ps at ret_data[183] at FF. The hold miss of ret_data[99] in run
-top_03_route (-1.8 ps at SS) is gone, and no port stands in the sign-off
-pending list. test_mode reaches no timed path. In shift every port has
-3,000 ps outside, 60% of the 5 ns period, and the scan ports keep 545 ps in
-func, 60% of the clk_core period, although they carry no functional data.
-In shift the ports keep the hold slack of func and at least +1,391.6 ps of
-setup (ahb_hrdata[13] at SS).
+The return data, the register port and the scan outputs keep the least
+setup margin (ret_data[391], ahb_hrdata[3] and scan_out[7]). The return
+port keeps the least hold margin, +13.9 ps at ret_data[183] at FF. The
+hold miss of ret_data[99] in run top_03_route (-1.8 ps at SS) is gone, and
+no port stands in the sign-off pending list. test_mode reaches no timed
+path. In shift every port has 3,000 ps outside, 60% of the 5 ns period,
+and the scan ports keep 545 ps in func, 60% of the clk_core period,
+although they carry no functional data.
+In shift the ports keep the hold slack of func and at least +1,390.8 ps of
+setup (ahb_hrdata[3] at SS).
 
 
 8.1 Flat timing
@@ -450,17 +454,17 @@ setup (ahb_hrdata[13] at SS).
 
 Flat timing reads both levels' final netlists and SPEF together, each
 partition copy with its own instance path, and the block's standalone SDC
-of each mode and corner (section 6.1). Its results on run
-top_07_west_channel are listed below.
+of each mode and corner (section 6.1). Its results on run release_1_0
+are listed below.
 
 =====  ======  ===========  ===========  =====================================
 Mode   Corner  Setup WNS    Hold WNS     Worst hold endpoint
 =====  ======  ===========  ===========  =====================================
-func   SS      +11.1 ps     +37.9 ps     block's own registers
+func   SS      +11.8 ps     +40.2 ps     block's own registers
 func   FF      +169.4 ps    +9.6 ps      g_lane[1].u_lane.l2_value[7]/SI in
                                          every partition copy
-shift  SS      +1,391.6 ps  +37.9 ps     block's own registers
-shift  FF      +1,655.5 ps  +11.5 ps     u_return.port_data[183]
+shift  SS      +1,390.8 ps  +40.2 ps     block's own registers
+shift  FF      +1,654.1 ps  +13.5 ps     u_return.slot_data[2][355]/SI
 =====  ======  ===========  ===========  =====================================
 
 8.2 Partition port budgets
@@ -474,24 +478,24 @@ the copy's own mean arrival as reference (late at SS, early at FF). A
 negative hold margin means that the block's side of the path takes more
 hold than the budget assumes. The flat path through every such pin still
 meets hold, and that is the requirement (make partition-budgets, run
-top_07_west_channel).
+release_1_0).
 
 ==============  ======  =======  ==============  ===========  ================
 Interface       Dir     Pins     Outside at SS   Outside at   Least flat slack
                                  (margin)        FF (margin)  (SS, FF)
 ==============  ======  =======  ==============  ===========  ================
-Elements        input   4 x 146  315.9 (+229.1)  +39.8        +324.0, +42.8
-Drain commands  input   4 x 15   279.4 (+265.6)  +55.3        +384.3, +72.4
-BIST            input   4 x 13   277.6 (+267.4)  +49.6        +372.6, +60.9
-Drain results   output  4 x 66   271.8 (+273.2)  -42.7        +427.8, +40.1
-BIST results    output  4 x 4    72.7 (+472.3)   -40.4        +642.2, +28.1
-Scan out        output  4 x 4    67.0 (+478.0)   -56.1        +596.9, +33.5
+Elements        input   4 x 146  321.6 (+223.4)  +43.4        +318.6, +44.7
+Drain commands  input   4 x 15   282.5 (+262.5)  +58.6        +381.3, +75.1
+BIST            input   4 x 13   281.7 (+263.3)  +50.9        +367.3, +62.1
+Drain results   output  4 x 66   263.5 (+281.5)  -47.4        +436.1, +35.4
+BIST results    output  4 x 4    70.2 (+474.8)   -43.5        +644.7, +24.9
+Scan out        output  4 x 4    64.7 (+480.3)   -58.3        +599.2, +31.2
 ==============  ======  =======  ==============  ===========  ================
 
 Figures are in ps. The partition's reset input reaches its synchronizer
-216.6 ps after the block's rst_core_n pin, against its 909 ps bound. The
+217.2 ps after the block's rst_core_n pin, against its 909 ps bound. The
 scan inputs come from the clk_fabric lockup latches and are bounded as a
-crossing (at least +573.8 ps). scan_en is constant in func mode, and
+crossing (at least +574.2 ps). scan_en is constant in func mode, and
 test_mode and drn_format[2:0] reach no cell in the partition.
 
 9. Scan
@@ -514,10 +518,10 @@ Chains        clk_fabric flops     clk_core flops            Total
 The chains hold 1,502 or 1,503 flops each (limit 1,600, balanced within
 0.07%), each of the 11,530 scan flops outside the partitions is in a
 chain, and every chain changes clock domain once, through its lockup latch
-(scan check of top_07_west_channel). The lockup latch of chain 4 is a
+(scan check of release_1_0). The lockup latch of chain 4 is a
 DLLx2 and the others are DLLx1. The scan shift simulation of the final
 netlists shifts a pattern through every chain and compares it at every
-scan output, and it passes (top_07_west_channel).
+scan output, and it passes (release_1_0).
 
 The test pins are used as listed below.
 
@@ -540,9 +544,10 @@ reason they except hold on the paths between the two clocks that end at a
 scan flop's D pin, the crossings' data pins among them. Paths within one
 clock, the scan inputs and the lockup latches' D pins stay timed, so each
 chain's own crossing is still checked. The standalone shift SDCs carry the
-exception as lists of pins. With it, shift hold is +37.9 ps at SS and
-+11.5 ps at FF, at return data ports, in the sign-off and in flat timing
-of top_07_west_channel. Capture cycles are not a timed mode.
+exception as lists of pins. With it, shift hold is +40.2 ps at SS and
++13.5 ps at FF in the sign-off and in flat timing of release_1_0, where
+both endpoints are scan inputs of the block's own flops. Capture cycles
+are not a timed mode.
 
 10. MBIST
 =========
@@ -625,29 +630,24 @@ MBIST operation in full.
 11. Open Points and Estimates
 =============================
 
-Both levels are signed off, with the sign-off pending list empty, and the
-points below are open.
+Both levels are signed off in release_1_0, with the sign-off pending list
+empty, and the points below are open.
 
-- Release 1.0, one build of both levels from an empty build tree with the
-  sign-off and every own check, is not yet made. The top of
-  top_07_west_channel continued from the placement of top_06_east_channel
-  and the power grid of top_05_closing. The partition's build was made
-  from an empty tree (bucket_08_clean_rebuild). The outline and the pin
-  order are frozen and do not change.
 - The register file has a typical-only timing view, which every corner
   reads, with its own arcs derated by 10% early and late. Every
   figure on a register-file path, and the partition's timing views, which
   include those paths, are estimates. The functional register-file paths
   keep +385.3 ps of setup slack at SS on that view (bucket_07_outline,
-  and the target check of top_07_west_channel), against the 60 ps that
-  the specification asks.
+  and the target check of release_1_0), against the 60 ps that the
+  specification asks.
 - The timing models were written from the final database by
   write_timing_model and have not been compared with the flat netlist in
   the SoC's context.
 - The SPEF of both corners comes from one extraction with the kit's single
-  set of rules, so the sign-off reads the same wire capacitance (92.0 pF)
-  at SS and FF.
-- The return port keeps the least hold margin, +11.5 ps at ret_data[183]
-  at FF (section 8), counted from the reference register of section 6.1.
-  A slice register whose clock arrives more than 11.5 ps before that
-  reference at FF, with no delay outside the block, fails hold there.
+  set of rules, so the sign-off reads the same wire capacitance (92.0 pF
+  in release_1_0) at SS and FF.
+- The return port keeps the least hold margin, +13.9 ps at ret_data[183]
+  at FF in release_1_0 (section 8), counted from the reference register of
+  section 6.1. A slice register whose clock arrives more than 13.9 ps
+  before that reference at FF, with no delay outside the block, fails hold
+  there.
