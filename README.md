@@ -226,6 +226,13 @@ mutant runs, and are not answered by a test.
   top_06_east_channel, whose record gives 7); the difference was not
   explained. The flow stays as it is for release 1.0, whose build repeats
   this run.
+- The clk_fabric mean arrival that the port clock reference is taken
+  from (521.1 ps at SS in release_1_0) counts the 16 scan lockup latches
+  at their active, falling edge, which reaches them 75 to 86 ps later
+  than the rising edge at SS. The own clock check's table of arrivals
+  counts rising edges only and reads 519.8 ps for the same 999 pins. A
+  probe on the release build's final database at SS compared the two per
+  pin, and every other clk_fabric register agreed within 0.001 ps.
 - The hand-off check compares each standalone SDC with the project's SDC at
   every port, and inside by the worst slack and the violating and timed
   endpoints of each clock pair and between registers, and by the arcs that
