@@ -224,8 +224,12 @@ mutant runs, and are not answered by a test.
   stage to 20 ps here on short scan hops. The database holds 2,506 new
   hold buffers from this stage where its log reports 1,293 (1,667 in
   top_06_east_channel, whose record gives 7); the difference was not
-  explained. The flow stays as it is for release 1.0, whose build repeats
-  this run.
+  explained. A probe on the release build's clock and global route
+  databases found the same 2,506 new buffers, numbered in one run from
+  hold14214 to hold16722 and all BUFx2 but one, while the stage calls the
+  hold repair once. Only 99 of them are driven by another new hold
+  buffer, so the difference is not chains of buffers that the log counts
+  once. The flow was left as it is for release 1.0.
 - The clk_fabric mean arrival that the port clock reference is taken
   from (521.1 ps at SS in release_1_0) counts the 16 scan lockup latches
   at their active, falling edge, which reaches them 75 to 86 ps later
