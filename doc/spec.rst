@@ -925,8 +925,10 @@ the crossing assertions described after the table.
      - Snoops at every offset from a handshake, a return and a dispatch, more
        snoop hits on issued tags than credits, two entries on one line
    * - drain
-     - One-line and straggler streams, result back-pressure, overlapping
-       bucket ranges held, start of a busy stream held
+     - Drains of each stream requested with 256n - 1, 256n and 256n + 1
+       beats and init commands dispatched since the reset, one-line and
+       straggler streams, result back-pressure, overlapping bucket ranges
+       held, start of a busy stream held
    * - core_reset
      - 27 core resets: in mid-traffic, during a drain, at 24 points of a
        start handshake and during MBIST, with an access in the first live

@@ -748,6 +748,24 @@ package sre_bench_pkg;
       int unsigned latencies [4] = '{2, 3, 7, 25};
       bit [31:0]   data;
 
+      // Drains at the wrap of the beat count. This block runs first after
+      // the reset, so the beats and init commands dispatched are counted from
+      // zero, and a K = 0 stream adds one init command and one beat a line.
+      // Stream s asks for its drains at counts 256 (s + 1) - 1, 256 (s + 1)
+      // and 256 (s + 1) + 1, where an 8-bit retired count wraps: 254 lines
+      // for stream 0, 253 for the others, then two streams with no lines.
+      slice.latency_min = 3;
+      slice.latency_max = 3;
+      for (int s = 0; s < 4; s++) begin
+        d[s] = make_stream(OP_ADD, 4'd0, 7'(16 * s), s == 0 ? 254 : 253, 1, 64);
+        for (int i = 0; i < 3; i++) begin
+          launch(s, d[s], -1, job[s]);
+          wait_done_event(s, job[s], 2000);
+          d[s] = make_stream(OP_ADD, 4'd0, 7'(16 * s), 0, 1, 64);
+        end
+      end
+      settle("drains at the wrap of the beat count");
+
       // One-line streams, alone and four at once
       for (int i = 0; i < 4; i++) begin
         slice.latency_min = latencies[i];
