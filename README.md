@@ -61,7 +61,9 @@ run checks each of them at both levels.
 
 Each figure names the run that made it. Figures that rest on the register
 file's typical-only timing view are estimates. Release 1.0 is the make
-signoff run of commit df09cf1 from an empty build tree.
+signoff run of commit df09cf1 from an empty build tree. Its mutant checks
+caught 30 of 30 and 19 of 20 at the top and 28 of 30 and 16 of 20 at the
+partition.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -83,8 +85,8 @@ signoff run of commit df09cf1 from an empty build tree.
 | Functional SRAM paths | 60 ps setup slack | +385.3 ps routed (estimate) | `make target-sram-paths`, release_1_0 (df09cf1), runs/release_1_0.rst |
 | Scan chains | 16 of at most 1,600, within 5% | partition chains 782, 782, 781, 781; top chains 1,502 to 1,503 (spread 0.07%); shift simulation of the final netlists passes at both levels | release_1_0 (df09cf1), runs/release_1_0.rst |
 | Top clock balance | partition registers within 30 ps of the top's | -8.7 to +10.2 ps at SS, TT and FF; port spread 19.4 ps (SS), 19.4 ps (TT), 22.0 ps (FF) against the own 30 ps (routed, own check) | release_1_0 (df09cf1), runs/release_1_0.rst |
-| Mutants (top) | 26 of 30, 14 of 20 | 30 of 30, 19 of 20 | sign-off, release_1_0 (df09cf1), runs/release_1_0.rst; CI of each later commit |
-| Mutants (partition) | 26 of 30, 14 of 20 | 28 of 30, 16 of 20 | sign-off, release_1_0 (df09cf1), runs/release_1_0.rst; CI of each later commit |
+| Mutants (top) | 26 of 30, 14 of 20 | 30 of 30, 19 of 20 | sign-off bench of the current commit (38df0e3) |
+| Mutants (partition) | 26 of 30, 14 of 20 | 28 of 30, 17 of 20 | sign-off bench of the current commit (38df0e3) |
 | Coverage (top) | 90% lines and branches | 100%, 100% | sign-off, release_1_0 (df09cf1), runs/release_1_0.rst; CI |
 | Coverage (partition) | 90% lines and branches | 100%, 100% | sign-off, release_1_0 (df09cf1), runs/release_1_0.rst; CI |
 | Flat timing, both levels | setup and hold met | pass in func and shift at SS and FF: setup +11.8 ps (func SS), hold +9.6 ps (func FF, inside the partitions), +13.5 ps (shift FF) | release_1_0 (df09cf1), runs/release_1_0.rst (flat timing against the stated reference) |
@@ -145,13 +147,18 @@ mutant runs, and are not answered by a test.
   `rst_core_n` falls, and the core's synchronizer shows it low by 6.82 ns,
   one core edge before the core could take it. Removing the rule passes
   every run.
-- The drain's ordering by retired beats cannot be seen at a port. A drain
-  is requested only after the stream's last line is committed, beats and
-  drain commands take one in-order path into each lane, and a drain read
-  gets the same forwarding as an update, so the retired count only decides
-  when the first result line appears, which the interface leaves free. The
-  partition's mutant that resets `drn_retired` to 1 survives for this
-  reason.
+- A drain that the retired-beat count lets start early cannot be seen at
+  a port. A drain is requested only after the stream's last line is
+  committed, beats and drain commands take one in-order path into each
+  lane, and a drain read gets the same forwarding as an update, so the
+  retired count only decides when the first result line appears, which the
+  interface leaves free. A count that holds a drain back for good is seen,
+  and the drain run requests drains at the wrap of the 8-bit count for that
+  reason (top mutant 3). The partition's mutant that resets `drn_retired`
+  to 1 survived at release 1.0. The sign-off bench of the current commit
+  catches it (partition 91) only in the mbist run, where the moved timing
+  leaves the fabric-reset sweep with no MBIST run (2 without the mutant),
+  and the sweep's check of its mix of outcomes fails.
 - Surviving mutants that no port or register can show: a lane clock gate
   that stops one edge early while its next beat reloads it before the SRAM
   is accessed (top 105, partition 102); bit 63 of the add and count
