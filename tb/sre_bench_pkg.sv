@@ -14,6 +14,10 @@ package sre_bench_pkg;
   // which is 4 or 5 core cycles later, depending on phase.
   localparam longint MBIST_CYCLES = 2581 + 4;
 
+  // A synchronizer that resolves late adds a cycle of its own clock: one
+  // core cycle on the request and up to two on the done toggle's fabric edge.
+  localparam longint MBIST_LATE_CYCLES = 3;
+
   class sre_bench;
 
     virtual sre_core_if core;
@@ -35,6 +39,7 @@ package sre_bench_pkg;
     longint             mbist_shortest;
     longint             mbist_longest;
     int                 mbist_runs;
+    bit                 late_sync;
 
     function new(virtual sre_core_if core_handle, virtual sre_ahb_if fabric_handle, sre_slice slice_handle,
                  sre_ahb_master ahb_handle, string name, real period);
@@ -46,6 +51,7 @@ package sre_bench_pkg;
       fabric_period = period;
       region_count  = 0;
       result_areas  = 0;
+      late_sync     = $test$plusargs("late_sync=");
     endfunction
 
     function void fail(string message);
@@ -1033,7 +1039,9 @@ package sre_bench_pkg;
         end
       end
       $display("fabric_reset: %0d starts ran, %0d were cancelled", starts_ran, starts_cancelled);
-      if (starts_ran == 0 || starts_cancelled == 0)
+      // Late synchronizers move the sweep's points against the crossings, so
+      // its reach is then printed and not required
+      if (!late_sync && (starts_ran == 0 || starts_cancelled == 0))
         fail("the sweep did not reach both outcomes of a fabric reset during a start");
       settle("fabric reset during starts");
 
@@ -1065,8 +1073,10 @@ package sre_bench_pkg;
     // ----------------------------------------------------------------------
 
     function void check_mbist_cycles(longint cycles);
-      if (cycles < MBIST_CYCLES || cycles > MBIST_CYCLES + 1)
-        fail($sformatf("MBIST run of %0d core cycles, expected %0d or %0d", cycles, MBIST_CYCLES, MBIST_CYCLES + 1));
+      longint longest;
+      longest = MBIST_CYCLES + 1 + (late_sync ? MBIST_LATE_CYCLES : 0);
+      if (cycles < MBIST_CYCLES || cycles > longest)
+        fail($sformatf("MBIST run of %0d core cycles, expected %0d to %0d", cycles, MBIST_CYCLES, longest));
       if (mbist_shortest == 0 || cycles < mbist_shortest)
         mbist_shortest = cycles;
       if (cycles > mbist_longest)
@@ -1276,7 +1286,7 @@ package sre_bench_pkg;
       end
       $display("mbist: fabric reset after START and MBIST_CTRL, %0d MBIST runs, %0d streams ran, %0d requests dropped or refused",
                sweep_runs, sweep_streams, sweep_dropped);
-      if (sweep_runs == 0 || sweep_dropped == 0 || sweep_streams == 0 || sweep_streams == 16)
+      if (!late_sync && (sweep_runs == 0 || sweep_dropped == 0 || sweep_streams == 0 || sweep_streams == 16))
         fail("the sweep did not reach a run and a dropped MBIST request, and a stream that ran and one that was cancelled, next to a fabric reset");
     endtask
 
@@ -1353,7 +1363,7 @@ package sre_bench_pkg;
       // The runs above start at several phases and must show both lengths,
       // so that a run one cycle longer or shorter leaves the window
       $display("mbist_fault: runs of %0d to %0d core cycles", mbist_shortest, mbist_longest);
-      if (mbist_shortest != MBIST_CYCLES || mbist_longest != MBIST_CYCLES + 1)
+      if (!late_sync && (mbist_shortest != MBIST_CYCLES || mbist_longest != MBIST_CYCLES + 1))
         fail("the MBIST runs did not reach both lengths that the done toggle's crossing allows");
 
       // The last stuck bit, in a run that continues through a fabric reset

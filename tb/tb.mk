@@ -19,7 +19,8 @@ TB_FILES   := tb/models/sre_sram_fault_pkg.sv \
               tb/sre_slice_pkg.sv \
               tb/sre_bench_pkg.sv \
               tb/sre_top_tb.sv \
-              tb/sre_cdc_checks.sv
+              tb/sre_cdc_checks.sv \
+              tb/sre_status_checks.sv
 
 # The kit's Verilog for its clock gate is built on primitives that Verilator
 # does not read, so local runs use a behavioural cell with the same pins.
@@ -41,7 +42,7 @@ printf "%-13s %-4s %6.2f s  %s\n" $(1) $$result $$(awk "BEGIN { print $$end - $$
   "$$(grep -h -e '^FIGURE' -e 'BENCH FAIL' $(TB_BUILD)/$(1).log | head -n 2 | tr '\n' ' ')"
 endef
 
-.PHONY: sim sim-one
+.PHONY: sim sim-one sim-late-sync sim-status-faults
 
 $(TB_KIT): tb/tb.mk
 	@mkdir -p $(TB_BUILD)
@@ -71,3 +72,71 @@ sim: $(TB_BIN)
 sim-one: $(TB_BIN)
 	@line=$$($(call tb_run,$(TEST))); echo "$$line"; \
 	case "$$line" in *" pass "*) exit 0;; *) tail -n 20 $(TB_BUILD)/$(TEST).log; exit 1;; esac
+
+# ----------------------------------------------------------------------
+# Late synchronizer resolution
+# ----------------------------------------------------------------------
+
+# A build of its own, with tb/models/sre_sync.sv in place of the RTL
+# synchronizer. Each run takes +late_sync=SEED for every seed listed.
+TB_LATE_BUILD := build/tb_late
+TB_LATE_BIN   := $(TB_LATE_BUILD)/obj/$(TB_TOP)
+TB_LATE_RTL   := $(filter-out rtl/sre_sync.sv,$(TB_RTL)) tb/models/sre_sync.sv
+TB_LATE_RUNS  := workload ops distance snoop drain core_reset fabric_reset mbist mbist_fault ahb
+TB_LATE_SEEDS := 1 2 3 4 5 6 7 8
+
+define tb_late_run
+$(TB_LATE_BIN) +test=$(1) +late_sync=$(2) +period_ns=$(TB_PERIOD) > $(TB_LATE_BUILD)/$(1).seed$(2).log 2>&1; \
+if [ "$$(grep -v '^- ' $(TB_LATE_BUILD)/$(1).seed$(2).log | tail -n 1)" = "BENCH PASS" ] && \
+   ! grep -q -e "BENCH FAIL" -e "%Error" -e "Assertion failed" $(TB_LATE_BUILD)/$(1).seed$(2).log; \
+then result=pass; else result=FAIL; fi; \
+printf "%-13s seed %-3s %-4s %s\n" $(1) $(2) $$result \
+  "$$(grep -h -e 'BENCH FAIL' $(TB_LATE_BUILD)/$(1).seed$(2).log | head -n 1)"
+endef
+
+$(TB_LATE_BIN): $(TB_LATE_RTL) $(TB_FILES) $(TB_KIT)
+	@mkdir -p $(TB_LATE_BUILD)
+	verilator $(subst $(TB_BUILD)/obj,$(TB_LATE_BUILD)/obj,$(TB_FLAGS)) $(TB_LATE_RTL) $(TB_KIT) $(TB_FILES) \
+	  > $(TB_LATE_BUILD)/verilator.log 2>&1 || { tail -n 40 $(TB_LATE_BUILD)/verilator.log; exit 1; }
+
+sim-late-sync: $(TB_LATE_BIN)
+	@pass=0; failed=0; \
+	for run in $(TB_LATE_RUNS); do \
+	  for seed in $(TB_LATE_SEEDS); do \
+	    line=$$($(call tb_late_run,$$run,$$seed)); \
+	    echo "$$line"; \
+	    case "$$line" in *" pass "*) pass=$$((pass + 1));; *) failed=$$((failed + 1));; esac; \
+	  done; \
+	done; \
+	echo "$$pass passed, $$failed failed"; \
+	[ $$failed -eq 0 ]
+
+# ----------------------------------------------------------------------
+# Status relation checks on faulty register units
+# ----------------------------------------------------------------------
+
+# Each patch in tests/cases/status_faults breaks one relation in a copy of
+# the RTL, and its run must report that relation by name.
+TB_FAULT_BUILD := build/status_faults
+TB_FAULTS      := $(basename $(notdir $(wildcard tests/cases/status_faults/*.patch)))
+
+sim-status-faults: $(TB_KIT)
+	@caught=0; missed=0; \
+	for fault in $(TB_FAULTS); do \
+	  dir=$(TB_FAULT_BUILD)/$$fault; \
+	  rm -rf $$dir; mkdir -p $$dir; cp -r rtl $$dir/; \
+	  run=$$(sed -n 's/^run: //p' tests/cases/status_faults/$$fault.patch); \
+	  if ! patch -s -p1 -d $$dir < tests/cases/status_faults/$$fault.patch; then \
+	    result="MISSED, patch does not apply"; \
+	  elif ! verilator $(subst $(TB_BUILD)/obj,$$dir/obj,$(TB_FLAGS)) $(addprefix $$dir/,$(TB_RTL)) $(TB_KIT) \
+	         $(TB_FILES) > $$dir/verilator.log 2>&1; then \
+	    result="MISSED, build failed"; \
+	  else \
+	    $$dir/obj/$(TB_TOP) +test=$$run +status_checks_continue +period_ns=$(TB_PERIOD) > $$dir/$$run.log 2>&1; \
+	    if grep -q "relation $$fault," $$dir/$$run.log; then result=caught; else result=MISSED; fi; \
+	  fi; \
+	  printf "%-28s %-12s %s\n" $$fault $$run "$$result"; \
+	  case "$$result" in caught) caught=$$((caught + 1));; *) missed=$$((missed + 1));; esac; \
+	done; \
+	echo "$$caught caught, $$missed missed"; \
+	[ $$missed -eq 0 ]
