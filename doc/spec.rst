@@ -987,6 +987,73 @@ level. Edges taken in a fabric reset, and in a core reset respectively, are
 not checked, because each reset clears the data and its qualifier together
 and the start is then cancelled or the done edge masked.
 
+The module sre_status_checks is bound into sre_top and compares, at every
+clk_fabric edge, the register state that reads of STATUS, EVENT and
+MBIST_RESULT return before and after that edge. Each relation that the
+interface specification ties to one cycle or to an order (sections 8.2, 9,
+10 and 12.1) is a check of its own, and a failure names the relation, the
+stream and the core cycle of the edge that broke it. The relations are
+listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Relation
+     - Rule
+   * - busy_falls_with_done
+     - STATUS.busy[s] falls only in the cycle in which EVENT.done[s] is set
+       or STATUS.core_reset rises
+   * - done_clears_busy
+     - EVENT.done[s] is set only while STATUS.busy[s] is 1, and busy is 0
+       after it unless a new acknowledge is seen in the same cycle
+   * - busy_rises_by_acknowledge
+     - STATUS.busy[s] rises only while STATUS.pending[s] is 1
+   * - pending_falls_with_busy
+     - When STATUS.pending[s] falls at the acknowledge, STATUS.busy[s] is 1
+   * - mbist_busy_falls_with_event
+     - STATUS.mbist_busy falls only in the cycle in which EVENT.mbist_done or
+       EVENT.mbist_refused is set
+   * - mbist_done_clears_busy, mbist_refused_clears_busy
+     - Either event is set only while STATUS.mbist_busy is 1 and clears it
+       in the same cycle
+   * - mbist_done_or_refused
+     - The two MBIST events are never set in the same cycle
+   * - mbist_result_with_done
+     - MBIST_RESULT changes only in the cycle in which EVENT.mbist_done is
+       set, or when a taken MBIST_CTRL write clears it
+   * - core_reset_aborts
+     - In the cycle in which STATUS.core_reset rises, EVENT.aborted[s] is set
+       for every stream that was busy or pending
+   * - core_reset_refuses_mbist
+     - In that cycle EVENT.mbist_refused is set if STATUS.mbist_busy was 1
+   * - aborted_at_core_reset
+     - EVENT.aborted[s] is set only in that cycle
+   * - core_reset_clears_status
+     - While STATUS.core_reset is 1, busy, pending and mbist_busy are 0
+   * - no_done_from_core_reset
+     - EVENT.done and EVENT.mbist_done are never set while STATUS.core_reset
+       is 1, nor on an idle stream just before it rises
+
+After a fabric reset, busy may follow the core's levels up to E3 + 4, and
+one MBIST event of a run or request that the reset cut may arrive while
+STATUS.mbist_busy is 0. A fall of busy with no event is judged up to four
+cycles later, so that a done or a core reset that follows names the
+relation. make sim-status-faults breaks each relation in a copy of the RTL
+(the patches in tests/cases/status_faults) and requires its run to report
+that relation.
+
+Simulation takes every synchronizer's input at the first edge, so the
+crossings' own timing is not exercised by the runs above. The testbench's
+model tb/models/sre_sync.sv replaces sre_sync in the build of make
+sim-late-sync alone and acts as the RTL without +late_sync. With
++late_sync=SEED each bit whose input differs from its first stage is held
+back at that edge with a chance of 50% (+late_sync_percent), as a first
+stage that resolves to the old value, and is taken at the next edge. The
+MBIST run time may then be up to 3 core cycles longer (section 10 of the
+interface specification), and the reach of the fabric reset sweeps is
+printed instead of required.
+
 Beside the testbench, the Murphi models of section 4.1, a four-state reset
 simulation, a scan shift simulation through every chain and flat timing
 across both levels complete the checks.
