@@ -285,3 +285,11 @@ did not produce the figure.
      - 0
      - 0
      - 9,566.1
+   * - cdc_late_sync
+     - RTL simulation
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-

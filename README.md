@@ -111,7 +111,9 @@ and the sign-off command `signoff`. `make model` needs the Debian package
 
 | Command | Does |
 |---|---|
-| `make sim` | Builds the testbench with Verilator and runs its ten runs |
+| `make sim` | Builds the testbench with Verilator and runs its ten runs, with the status relation checks of tb/sre_status_checks.sv |
+| `make sim-late-sync` | The ten runs with seeds 1 to 8 in a build whose synchronizers may take a changed input one edge late (tb/models/sre_sync.sv, `+late_sync=SEED`); fails on the release 1.0 RTL (runs/cdc_late_sync.rst) |
+| `make sim-status-faults` | Each status relation check on a copy of the RTL that breaks it (tests/cases/status_faults), which must report that relation |
 | `make` | Partition through synthesis, scan swap, floorplan, power grid and placement |
 | `make BLOCK=sre_bucket layout` | Partition to GDS, abstract and timing views |
 | `make top` | Top through placement |
@@ -163,11 +165,24 @@ mutant runs, and are not answered by a test.
   with `bist_en` (partition 105).
 - The crossing assertions of tb/sre_cdc_checks.sv are bound into `sre_cdc`
   and act in `make sim` only. The sign-off's bench, gate-level and mutant
-  runs do not load them.
+  runs do not load them: listed among the bench files, the bind fails the
+  sign-off's design check (bench/inside). The same properties written
+  inside `sre_cdc` passed design and bench in a scratch copy and failed the
+  bench on a planted fault (runs/cdc_late_sync.rst).
 - Each stream's busy level and done toggle cross through separate
   synchronizers. In silicon, busy can fall one fabric cycle before the done
-  event is set, where the interface states the same cycle. RTL simulation
-  cannot show it.
+  event is set, where the interface states the same cycle. The RTL
+  synchronizer cannot show it. With the testbench's late synchronizer
+  model, 73 of 80 runs of `make sim-late-sync` fail on it, first at core
+  cycle 139 (drain), and a core reset whose own synchronizer is late lets
+  the cleared levels through as a busy fall without EVENT.aborted or as a
+  done event (runs/cdc_late_sync.rst).
+- The status relation checks and the late synchronizer model act in
+  `make sim`, `make sim-late-sync` and `make sim-status-faults` only. The
+  checks are bound into the design, which the sign-off's design check
+  rejects, and the sign-off's bench compiled rtl/sre_sync.sv in place of
+  the model both from `[sim] models` and from an `[[extra_bench]]`
+  (runs/cdc_late_sync.rst).
 - The exact MBIST time (2,585 or 2,586 cycles) that the testbench checks
   assumes that each synchronizer takes its input at the first edge. It
   also rests on the specified clock periods (0.909 and 1.25 ns), at which
@@ -175,6 +190,8 @@ mutant runs, and are not answered by a test.
   core it can take 3: make sim-one TEST=mbist read 2,584 cycles and failed
   the exact check on the unchanged RTL with TB_PERIOD at 1.1, 1.2 and
   1.3 ns, and passed at 1.0 and 1.15 ns, where the phase fell otherwise.
+  With the late synchronizer model the runs took 2,585 to 2,588 cycles,
+  and the testbench then allows up to 3 more.
 - The top's RTL comparison passes through the check's second reading of the
   RTL, which reshapes arrays as synthesis does (`u_drain.assembly`,
   `u_tracker.entry_line`, `u_tracker.entry_state`); a literal reading by
