@@ -134,13 +134,13 @@ ROUTE_THREADS ?= $(THREADS)
 export ROUTE_THREADS
 
 $(STAMPS)/route.sha: $(BUILD)/5_1_global_route.odb FORCE
-	$(call stamp,$< flow/$(BLOCK)/route.tcl $(COMMON))
+	$(call stamp,$< flow/$(BLOCK)/route.tcl flow/common/route_repair.tcl $(COMMON))
 
 $(BUILD)/5_route.odb: $(STAMPS)/route.sha
 	time $(OPENROAD) flow/$(BLOCK)/route.tcl > $(LOGS)/5_route.log
 
 $(STAMPS)/eco.sha: $(BUILD)/5_route.odb FORCE
-	$(call stamp,$< flow/$(BLOCK)/eco.tcl $(COMMON) $(SDC))
+	$(call stamp,$< flow/$(BLOCK)/eco.tcl flow/common/route_repair.tcl $(COMMON) $(SDC))
 
 $(BUILD)/5_2_eco.odb: $(STAMPS)/eco.sha
 	time $(OPENROAD) flow/$(BLOCK)/eco.tcl > $(LOGS)/5_2_eco.log

@@ -317,3 +317,24 @@ four-state-fault: $(FOUR_STATE)/cell_aliases.v
 	$(call four_state_run,sre_bucket,$(FOUR_STATE)/fault/netlist.v,$(FOUR_STATE)/fault)
 	@grep -q "^BENCH FAIL" $(FOUR_STATE)/fault/sim.log && \
 	  echo "four-state-fault: the cut reset leaves drn_result_valid unknown and the bench fails, as it must"
+
+# ----------------------------------------------------------------------
+# Route repair
+# ----------------------------------------------------------------------
+
+# The partition's global route, routed with the pass cap at five, leaves
+# markers that the repair must clear. The same with a VSS shape on a
+# register's output pin must make the repair fail.
+REPAIR_CASES    := $(CHECKS_BUILD)/route_repair
+REPAIR_ENV      := BLOCK=sre_bucket BUILD_DIR=build/sre_bucket ROUTE_THREADS=$(ROUTE_THREADS)
+REPAIR_OPENROAD := openroad -no_init -exit -threads $(ROUTE_THREADS)
+
+.PHONY: route-repair-case route-repair-fault
+
+route-repair-case: build/sre_bucket/5_1_global_route.odb
+	$(call show_verdict,$(REPAIR_ENV) CASE=capped CASE_DB=$< CASE_DIR=$(REPAIR_CASES)/capped CASE_PASSES=5 \
+	    $(REPAIR_OPENROAD) flow/checks/route_repair_case.tcl,$(CHECKS_LOGS)/route_repair_case.log,^(Case|Route repair:))
+
+route-repair-fault: build/sre_bucket/5_1_global_route.odb
+	$(call expect_failure,$(REPAIR_ENV) CASE=blocked CASE_DB=$< CASE_DIR=$(REPAIR_CASES)/blocked CASE_PASSES=5 \
+	    $(REPAIR_OPENROAD) flow/checks/route_repair_case.tcl,$(CHECKS_LOGS)/route_repair_fault.log,route repair: [0-9]+ markers left)

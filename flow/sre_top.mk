@@ -124,13 +124,13 @@ $(TOP_BUILD)/5_1_global_route.odb: $(TOP_STAMPS)/global_route.sha
 	time $(TOP_ENV) $(OPENROAD) flow/sre_top/global_route.tcl > $(TOP_LOGS)/5_1_global_route.log
 
 $(TOP_STAMPS)/route.sha: $(TOP_BUILD)/5_1_global_route.odb FORCE
-	$(call stamp,$< flow/sre_top/route.tcl $(TOP_COMMON))
+	$(call stamp,$< flow/sre_top/route.tcl flow/common/route_repair.tcl $(TOP_COMMON))
 
 $(TOP_BUILD)/5_route.odb: $(TOP_STAMPS)/route.sha
 	time $(TOP_ENV) $(OPENROAD) flow/sre_top/route.tcl > $(TOP_LOGS)/5_route.log
 
 $(TOP_STAMPS)/eco.sha: $(TOP_BUILD)/5_route.odb FORCE
-	$(call stamp,$< flow/sre_top/eco.tcl $(TOP_COMMON) $(TOP_SDC))
+	$(call stamp,$< flow/sre_top/eco.tcl flow/common/route_repair.tcl $(TOP_COMMON) $(TOP_SDC))
 
 $(TOP_BUILD)/5_2_eco.odb: $(TOP_STAMPS)/eco.sha
 	time $(TOP_ENV) $(OPENROAD) flow/sre_top/eco.tcl > $(TOP_LOGS)/5_2_eco.log

@@ -4,6 +4,7 @@
 
 source [file dirname [info script]]/../common/openroad.tcl
 source [file dirname [info script]]/setup.tcl
+source [file dirname [info script]]/../common/route_repair.tcl
 
 open_stage 5_route
 set block [ord::get_db_block]
@@ -40,32 +41,15 @@ set electrical  [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_v
 puts [format "ECO: setup %.1f ps at slow, hold %.1f ps at fast, %d electrical misses" \
           $setup_worst $hold_worst $electrical]
 
-# Signal nets of the markers that detailed routing left
-set marked {}
-set handle [open $report_dir/5_route_drc.rpt]
-while {[gets $handle line] >= 0} {
-    if {[regexp {^\s*srcs:(.*)$} $line -> sources]} {
-        foreach {match name} [regexp -all -inline {net:(\S+)} $sources] {
-            set net [$block findNet $name]
-            if {$net ne "NULL" && ![$net isSpecial]} {
-                lappend marked $net
-            }
-        }
-    }
+# The route stage leaves no marker, and a database with one is never kept
+set markers [read_route_markers $report_dir/5_route_drc.rpt]
+if {[llength $markers]} {
+    error "ECO: [llength $markers] routing markers in the routed database"
 }
-close $handle
-set marked [lsort -unique $marked]
-puts "ECO: [llength $marked] signal nets at routing markers"
 
 if {$setup_worst >= 0 && $hold_worst >= $hold_margin / 2.0 && $electrical == 0} {
-    # The router, run again on the routed database for the marked nets
-    # alone, reported over 300,000 markers half-way through its first pass,
-    # so the routing is kept and its markers stand in the sign-off's DRC.
     # Extraction drops the router's patches, so the routed database is
     # kept as it was written.
-    foreach net $marked {
-        puts "ECO: marker on [$net getName] kept"
-    }
     file copy -force $build_dir/5_route.odb $build_dir/5_2_eco.odb
     file mtime $build_dir/5_2_eco.odb [clock seconds]
     exit
@@ -130,5 +114,6 @@ foreach net [$block getNets] {
 
 set_thread_count $::env(ROUTE_THREADS)
 detailed_route -output_drc $report_dir/5_2_eco_drc.rpt -droute_end_iter 20 -verbose 1
+repair_route_markers $report_dir/5_2_eco_drc.rpt
 
 save_stage 5_2_eco

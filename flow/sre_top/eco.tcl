@@ -4,10 +4,17 @@
 
 source [file dirname [info script]]/../common/openroad.tcl
 source [file dirname [info script]]/setup.tcl
+source [file dirname [info script]]/../common/route_repair.tcl
 
 open_stage 5_route
 read_partition_views
 set block [ord::get_db_block]
+
+# The route stage leaves no marker, and a database with one is never kept
+set markers [read_route_markers $report_dir/5_route_drc.rpt]
+if {[llength $markers]} {
+    error "ECO: [llength $markers] routing markers in the routed database"
+}
 set ::scan_enable_free 1
 set ::clock_tree_built 1
 set_routing_layers -signal $signal_layers -clock $clock_layers
@@ -570,6 +577,7 @@ foreach inst [$block getInsts] {
         incr moved
     }
 }
+pad_port_buffers
 detailed_placement -max_displacement {1000 200}
 foreach inst $locked {
     $inst setPlacementStatus PLACED
@@ -592,5 +600,6 @@ foreach net [$block getNets] {
 
 set_thread_count $::env(ROUTE_THREADS)
 detailed_route -output_drc $report_dir/5_2_eco_drc.rpt -droute_end_iter 20 -verbose 1
+repair_route_markers $report_dir/5_2_eco_drc.rpt
 
 save_stage 5_2_eco
