@@ -197,6 +197,7 @@ foreach inst $partitions {
     set net [add_clock_buffer clock_partition_$name $x $pin_y $branch($side)]
     [$inst findITerm clk_core] connect $net
 }
+pad_port_buffers
 detailed_placement
 
 # ----------------------------------------------------------------------
@@ -400,6 +401,7 @@ foreach groups {{strip east west spine partitions} {fabric fabric_east}} {
     }
 }
 balance_group fabric_all [dict get [group_latencies $balance_corner] core]
+pad_port_buffers
 detailed_placement
 estimate_parasitics -placement
 
@@ -451,6 +453,7 @@ repair_design -slew_margin 15 -max_wire_length 100
 estimate_parasitics -placement
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100
 repair_timing -hold -hold_margin $hold_margin
+pad_port_buffers
 detailed_placement -max_displacement {1000 200}
 optimize_mirroring
 check_placement -verbose

@@ -82,6 +82,7 @@ repair_timing -hold -hold_margin $hold_margin
 # that repair puts on wires across a partition land on top of it, and can
 # be up to half its height from the nearest row.
 global_route -start_incremental
+pad_port_buffers
 detailed_placement -max_displacement {1000 200}
 global_route -end_incremental -congestion_report_file $report_dir/5_1_congestion_repair.rpt
 
@@ -106,6 +107,7 @@ repair_timing -setup -setup_margin 10 -repair_tns 100
 estimate_parasitics -global_routing
 repair_design -slew_margin 15
 global_route -start_incremental
+pad_port_buffers
 detailed_placement -max_displacement {1000 200}
 global_route -end_incremental -congestion_report_file $report_dir/5_1_congestion_setup.rpt
 check_placement -verbose

@@ -118,6 +118,7 @@ repair_timing -setup -setup_margin 10 -repair_tns 100
 # Detailed placement
 # Buffers that repair puts on wires across a partition land on top of it,
 # up to half its height (160 rows) from the nearest row.
+pad_port_buffers
 detailed_placement -max_displacement {1000 200}
 optimize_mirroring
 check_placement -verbose

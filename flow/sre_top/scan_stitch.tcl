@@ -377,6 +377,7 @@ puts [read_file $report_dir/4_stitch_chains.txt]
 # Legalisation and reports
 # ----------------------------------------------------------------------
 
+pad_port_buffers
 detailed_placement -max_displacement {1000 200}
 optimize_mirroring
 check_placement -verbose

@@ -173,6 +173,25 @@ set clock_layers  M4-M7
 set place_density 0.75
 set tap_distance  25
 
+# Port buffers keep one site free on either side in every legalisation.
+# Abutting under the south pins, an input and an output buffer left an M2
+# short between their nets that 20 router passes did not clear, in a
+# repeat build of release 1.0.
+proc pad_port_buffers {} {
+    set buffers {}
+    foreach bterm [[ord::get_db_block] getBTerms] {
+        set net [$bterm getNet]
+        if {$net ne "NULL" && [llength [$net getITerms]] == 1} {
+            lappend buffers [[lindex [$net getITerms] 0] getInst]
+        }
+    }
+    set buffers [lsort -unique $buffers]
+    foreach buffer $buffers {
+        dpl::set_padding_inst $buffer 1 1
+    }
+    puts "Port buffers padded: [llength $buffers]"
+}
+
 # ----------------------------------------------------------------------
 # Constraints
 # ----------------------------------------------------------------------
