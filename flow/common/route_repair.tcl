@@ -55,20 +55,37 @@ proc print_route_markers {markers} {
     }
 }
 
-# Signal nets to route again for a set of markers: the nets that the
-# markers name, and every signal net with a pin on a cell that reaches
-# into a marker's window. Clock nets join only when a marker names them,
-# so that the tree keeps its routes elsewhere.
-proc route_repair_nets {markers margin} {
-    set block [ord::get_db_block]
-    set unit  [$block getDbUnitsPerMicron]
+# Marker windows in database units
+proc route_repair_windows {markers margin} {
+    set unit [[ord::get_db_block] getDbUnitsPerMicron]
     set windows {}
-    set nets [dict create]
     foreach marker $markers {
         lassign $marker type layer x1 y1 x2 y2 sources
         lappend windows [list [expr {round(($x1 - $margin) * $unit)}] [expr {round(($y1 - $margin) * $unit)}] \
                               [expr {round(($x2 + $margin) * $unit)}] [expr {round(($y2 + $margin) * $unit)}]]
-        foreach source $sources {
+    }
+    return $windows
+}
+
+proc in_windows {box windows} {
+    foreach window $windows {
+        lassign $window x1 y1 x2 y2
+        if {[$box xMax] >= $x1 && [$box xMin] <= $x2 && [$box yMax] >= $y1 && [$box yMin] <= $y2} {
+            return 1
+        }
+    }
+    return 0
+}
+
+# Signal nets to route again for a set of markers: the nets that the
+# markers name, and every signal net with a pin on a cell that reaches
+# into a marker's window. Clock nets join only when a marker names them,
+# so that the tree keeps its routes elsewhere.
+proc route_repair_nets {markers windows} {
+    set block [ord::get_db_block]
+    set nets [dict create]
+    foreach marker $markers {
+        foreach source [lindex $marker 6] {
             if {[regexp {^net:(.+)$} $source -> name]} {
                 set net [$block findNet $name]
                 if {$net ne "NULL" && ![$net isSpecial]} {
@@ -78,16 +95,7 @@ proc route_repair_nets {markers margin} {
         }
     }
     foreach inst [$block getInsts] {
-        set box [$inst getBBox]
-        set inside 0
-        foreach window $windows {
-            lassign $window x1 y1 x2 y2
-            if {[$box xMax] >= $x1 && [$box xMin] <= $x2 && [$box yMax] >= $y1 && [$box yMin] <= $y2} {
-                set inside 1
-                break
-            }
-        }
-        if {!$inside} {
+        if {![in_windows [$inst getBBox] $windows]} {
             continue
         }
         foreach iterm [$inst getITerms] {
@@ -101,11 +109,54 @@ proc route_repair_nets {markers margin} {
     return [dict values $nets]
 }
 
-# Markers that stand after detailed routing are cleared by routing the
-# nets in and around them again, in a window that grows each round. The
-# stage stops with an error when any marker is left, so that no later
-# stage keeps a database with markers. The report at the given path is
-# left holding the last round's markers.
+# Local legalisation
+# The logic cells in the windows get one free site on either side and are
+# legalised again with every other cell locked, so that abutting pins that
+# the router could not reach apart get room. Fill is taken out first and
+# put back after.
+proc spread_window_cells {windows} {
+    global fill_masters
+    set block [ord::get_db_block]
+    remove_fillers
+    set spread {}
+    set locked {}
+    foreach inst [$block getInsts] {
+        if {[$inst getPlacementStatus] ne "PLACED"} {
+            continue
+        }
+        set master [$inst getMaster]
+        if {[$master getType] eq "CORE" && ![$master isBlock] && [in_windows [$inst getBBox] $windows]} {
+            dpl::set_padding_inst $inst 1 1
+            lappend spread [list $inst [$inst getLocation]]
+        } else {
+            $inst setPlacementStatus LOCKED
+            lappend locked $inst
+        }
+    }
+    detailed_placement -max_displacement {40 4}
+    foreach inst $locked {
+        $inst setPlacementStatus PLACED
+    }
+    filler_placement $fill_masters
+    global_connect
+    set moved 0
+    foreach entry $spread {
+        lassign $entry inst location
+        if {[$inst getLocation] ne $location} {
+            incr moved
+        }
+    }
+    puts "Route repair: $moved of [llength $spread] cells in the windows moved"
+}
+
+# Markers that stand after detailed routing are cleared in rounds. The
+# first routes the nets in and around each marker again. Routed again with
+# the same cells, a marker between abutting pins comes back where it was,
+# so the later rounds also legalise the windows' cells with room on either
+# side, in a window that grows each round. The stage stops with an error
+# when any marker is left, so that no later stage keeps a database with
+# markers. The report at the given path is left holding the last round's
+# markers.
 proc repair_route_markers {report {rounds 3} {margin 1.0}} {
     set markers [read_route_markers $report]
     puts "Route repair: [llength $markers] markers after detailed routing"
@@ -115,11 +166,14 @@ proc repair_route_markers {report {rounds 3} {margin 1.0}} {
     print_route_markers $markers
     set stem [file rootname $report]
     file copy -force $report ${stem}_before_repair.rpt
-    set block [ord::get_db_block]
 
     for {set round 1} {$round <= $rounds} {incr round} {
-        set window [expr {$margin * $round}]
-        set nets [route_repair_nets $markers $window]
+        set window  [expr {$margin * max(1, $round - 1)}]
+        set windows [route_repair_windows $markers $window]
+        set nets    [route_repair_nets $markers $windows]
+        if {$round > 1} {
+            spread_window_cells $windows
+        }
         foreach net $nets {
             if {[$net getWire] ne "NULL"} {
                 odb::dbWire_destroy [$net getWire]
