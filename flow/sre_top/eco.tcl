@@ -552,12 +552,18 @@ foreach inst [$block getInsts] {
 # Repair
 # ----------------------------------------------------------------------
 
+# The repair works on global-route parasitics. Without the estimate it
+# fell back to wire load models, with no wire at all in this kit, found
+# no setup miss, and left scan_out[1] at -69.5 ps once routed (run
+# release_1_0_1).
 remove_fillers
 global_route -start_incremental
+estimate_parasitics -global_routing
 
 set setup_margin 5
 set hold_margin  10
 repair_design -slew_margin 10 -max_wire_length 100
+estimate_parasitics -global_routing
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 
@@ -601,5 +607,22 @@ foreach net [$block getNets] {
 set_thread_count $::env(ROUTE_THREADS)
 detailed_route -output_drc $report_dir/5_2_eco_drc.rpt -droute_end_iter 20 -verbose 1
 repair_route_markers $report_dir/5_2_eco_drc.rpt
+
+# The new routes are extracted and timed, and a database with a miss left
+# stops the build here rather than at sign-off.
+extract_parasitics -ext_model_file $rcx_rules
+write_spef $build_dir/5_2_eco.spef
+foreach corner $corners {
+    read_spef -corner $corner $build_dir/5_2_eco.spef
+}
+report_timing_stage 5_2_eco_rerouted_slow slow
+report_timing_stage 5_2_eco_rerouted_fast fast
+lassign [eco_slacks] routed_setup routed_hold
+set routed_electrical [electrical_count]
+puts [format "ECO: rerouted, setup %.1f ps at slow, hold %.1f ps at slow and fast, %d electrical misses" \
+          $routed_setup $routed_hold $routed_electrical]
+if {$routed_setup < 0 || $routed_hold < 0 || $routed_electrical > 0} {
+    error "ECO: misses left after the repair and reroute"
+}
 
 save_stage 5_2_eco
