@@ -293,3 +293,35 @@ did not produce the figure.
      - \-
      - \-
      - \-
+   * - top_08_padded_rebuild
+     - global route
+     - +16.9
+     - 0
+     - +13.5 (FF)
+     - 0
+     - \-
+     - \-
+   * - top_08_padded_rebuild
+     - detailed route
+     - \-
+     - \-
+     - \-
+     - \-
+     - 0
+     - \-
+   * - top_08_padded_rebuild
+     - ECO swaps, routed
+     - +13.4
+     - \-
+     - +14.0 (FF)
+     - \-
+     - 0
+     - \-
+   * - top_08_padded_rebuild
+     - final, after repair and reroute
+     - -69.5
+     - -79.7
+     - +14.3 (FF)
+     - \-
+     - 0
+     - \-

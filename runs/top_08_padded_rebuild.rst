@@ -1,0 +1,146 @@
+==============================================
+Clean rebuild with padded port buffers
+==============================================
+
+A make signoff of release 1.0's sources in a clean checkout reproduced
+the partition, but the top's detailed route left two markers after its
+20 passes, in the first rows of the south strip just east of the spine:
+an M2 short between net255 and net908 at (176.43, 1.49) um and an M3
+spacing between _006264_ and VDD at (176.49, 4.57) um. The port buffers
+input255 and output908 stood side by side there under the south pins.
+The ECO stage then kept that routed database, so the markers reached the
+GDS, and the top's sign-off failed on routing and lvs.
+
+This run rebuilt both levels from an empty build tree on a new machine,
+with these flow changes (commits 4233c3e, ca8d27f and 9fe6560):
+
+- The top's port buffers keep one free site on either side in every
+  legalisation, as the partition's port cells already did (1,279 buffers
+  at placement).
+- Markers that stand after detailed routing are routed again in windows
+  around them, and the route stage fails when any stay. Rounds after the
+  first also legalise the windows' cells with a free site on either side.
+- Both ECO stages refuse a routed database with markers and repair their
+  own reroutes the same way.
+
+Thread counts were those that make signoff pins (partition 4, detailed
+route 10; top 6, detailed route 14). Every OpenROAD stage sets four
+threads when it starts (flow/common/openroad.tcl), so the count that
+takes effect outside detailed routing is 4.
+
+Where builds part
+-----------------
+
+The partition was built once from an empty tree (23:51 to 00:27 UTC, to
+views and scan check). Its final netlist, abstract and three Liberty
+views are byte for byte those of the release 1.0 manifest
+(runs/release_1_0_manifest.txt). The GDS and SPEF hashes differ from the
+manifest's, and both files carry their write time, which was not
+separated from their content. The route stage ran a second time, when the
+repair script had changed, at 10 threads and under a different machine
+load, and wrote the same routed database byte for byte (98f8c83bfb1df8ea).
+
+Each of the top's stages up to global route was run a second time from
+the first build's own input database, in a folder of its own, at the
+same thread count, beside the first build:
+
+===============  =========  ==================  ===========
+Stage            Time       Database sha256     Repeat
+===============  =========  ==================  ===========
+placement        22 min     13c36785b61fcb5b    same
+scan stitch      1 min      112c008541653a6b    same
+clock tree       52 min     1e52040756ee84a2    same
+global route     15 min     a02fe5f925db6daa    same
+===============  =========  ==================  ===========
+
+The second detailed route from the same global route database was
+started and stopped within minutes, when the ECO stage's full reroute
+needed the cores and memory (27 to 31 GB a route), so this run does not show
+whether the top's detailed route repeats exactly. Release 1.0 and the
+clean-checkout repeat that left the two markers were built on another
+machine, whose databases were not available here. Their layouts could
+therefore not be compared stage by stage with this run's.
+
+The markers' cause
+------------------
+
+The layout at the two markers was not read: the repeat's databases were
+not on this machine. The cause taken is the one that the repeat's report
+names, two port buffers abutting under the south edge, whose 1,163 pins
+take 82% of the core's width (doc/pin_order.rst). The partition had met
+the same problem at its port band and pads every port cell by one site.
+The top now does the same.
+
+In this run's routed database input255 stands at (174.47, 1.08) um in R0
+and output908 at (176.69, 1.35) um in MX, in different rows, and no two
+of the 1,281 port buffers in one row are closer than one site.
+
+Detailed routing reached 0 markers after 9 passes (26,784 after the
+first, against 27,016 in release 1.0 and 26,774 in the repeat) in 53
+minutes, with 502,796 um of wire and 749,067 vias. The route repair read
+0 markers and had nothing to do.
+
+Route repair cases
+------------------
+
+make route-repair-case routes the partition's global route database with
+the pass cap at 5 and hands what stands to the repair. That database
+lacks the supply via stacks that the partition's route stage adds under
+its edge strap, and every marker that stood lay beside that strap:
+
+=====  ==========================================  =======
+Round  Action                                      Markers
+=====  ==========================================  =======
+\-     detailed route, 6 passes                    10
+1      142 nets routed again, 1 um windows         10
+2      53 of 69 window cells moved, 142 nets       10
+3      135 of 190 cells moved, 327 nets, 2 um      not finished
+=====  ==========================================  =======
+
+Round 3 was stopped for memory when the top's ECO reroute began. The case
+shows the step acting on a database with markers, and shows that neither
+a reroute nor the local legalisation clears a marker whose cause is a
+missing supply via. It does not show a clearing, which is listed as open.
+make route-repair-fault adds a VSS shape on M1 over a register's output
+pin before the same capped route. It stood at 95 markers after the
+route, and was stopped in round 1 (382 nets) to free the cores for the
+top's detailed route, so its expected failure after round 3 was not seen
+in this run. An earlier run of the case, with reroute-only rounds, left
+the same 95 markers after round 1.
+
+ECO and final
+-------------
+
+The ECO stage read setup -48.4 ps at SS, hold +14.0 ps and 34 slew misses
+on the extracted routes, up to 386.8 ps against 320 ps on the output of
+_066746_, which drives about 30 gates::
+
+    ECO: 50 threshold swaps, setup 13.4 ps at slow, hold 14.0 ps at slow and fast, 28 electrical misses
+    ECO: threshold swaps leave misses, so the design is repaired and routed again
+
+Its repair then inserted 66 buffers on 71 nets and resized 2 cells, and
+the reroute of every wire reached 0 markers after 8 passes in 37 minutes
+(503,010 um). The final stage read setup -69.5 ps at SS on scan_out[1]
+(func mode), -10.3 ps on scan_out[0], hold +14.3 ps at FF, and 29 slew
+misses up to 335.6 ps. On scan_out[1] the repair's wire15833, a BUFx2 on
+31.1 fF, took 80.8 ps at a slew of 207.7 ps, and the next buffer 128.5 ps.
+
+The repair had run without parasitics. After global_route
+-start_incremental nothing was estimated, so repair_design and
+repair_timing fell back to wire load models (EST-0027), which in this kit
+carry no wire, and the setup repair found no miss. The ECO stage now
+estimates global-route parasitics before each repair, and extracts and
+times the rerouted database, stopping with an error if any miss is left
+(commit 2c16b0b). Nothing after the ECO's reroute had timed the new routes
+before. The routed picture of this final database, written by the flow's
+GDS image step, is runs/top_08_padded_rebuild_route.png.
+
+Not run
+-------
+
+The top's sign-off with --record, the top's own checks (scan, shift
+simulation, clock check, targets, flat timing, partition budgets,
+four-state) and signoff run --release were not run on this build, since
+its final database misses setup. A sign-off of the first final database
+was started and stopped after its first checks to give the cores to the
+ECO's second run.

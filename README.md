@@ -53,9 +53,38 @@ figures differ from that run's by a few picoseconds. make handoff-views
 packed the hand-off views of both levels from the release build into
 build/handoff; its manifest, with each file's size, stage and commit, is
 kept as runs/release_1_0_manifest.txt. The integration notes
-(doc/integration.rst) give the release build's figures. Commits after
-df09cf1 change tests and documents only, and the continuous-integration
-run checks each of them at both levels.
+(doc/integration.rst) give the release build's figures.
+
+## Rebuilds after release 1.0
+
+make signoff no longer rebuilds release 1.0's top. A clean-checkout
+make signoff of the release's sources on another machine reproduced the
+partition, but the top's detailed route left two markers after its 20
+passes, beside two abutting port buffers under the south pins, and the
+ECO stage passed them on to the GDS. Since commit ca8d27f the top pads
+its port buffers by one site in every legalisation, so a rebuild gives a
+new top layout. The route stage routes any marker left after detailed
+routing again in its window, and fails when one stays, and neither ECO
+stage keeps a database with markers. Release 1.0 itself is rebuilt from
+commit df09cf1 (`git checkout df09cf1 && make signoff`), with the
+two-marker hazard that its flow carries.
+
+Run top_08_padded_rebuild (runs/top_08_padded_rebuild.rst) built both
+levels from an empty tree with the new flow:
+
+| Step | Result |
+|---|---|
+| Partition | netlist, abstract and Liberty views byte for byte release 1.0's |
+| Top placement, stitch, clock tree, global route | each stage repeated byte for byte from the same input |
+| Top detailed route | 0 markers after 9 passes, route repair idle |
+| Top ECO | 28 slew misses after threshold swaps, so repair and reroute |
+| Top final | setup -69.5 ps at SS on scan_out[1], 29 slew misses; not signed off |
+
+The ECO's repair had run on wire load models, which carry no wire in
+this kit. It now estimates global-route parasitics and times its rerouted
+database, stopping on any miss (commit 2c16b0b). The top is therefore
+not yet rebuilt to sign-off on the current flow, and release 1.0 remains
+the signed-off build.
 
 ## Targets and results
 
@@ -125,12 +154,13 @@ and the sign-off command `signoff`. `make model` needs the Debian package
 | `make targets-check flat-timing four-state` | Own checks of the targets that `signoff` does not measure; flat timing first writes the top's standalone SDC of each mode and corner, whose port reference it reads |
 | `make flat-timing-fault` | Flat timing on bad inputs, each of which must fail (after `make flat-timing`) |
 | `make partition-budgets` | What the top gives each partition pin in flat timing against the partition's own port budgets, setup at SS and hold at FF (after `make flat-timing`); `make partition-budgets-fault` runs it on bad inputs |
+| `make route-repair-case route-repair-fault` | The route stage's marker repair on the partition's global route cut short at five router passes, which it must clear, and on the same with a VSS shape on a register pin, which must make it fail |
 | `make handoff` | Both levels signed off, then `make handoff-views` |
 | `make handoff-views` | GDS, LEF, Liberty by corner, netlists, SPEF, standalone SDC and a manifest of both levels in build/handoff, from the builds as they are |
 | `make handoff-sdc-fault` | The standalone SDC check on a copy of one packed SDC with one exception removed, which must fail (after `make handoff-views`) |
 | `make model` | Runs the Murphi models (outside CI) |
 | `make ci` | The continuous-integration checks (the test command) |
-| `make signoff` | Both levels to GDS, the sign-off with `--record` at each, and every own check: scan checks and shift simulations, clock checks, target checks, flat timing, partition port budgets and four-state simulation (about eight hours, outside CI). Each level's layout runs at the thread counts of its recorded run (partition 4, detailed route 10; top 6, detailed route 14), since the results repeat exactly only at a fixed count |
+| `make signoff` | Both levels to GDS, the sign-off with `--record` at each, and every own check: scan checks and shift simulations, clock checks, target checks, flat timing, partition port budgets and four-state simulation (about eight hours, outside CI). Each level's layout runs at the thread counts of its recorded run (partition 4, detailed route 10; top 6, detailed route 14). At those counts, on one machine, the partition's route and the top's stages up to global route repeated byte for byte from the same inputs (run top_08_padded_rebuild); whether the top's detailed route repeats was not measured |
 
 The test command is `make ci`, which `.ci/run` calls. It runs `signoff` with
 the checks lock, design, bench, coverage and mutants at both levels, takes the
@@ -229,7 +259,23 @@ mutant runs, and are not answered by a test.
   top_07_west_channel the routed database still had three slew misses (up
   to 354 ps), which the ECO's driver swaps cleared. A miss whose driver is
   already the fastest flavour still needs the ECO's repair and full
-  reroute (over an hour).
+  reroute (over an hour). In run top_08_padded_rebuild the routed top had
+  34 slew misses, up to 386.8 ps on the output of _066746_ and its 30 or so
+  gates, of which the driver swaps cleared 6, and the repair and reroute
+  that followed left 29 (up to 335.6 ps) and a setup miss, having run on
+  wire load models. That repair now runs on global-route parasitics, which
+  no run has tried yet.
+- The route stage's marker repair has not been seen to clear a marker. On
+  the partition's global route cut short at the pass cap of 5, 10 markers
+  beside the edge strap, whose supply via stacks that case leaves out,
+  stood through a reroute of their windows and a local legalisation that
+  moved 53 cells (runs/top_08_padded_rebuild.rst). A marker that stands
+  stops the build, so none reaches an ECO stage or the GDS.
+- Whether the top's detailed route repeats exactly at its pinned thread
+  count has not been measured. The release 1.0 build and a repeat of its
+  sources on another machine read 27,016 and 26,774 markers after the
+  first pass, and the repeat left two markers at the end where the
+  release had none; their earlier stages were not compared.
 - The ECO's clock trims can only make a routed branch earlier, by
   threshold swaps of its delay buffers, tap and first tree buffer, and they
   stop within 5 ps of the clk_core mean. A branch that routes early cannot
