@@ -552,18 +552,20 @@ foreach inst [$block getInsts] {
 # Repair
 # ----------------------------------------------------------------------
 
-# The repair works on global-route parasitics. Without the estimate it
-# fell back to wire load models, with no wire at all in this kit, found
-# no setup miss, and left scan_out[1] at -69.5 ps once routed (run
-# release_1_0_1).
+# The repair works on placement parasitics. Without an estimate it fell
+# back to wire load models, with no wire at all in this kit, found no
+# setup miss, and left scan_out[1] at -69.5 ps once routed (run
+# top_08_padded_rebuild). Global-route parasitics cannot serve here: on
+# the reloaded routed database the incremental global route holds no
+# route for most nets, and the resizer stopped with RSZ-0074.
 remove_fillers
 global_route -start_incremental
-estimate_parasitics -global_routing
+estimate_parasitics -placement
 
 set setup_margin 5
 set hold_margin  10
 repair_design -slew_margin 10 -max_wire_length 100
-estimate_parasitics -global_routing
+estimate_parasitics -placement
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 
