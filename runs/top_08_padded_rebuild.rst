@@ -128,12 +128,43 @@ misses up to 335.6 ps. On scan_out[1] the repair's wire15833, a BUFx2 on
 The repair had run without parasitics. After global_route
 -start_incremental nothing was estimated, so repair_design and
 repair_timing fell back to wire load models (EST-0027), which in this kit
-carry no wire, and the setup repair found no miss. The ECO stage now
-estimates global-route parasitics before each repair, and extracts and
-times the rerouted database, stopping with an error if any miss is left
-(commit 2c16b0b). Nothing after the ECO's reroute had timed the new routes
-before. The routed picture of this final database, written by the flow's
+carry no wire, and the setup repair found no miss. Nothing after the
+ECO's reroute had timed the new routes either. The ECO stage now extracts
+and times the rerouted database and stops with an error if any miss is
+left (commit 2c16b0b).
+
+The first fix estimated global-route parasitics before each repair. Run
+again, the stage repeated its trims and swaps exactly (50 swaps, setup
++13.4 ps, 28 misses) and then stopped in repair_design::
+
+    [WARNING EST-0026] Missing route to pin u_dispatch.elem_data\[411\]$_DFF_P_/SE in net ...
+    [ERROR RSZ-0074] Failed to build tree from global routes for pin
+    'u_regs.descriptor\[343\]$_SDFFE_PN0P_/QN' and net '_008823_'
+
+On the routed database read back, global_route -start_incremental held
+no route for many nets (the warning stopped printing at 1,000). The repair now estimates placement parasitics
+instead (commit f79fe05). RESULT_OF_THIRD_ECO
+
+The routed picture of the first final database, written by the flow's
 GDS image step, is runs/top_08_padded_rebuild_route.png.
+
+Partition sign-off
+------------------
+
+make signoff-bucket ran on the rebuilt partition, after its route stage
+had run the second time. The scan check passed (chains of 782, 782, 781
+and 781 flops), the clock check passed at SS, TT and FF, the shift
+simulation passed and its broken-chain case failed, as it must. The
+sign-off with --record read::
+
+    SIGNOFF PASS sre_bucket: 28 passed; not applicable: frozen, antenna,
+    rebuilt, levels, faults, record
+
+with the same 17 figures as release 1.0 in runs/signoff.csv (setup
++41.2 ps at SS, hold +9.6 ps at FF). Its mutant check caught 28 of 30
+and 17 of 20, with the survivors that the README lists. The top's bench,
+coverage and mutant checks on the same commit caught 30 of 30 and 19 of
+20 (survivor 105).
 
 Not run
 -------

@@ -81,8 +81,10 @@ levels from an empty tree with the new flow:
 | Top final | setup -69.5 ps at SS on scan_out[1], 29 slew misses; not signed off |
 
 The ECO's repair had run on wire load models, which carry no wire in
-this kit. It now estimates global-route parasitics and times its rerouted
-database, stopping on any miss (commit 2c16b0b). The top is therefore
+this kit. It now estimates placement parasitics (global-route parasitics
+stopped it with RSZ-0074 on the reloaded routed database), and the stage
+times its rerouted database, stopping on any miss (commits 2c16b0b and
+f79fe05). The top is therefore
 not yet rebuilt to sign-off on the current flow, and release 1.0 remains
 the signed-off build.
 
@@ -263,8 +265,7 @@ mutant runs, and are not answered by a test.
   34 slew misses, up to 386.8 ps on the output of _066746_ and its 30 or so
   gates, of which the driver swaps cleared 6, and the repair and reroute
   that followed left 29 (up to 335.6 ps) and a setup miss, having run on
-  wire load models. That repair now runs on global-route parasitics, which
-  no run has tried yet.
+  wire load models. That repair now runs on placement parasitics.
 - The route stage's marker repair has not been seen to clear a marker. On
   the partition's global route cut short at the pass cap of 5, 10 markers
   beside the edge strap, whose supply via stacks that case leaves out,
