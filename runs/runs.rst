@@ -325,3 +325,11 @@ did not produce the figure.
      - \-
      - 0
      - \-
+   * - top_08_padded_rebuild
+     - ECO repair on placement parasitics, rerouted
+     - +7.7
+     - 0
+     - +13.0 (FF)
+     - \-
+     - 0
+     - \-

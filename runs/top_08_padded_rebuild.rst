@@ -143,7 +143,22 @@ again, the stage repeated its trims and swaps exactly (50 swaps, setup
 
 On the routed database read back, global_route -start_incremental held
 no route for many nets (the warning stopped printing at 1,000). The repair now estimates placement parasitics
-instead (commit f79fe05). RESULT_OF_THIRD_ECO
+instead (commit f79fe05). Run a third time, the stage repeated its trims
+and swaps, and its repair found 1 slew miss and inserted 62 buffers on 63
+nets and 1 hold buffer. The reroute of every wire reached 0 markers after
+its passes, and the new check read the extracted routes::
+
+    ECO: rerouted, setup 7.7 ps at slow, hold 13.0 ps at slow and fast, 21 electrical misses
+    Error: eco.tcl, 628 ECO: misses left after the repair and reroute
+
+The setup miss on scan_out[1] is gone. The 21 slew misses, up to 327.2 ps
+against 320 ps, are on the loads of one net (_074247_/A2, _074246_/B and
+their neighbours), which read up to 340.9 ps before the repair. The
+placement estimate saw 1 of them, so the repair left the rest. The stage
+stopped, as it now must, and kept no database. Repairing them needs the
+routed slews in the repair, a sizing of that net's driver on the routed
+database, or a tighter slew margin for such nets at the global route
+stage; none was tried in this session.
 
 The routed picture of the first final database, written by the flow's
 GDS image step, is runs/top_08_padded_rebuild_route.png.
@@ -171,7 +186,8 @@ Not run
 
 The top's sign-off with --record, the top's own checks (scan, shift
 simulation, clock check, targets, flat timing, partition budgets,
-four-state) and signoff run --release were not run on this build, since
-its final database misses setup. A sign-off of the first final database
+four-state) and signoff run --release were not run on this build: its
+first final database missed setup, and its last ECO stopped on the 21
+slew misses. A sign-off of the first final database
 was started and stopped after its first checks to give the cores to the
 ECO's second run.

@@ -79,6 +79,7 @@ levels from an empty tree with the new flow:
 | Top detailed route | 0 markers after 9 passes, route repair idle |
 | Top ECO | 28 slew misses after threshold swaps, so repair and reroute |
 | Top final | setup -69.5 ps at SS on scan_out[1], 29 slew misses; not signed off |
+| Top ECO with the repair on placement parasitics | rerouted: setup +7.7 ps at SS, hold +13.0 ps, 21 slew misses up to 327.2 ps; stage stopped |
 
 The ECO's repair had run on wire load models, which carry no wire in
 this kit. It now estimates placement parasitics (global-route parasitics
@@ -265,7 +266,9 @@ mutant runs, and are not answered by a test.
   34 slew misses, up to 386.8 ps on the output of _066746_ and its 30 or so
   gates, of which the driver swaps cleared 6, and the repair and reroute
   that followed left 29 (up to 335.6 ps) and a setup miss, having run on
-  wire load models. That repair now runs on placement parasitics.
+  wire load models. That repair now runs on placement parasitics, which
+  saw 1 of the misses; after its reroute 21 stood (up to 327.2 ps), and
+  the stage now stops on them.
 - The route stage's marker repair has not been seen to clear a marker. On
   the partition's global route cut short at the pass cap of 5, 10 markers
   beside the edge strap, whose supply via stacks that case leaves out,
