@@ -85,9 +85,8 @@ The ECO's repair had run on wire load models, which carry no wire in
 this kit. It now estimates placement parasitics (global-route parasitics
 stopped it with RSZ-0074 on the reloaded routed database), and the stage
 times its rerouted database, stopping on any miss (commits 2c16b0b and
-f79fe05). The top is therefore
-not yet rebuilt to sign-off on the current flow, and release 1.0 remains
-the signed-off build.
+f79fe05). The top is therefore not yet rebuilt to sign-off on the current
+flow, and release 1.0 remains the signed-off build.
 
 ## Targets and results
 
@@ -157,7 +156,7 @@ and the sign-off command `signoff`. `make model` needs the Debian package
 | `make targets-check flat-timing four-state` | Own checks of the targets that `signoff` does not measure; flat timing first writes the top's standalone SDC of each mode and corner, whose port reference it reads |
 | `make flat-timing-fault` | Flat timing on bad inputs, each of which must fail (after `make flat-timing`) |
 | `make partition-budgets` | What the top gives each partition pin in flat timing against the partition's own port budgets, setup at SS and hold at FF (after `make flat-timing`); `make partition-budgets-fault` runs it on bad inputs |
-| `make route-repair-case route-repair-fault` | The route stage's marker repair on the partition's global route cut short at five router passes, which it must clear, and on the same with a VSS shape on a register pin, which must make it fail |
+| `make route-repair-case route-repair-fault` | The route stage's marker repair on the partition's global route cut short at the pass cap of 5, which it is meant to clear (in run top_08_padded_rebuild it did not, a listed miss), and on the same with a VSS shape on a register pin, which must make it fail |
 | `make handoff` | Both levels signed off, then `make handoff-views` |
 | `make handoff-views` | GDS, LEF, Liberty by corner, netlists, SPEF, standalone SDC and a manifest of both levels in build/handoff, from the builds as they are |
 | `make handoff-sdc-fault` | The standalone SDC check on a copy of one packed SDC with one exception removed, which must fail (after `make handoff-views`) |
