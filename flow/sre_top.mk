@@ -130,10 +130,16 @@ $(TOP_BUILD)/5_route.odb: $(TOP_STAMPS)/route.sha
 	time $(TOP_ENV) $(OPENROAD) flow/sre_top/route.tcl > $(TOP_LOGS)/5_route.log
 
 $(TOP_STAMPS)/eco.sha: $(TOP_BUILD)/5_route.odb FORCE
-	$(call stamp,$< flow/sre_top/eco.tcl flow/common/route_repair.tcl $(TOP_COMMON) $(TOP_SDC))
+	$(call stamp,$< flow/sre_top/eco.tcl flow/sre_top/eco_route.tcl flow/common/route_repair.tcl $(TOP_COMMON) $(TOP_SDC))
 
+# Misses that the swaps leave go on to the load splits, in a session of
+# their own that reads the swapped database from its file.
 $(TOP_BUILD)/5_2_eco.odb: $(TOP_STAMPS)/eco.sha
+	rm -f $@ $(TOP_BUILD)/5_2_eco_swapped.odb
 	time $(TOP_ENV) $(OPENROAD) flow/sre_top/eco.tcl > $(TOP_LOGS)/5_2_eco.log
+	if [ -f $(TOP_BUILD)/5_2_eco_swapped.odb ]; then \
+	  time $(TOP_ENV) $(OPENROAD) flow/sre_top/eco_route.tcl > $(TOP_LOGS)/5_2_eco_route.log; fi
+	test -f $@
 
 $(TOP_STAMPS)/final.sha: $(TOP_BUILD)/5_2_eco.odb FORCE
 	$(call stamp,$< flow/sre_top/finish.tcl $(TOP_COMMON) $(TOP_SDC))

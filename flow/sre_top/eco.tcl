@@ -516,115 +516,35 @@ lassign [eco_slacks] swap_setup swap_hold
 set swap_electrical [electrical_count]
 puts [format "ECO: %d threshold swaps, setup %.1f ps at slow, hold %.1f ps at slow and fast, %d electrical misses" \
           [llength $swaps] $swap_setup $swap_hold $swap_electrical]
-# ECO_REROUTE=0 keeps the swapped routed database even with misses left,
-# which then stand in the reports and in sign-off; the default repairs and
-# routes every wire again.
+# The swaps are made again on a copy of the routed database read from its
+# file. A clean copy is the ECO's database. With misses left it goes to
+# eco_route.tcl, which splits the loads of the nets that still miss and
+# routes only those nets again. Routing every wire again after a repair on
+# placement parasitics was tried three times in run top_08_padded_rebuild
+# and missed each time (setup -69.5 ps; 21 slew misses; setup -56.9 ps and
+# 39 slew misses), since the estimate and the new routes part by up to
+# twice the routed slew. ECO_REROUTE=0 keeps the swapped database even
+# with misses left, which then stand in the reports and in sign-off.
 set reroute [expr {[info exists ::env(ECO_REROUTE)] ? $::env(ECO_REROUTE) : 1}]
 set clean [expr {$swap_setup >= 0 && $swap_hold >= 0 && $swap_electrical == 0}]
+set handle [open $report_dir/5_2_eco_swaps.txt w]
+set copy [odb::dbDatabase_create]
+odb::read_db $copy $build_dir/5_route.odb
+set copy_block [[$copy getChip] getBlock]
+foreach swap $swaps {
+    lassign $swap name master
+    [$copy_block findInst $name] swapMaster [$copy findMaster $master]
+    puts $handle "$name $master"
+}
+close $handle
+report_timing_stage 5_2_eco_swaps_slow slow
+report_timing_stage 5_2_eco_swaps_fast fast
 if {$clean || !$reroute} {
     if {!$clean} {
         puts "ECO: misses left after the swaps are kept, since ECO_REROUTE=0"
     }
-    set handle [open $report_dir/5_2_eco_swaps.txt w]
-    set copy [odb::dbDatabase_create]
-    odb::read_db $copy $build_dir/5_route.odb
-    set copy_block [[$copy getChip] getBlock]
-    foreach swap $swaps {
-        lassign $swap name master
-        [$copy_block findInst $name] swapMaster [$copy findMaster $master]
-        puts $handle "$name $master"
-    }
-    close $handle
-    report_timing_stage 5_2_eco_swaps_slow slow
-    report_timing_stage 5_2_eco_swaps_fast fast
     odb::write_db $copy $build_dir/5_2_eco.odb
-    exit
+} else {
+    puts "ECO: threshold swaps leave misses, which the load splits take on"
+    odb::write_db $copy $build_dir/5_2_eco_swapped.odb
 }
-puts "ECO: threshold swaps leave misses, so the design is repaired and routed again"
-
-# Cells as routed, to find what the repair changes
-set before {}
-foreach inst [$block getInsts] {
-    dict set before [$inst getName] [[$inst getMaster] getName]
-}
-
-# ----------------------------------------------------------------------
-# Repair
-# ----------------------------------------------------------------------
-
-# The repair works on placement parasitics. Without an estimate it fell
-# back to wire load models, with no wire at all in this kit, found no
-# setup miss, and left scan_out[1] at -69.5 ps once routed (run
-# top_08_padded_rebuild). Global-route parasitics cannot serve here: on
-# the reloaded routed database the incremental global route holds no
-# route for most nets, and the resizer stopped with RSZ-0074.
-remove_fillers
-global_route -start_incremental
-estimate_parasitics -placement
-
-set setup_margin 5
-set hold_margin  10
-repair_design -slew_margin 10 -max_wire_length 100
-estimate_parasitics -placement
-repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
-
-# Only new and resized cells move: the rest stay locked where they were
-# routed while the new ones are legalised.
-set locked {}
-set moved 0
-foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] ne "PLACED"} {
-        continue
-    }
-    set name [$inst getName]
-    if {[dict exists $before $name] && [dict get $before $name] eq [[$inst getMaster] getName]} {
-        $inst setPlacementStatus LOCKED
-        lappend locked $inst
-    } else {
-        incr moved
-    }
-}
-pad_port_buffers
-detailed_placement -max_displacement {1000 200}
-foreach inst $locked {
-    $inst setPlacementStatus PLACED
-}
-puts "ECO: $moved new or resized cells placed"
-
-filler_placement $fill_masters
-global_connect
-check_supply_pins
-global_route -end_incremental -congestion_report_file $report_dir/5_2_eco_congestion.rpt
-
-# Every signal wire is routed again along its guide, as in the partition,
-# where routing only the changed nets beside the old wires crashed the
-# router.
-foreach net [$block getNets] {
-    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-    }
-}
-
-set_thread_count $::env(ROUTE_THREADS)
-detailed_route -output_drc $report_dir/5_2_eco_drc.rpt -droute_end_iter 20 -verbose 1
-repair_route_markers $report_dir/5_2_eco_drc.rpt
-
-# The new routes are extracted and timed, and a database with a miss left
-# stops the build here rather than at sign-off.
-extract_parasitics -ext_model_file $rcx_rules
-write_spef $build_dir/5_2_eco.spef
-foreach corner $corners {
-    read_spef -corner $corner $build_dir/5_2_eco.spef
-}
-report_timing_stage 5_2_eco_rerouted_slow slow
-report_timing_stage 5_2_eco_rerouted_fast fast
-lassign [eco_slacks] routed_setup routed_hold
-set routed_electrical [electrical_count]
-puts [format "ECO: rerouted, setup %.1f ps at slow, hold %.1f ps at slow and fast, %d electrical misses" \
-          $routed_setup $routed_hold $routed_electrical]
-if {$routed_setup < 0 || $routed_hold < 0 || $routed_electrical > 0} {
-    error "ECO: misses left after the repair and reroute"
-}
-
-save_stage 5_2_eco
