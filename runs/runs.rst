@@ -333,3 +333,27 @@ did not produce the figure.
      - \-
      - 0
      - \-
+   * - top_08_padded_rebuild
+     - ECO, fanout cap of 40 in the repair, rerouted
+     - -56.9
+     - -3,932.8
+     - +14.0 (FF)
+     - \-
+     - 0
+     - \-
+   * - top_08_padded_rebuild
+     - ECO, load splits on the routed database, final
+     - +13.7
+     - 0
+     - +14.0 (FF)
+     - \-
+     - 0
+     - \-
+   * - top_08_padded_rebuild (release 1.0.1)
+     - sign-off, --record and --release
+     - +13.9
+     - 0
+     - +14.0 (FF)
+     - \-
+     - 0
+     - 9,501.9

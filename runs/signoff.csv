@@ -20,16 +20,16 @@ sre_top,bench_lines_per_kcycle,1000
 sre_top,bench_mbist_cycles,2585
 sre_top,bench_steady_end_ns,2249
 sre_top,bench_steady_start_ns,431
-sre_top,cell_area_um2,9566.14
+sre_top,cell_area_um2,9501.95
 sre_top,core_area_um2,53328.5
 sre_top,die_area_um2,54430.1
 sre_top,excepted_endpoints,2632
 sre_top,exceptions,11
-sre_top,hold_slack_ns,0.013544
+sre_top,hold_slack_ns,0.014023
 sre_top,max_delays_ns,5.909
 sre_top,period_ns,0.909
-sre_top,power_mw,256.782
-sre_top,setup_slack_ns,0.01177
+sre_top,power_mw,256.53
+sre_top,setup_slack_ns,0.013928
 sre_top,synth_cells,61412
 sre_top,timed_endpoints,48854
-sre_top,wire_length_um,505341
+sre_top,wire_length_um,502902

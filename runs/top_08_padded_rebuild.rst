@@ -155,13 +155,69 @@ The setup miss on scan_out[1] is gone. The 21 slew misses, up to 327.2 ps
 against 320 ps, are on the loads of one net (_074247_/A2, _074246_/B and
 their neighbours), which read up to 340.9 ps before the repair. The
 placement estimate saw 1 of them, so the repair left the rest. The stage
-stopped, as it now must, and kept no database. Repairing them needs the
-routed slews in the repair, a sizing of that net's driver on the routed
-database, or a tighter slew margin for such nets at the global route
-stage; none was tried in this session.
+stopped, as it now must, and kept no database.
 
-The routed picture of the first final database, written by the flow's
-GDS image step, is runs/top_08_padded_rebuild_route.png.
+Load splits on the routed database
+----------------------------------
+
+A probe on the routed database compared the extracted slew at each of the
+154 nets with more than 40 loads against the placement estimate. The
+extracted worst slew was 1.1 to 2.3 times the estimate. On net7958 (one
+BUFx10 driving 99 AO21 and NOR2 inputs over about 20 um) the estimate read
+145.8 ps and the extraction 340.9 ps, with 118.3 ps at the driver, so the
+wire's resistance and not the driver sets the slew. A repair on the
+estimate cannot see such a net, and each full reroute moves every other
+net as well.
+
+A fourth run of the stage capped the repair's fanout at 40 before the
+full reroute. It split 154 nets with 272 buffers, and the rerouted
+database read setup -56.9 ps at SS (u_core_reset.release_stage[1] into
+u_tracker.request_line) and 39 slew misses on other nets. That approach
+was dropped.
+
+The stage now keeps the routed database (commit 4783580). After the
+threshold swaps, every net over 304 ps of slew (5% under the limit, since
+sign-off extracts again) has its loads split into groups of at most 20.
+Each group is driven by a BUFx6f placed at the group's centre, and a net
+with only a few loads gets one buffer halfway along. Only the new buffers
+move. Just the changed nets lose their wires and are routed again, in a
+session of its own that reads the swapped database from its file
+(flow/sre_top/eco_route.tcl)::
+
+    ECO route: start, setup 13.4 ps at slow, hold 14.0 ps, 28 electrical misses
+    ECO route: 10 nets over 304 ps of slew or over their load limit
+    ECO route: 18 buffers on 10 nets
+    ECO route: 28 nets routed again
+    Route repair: 0 markers after detailed routing
+    ECO route: rerouted, setup 13.7 ps at slow, hold 14.0 ps at slow and fast, 0 electrical misses
+
+net7958 took 8 buffers, net7964 (26 loads) 2, and eight nets with one to
+four loads 1 each. The detailed route started from the other nets' wires.
+Its first pass swept the whole die and left 324 markers, and the sixth
+left none. The route took 17 minutes at 14 threads with a peak of 33.4 GB,
+and the session 24 minutes (502,902 um of wire, 749,342 vias).
+
+============================  ===========  ===========  ===========
+Figure at SS (setup), FF      Routed       After swaps  After splits
+============================  ===========  ===========  ===========
+Setup                         -48.4 ps     +13.4 ps     +13.7 ps
+Hold                          +14.0 ps     +14.0 ps     +14.0 ps
+Slew misses                   34           28           0
+Threshold swaps               \-           50           50
+New buffers                   \-           \-           18
+============================  ===========  ===========  ===========
+
+The first session of eco_route.tcl was killed by the kernel for memory at
+the start of its detailed route, while another top-level route of 23 GB
+ran beside it. make had also started it seconds before the last edit of
+the script. make's stamp of the stage was therefore brought up to date
+with `make build/sre_top/stamps/eco.sha`, and the script was run again by
+hand with make's command line and thread counts. make top-layout then
+found the stage up to date and ran only the final stage.
+
+The final stage read setup +13.7 ps at SS and hold +14.0 ps at FF with no
+violation (67,783 cells, 0.3% SLVT), and make top-layout streamed the GDS
+(rc 0). Its routed picture is runs/sre_top_route.png.
 
 Partition sign-off
 ------------------
@@ -181,13 +237,57 @@ and 17 of 20, with the survivors that the README lists. The top's bench,
 coverage and mutant checks on the same commit caught 30 of 30 and 19 of
 20 (survivor 105).
 
-Not run
--------
+Top sign-off and own checks
+---------------------------
 
-The top's sign-off with --record, the top's own checks (scan, shift
-simulation, clock check, targets, flat timing, partition budgets,
-four-state) and signoff run --release were not run on this build: its
-first final database missed setup, and its last ECO stopped on the 21
-slew misses. A sign-off of the first final database
-was started and stopped after its first checks to give the cores to the
-ECO's second run.
+The steps of make signoff-top ran on the final database, the own checks
+beside the sign-off rather than one after the other (about an hour in
+all, from 08:20 UTC)::
+
+    SIGNOFF PASS sre_top: 29 passed; not applicable: frozen, antenna,
+    rebuilt, faults, record
+    figures: setup_slack_ns=0.013928 hold_slack_ns=0.014023
+    wire_length_um=5.029e+05 power_mw=256.53 cell_area_um2=9501.9
+
+================================  ===========================================
+Step                              Result
+================================  ===========================================
+Top scan check                    pass, 16 chains of 1,502 or 1,503 flops
+Top shift simulation              pass, and its broken-chain case fails
+Top clock check                   pass at SS, TT and FF; partitions -0.3 to
+                                  +9.1 ps from the top's mean; port spread
+                                  16.7, 18.4 and 21.2 ps
+Top sign-off, --record            SIGNOFF PASS, 29 checks
+Top sign-off, --release           SIGNOFF PASS, 30 checks
+Target checks                     pass (SLVT 0.3%, register-file paths
+                                  +385.3 ps as an estimate, IR split 2.056%
+                                  and 2.288% of 3%, utilization, snoop)
+Flat timing, func and shift       pass at SS and FF: setup +13.9 ps (func SS),
+                                  hold +8.1 ps (FF, inside the partitions)
+Partition port budgets            pass; drain results, BIST results and scan
+                                  out over their 0 ps hold budget at FF by
+                                  63.3, 43.1 and 61.5 ps, with flat slack of
+                                  +19.5 to +28.1 ps
+Four-state simulation             pass at both levels
+================================  ===========================================
+
+Port skew in the sign-off is 12.3 ps (SS), 18.4 ps (TT) and 21.2 ps (FF)
+for clk_core against the 45.5 ps bar. Static IR drop reads 1.717% on VDD
+and 1.960% on VSS. The mutant check caught 30 of 30 and 19 of 20 (survivor
+105), coverage was 100% of 1,040 lines and 365 branches, and DRC ran its
+258 rules on 112 of the die's 560 windows with no marker outside the 17
+rules that stock blocks break.
+
+make handoff-views packed both levels (rc 0), and its manifest is
+runs/release_1_0_1_manifest.txt. Against release 1.0's, the partition's
+netlist, abstract, Liberty views and standalone SDCs and the top's LEF have
+the same hashes. The top's GDS, netlist, SPEF, Liberty and standalone SDCs
+changed.
+
+The build is release 1.0.1. It was not one make signoff run: the top's ECO
+stage was changed three times after its detailed route, each change
+rerunning the stage from the same routed database, and the last was run
+by hand as described above. No input of the stages up to detailed routing
+changed after they ran. The route repair script changed after the top's
+route stage ran (commit 9fe6560), but it read 0 markers and acted on
+nothing, and make accepted the stage as up to date.

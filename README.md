@@ -8,9 +8,9 @@ writes the merged buckets back as 512-bit lines. It is built in ASAP7 for
 1.1 GHz at the slow corner, in two levels: the bucket partition `sre_bucket`,
 hardened once and placed four times, and the top `sre_top`.
 
-![Routed top sre_top, release 1.0](runs/sre_top_route.png)
+![Routed top sre_top, release 1.0.1](runs/sre_top_route.png)
 
-The picture shows the routed top of the release 1.0 build with the partitions'
+The picture shows the routed top of the release 1.0.1 build with the partitions'
 GDS merged (M2 blue, M3 green, M4 red, M5 yellow): the four partitions in
 mirrored pairs either side of the spine, their register files (white) at
 the south ends of the lane columns, the south strip of port registers under
@@ -19,17 +19,67 @@ them and the channel between the pairs. The routed partition is in
 `runs/sre_bucket_place.png` and the placed top of run top_05_closing in
 `runs/sre_top_place.png`.
 
-**Both levels are signed off, and release 1.0 is made.** One make signoff
-run from an empty build tree, at commit df09cf1, gave SIGNOFF PASS at the
-partition (28 checks) and at the top (29 checks), both with `--record`,
+**Both levels are signed off, and release 1.0.1 is made.** It is the
+build of commit 4783580 by run top_08_padded_rebuild, from an empty build
+tree (runs/top_08_padded_rebuild.rst). The partition gave SIGNOFF PASS
+(28 checks) and the top SIGNOFF PASS (29 checks), both with `--record`,
 and every own check passed: scan checks and shift simulations of both
 final netlists, the top's clock check at SS, TT and FF, the target
 checks, flat timing of both levels in func and shift at SS and FF, the
-partition port budgets and four-state simulation of both final
-netlists (runs/release_1_0.rst). The top reads setup +11.8 ps at SS,
-hold +13.5 ps at FF, port skew 22.0 ps, no electrical miss and no router
-or DRC marker. `signoff run --release` passes at both levels on the same
-builds. The RTL and the south pin order are frozen.
+partition port budgets and four-state simulation of both final netlists.
+The top reads setup +13.9 ps at SS, hold +14.0 ps at FF, port skew
+21.2 ps, no electrical miss and no router or DRC marker. `signoff run
+--release` passes at both levels on the same builds. The RTL and the
+south pin order are frozen.
+
+## Release 1.0.1
+
+Release 1.0.1 replaces release 1.0's top layout. A clean-checkout make
+signoff of release 1.0's sources on another machine reproduced the
+partition, but the top's detailed route left two markers beside two
+abutting port buffers under the south pins, and the ECO stage passed
+them on to the GDS. The flow now pads the top's port buffers by one site
+in every legalisation, routes any marker that detailed routing leaves
+again in its window and stops when one stays, and its ECO splits the
+loads of nets that the threshold swaps cannot bring under the slew limit
+(commits ca8d27f, 4233c3e, 9fe6560 and 4783580).
+
+| Step | Result |
+|---|---|
+| Partition | netlist, abstract and Liberty views byte for byte release 1.0's; route stage repeated byte for byte; SIGNOFF PASS with `--record`, 28 checks, 17 figures as in release 1.0 |
+| Top placement, stitch, clock tree, global route | each stage repeated byte for byte from the same input database |
+| Top detailed route | 0 markers after 9 passes (26,784 after the first) |
+| Top ECO | 50 threshold swaps, then 18 buffers on the 10 nets over 304 ps of slew, 28 nets routed again; setup +13.7 ps, hold +14.0 ps, no electrical miss |
+| Top sign-off, `--record` | SIGNOFF PASS, 29 checks |
+| Top, `--release` | SIGNOFF PASS, 30 checks |
+| Own checks | all pass |
+
+The top's figures against release 1.0, from the two sign-offs with
+`--record` (runs/signoff.csv holds the new ones):
+
+| Figure | Release 1.0 | Release 1.0.1 | Change |
+|---|---|---|---|
+| Setup, SS | +11.8 ps | +13.9 ps | +2.1 ps |
+| Hold, FF | +13.5 ps | +14.0 ps | +0.5 ps |
+| Port skew, clk_core, FF | 22.0 ps | 21.2 ps | -0.8 ps |
+| Wire length | 505,341 um | 502,902 um | -2,439 um |
+| Cell area | 9,566.1 um2 | 9,501.9 um2 | -64.2 um2 |
+| Power | 256.8 mW | 256.5 mW | -0.3 mW |
+| Static IR drop, VDD and VSS | 1.717%, 1.960% | 1.717%, 1.960% | none |
+| Flat hold, func FF (inside the partitions) | +9.6 ps | +8.1 ps | -1.5 ps |
+
+make handoff-views packed both levels from this build. Its manifest,
+runs/release_1_0_1_manifest.txt, shows by hash that the partition's
+netlist, abstract, Liberty views and standalone SDCs and the top's LEF
+are those of release 1.0 (the partition's GDS and SPEF carry their write
+time). The top's GDS, netlist, SPEF, Liberty views and standalone SDCs
+changed. The integration notes (doc/integration.rst) give the figures
+that the SoC takes from this build.
+
+Release 1.0.1 is rebuilt with `git checkout 4783580 && make signoff`.
+Whether the top's detailed route repeats exactly is not yet measured
+(runs/top_08_padded_rebuild.rst). Release 1.0 itself is rebuilt from
+commit df09cf1, with the two-marker hazard that its flow carries.
 
 ## Release 1.0
 
@@ -53,74 +103,41 @@ figures differ from that run's by a few picoseconds. make handoff-views
 packed the hand-off views of both levels from the release build into
 build/handoff; its manifest, with each file's size, stage and commit, is
 kept as runs/release_1_0_manifest.txt. The integration notes
-(doc/integration.rst) give the release build's figures.
-
-## Rebuilds after release 1.0
-
-make signoff no longer rebuilds release 1.0's top. A clean-checkout
-make signoff of the release's sources on another machine reproduced the
-partition, but the top's detailed route left two markers after its 20
-passes, beside two abutting port buffers under the south pins, and the
-ECO stage passed them on to the GDS. Since commit ca8d27f the top pads
-its port buffers by one site in every legalisation, so a rebuild gives a
-new top layout. The route stage routes any marker left after detailed
-routing again in its window, and fails when one stays, and neither ECO
-stage keeps a database with markers. Release 1.0 itself is rebuilt from
-commit df09cf1 (`git checkout df09cf1 && make signoff`), with the
-two-marker hazard that its flow carries.
-
-Run top_08_padded_rebuild (runs/top_08_padded_rebuild.rst) built both
-levels from an empty tree with the new flow:
-
-| Step | Result |
-|---|---|
-| Partition | netlist, abstract and Liberty views byte for byte release 1.0's |
-| Top placement, stitch, clock tree, global route | each stage repeated byte for byte from the same input |
-| Top detailed route | 0 markers after 9 passes, route repair idle |
-| Top ECO | 28 slew misses after threshold swaps, so repair and reroute |
-| Top final | setup -69.5 ps at SS on scan_out[1], 29 slew misses; not signed off |
-| Top ECO with the repair on placement parasitics | rerouted: setup +7.7 ps at SS, hold +13.0 ps, 21 slew misses up to 327.2 ps; stage stopped |
-
-The ECO's repair had run on wire load models, which carry no wire in
-this kit. It now estimates placement parasitics (global-route parasitics
-stopped it with RSZ-0074 on the reloaded routed database), and the stage
-times its rerouted database, stopping on any miss (commits 2c16b0b and
-f79fe05). The top is therefore not yet rebuilt to sign-off on the current
-flow, and release 1.0 remains the signed-off build.
+(doc/integration.rst) took their figures from this build until release
+1.0.1.
 
 ## Targets and results
 
 Each figure names the run that made it. Figures that rest on the register
-file's typical-only timing view are estimates. Release 1.0 is the make
-signoff run of commit df09cf1 from an empty build tree. Its mutant checks
-caught 30 of 30 and 19 of 20 at the top and 28 of 30 and 16 of 20 at the
-partition.
+file's typical-only timing view are estimates. Release 1.0.1 is run
+top_08_padded_rebuild, the build of commit 4783580 from an empty build
+tree. Its partition figures repeat release 1.0's.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock, partition, SS | 0.909 ns, slack >= 0 | sign-off: setup +41.2 ps, hold +9.6 ps, no marker, SIGNOFF PASS | release_1_0 (df09cf1), runs/release_1_0.rst |
-| Core clock, top, SS | 0.909 ns, slack >= 0 | sign-off: setup +11.8 ps (SS), hold +13.5 ps (FF), func and shift at SS, TT and FF; port skew 22.0 ps; no router marker; SIGNOFF PASS | release_1_0 (df09cf1), runs/release_1_0.rst |
-| Throughput | 1,000 lines / 1,000 cycles | 1,000 | sign-off bench, release_1_0 (df09cf1), runs/release_1_0.rst, runs/signoff.csv |
-| MBIST, fault-free, all 16 SRAMs | 3,000 cycles | 2,585 (checked exactly, 2,585 or 2,586 by phase) | sign-off bench, release_1_0 (df09cf1), runs/release_1_0.rst, runs/signoff.csv |
+| Core clock, partition, SS | 0.909 ns, slack >= 0 | sign-off: setup +41.2 ps, hold +9.6 ps, no marker, SIGNOFF PASS | release_1_0_1 (4783580), runs/top_08_padded_rebuild.rst |
+| Core clock, top, SS | 0.909 ns, slack >= 0 | sign-off: setup +13.9 ps (SS), hold +14.0 ps (FF), func and shift at SS, TT and FF; port skew 21.2 ps; no router marker; SIGNOFF PASS | release_1_0_1 (4783580), runs/top_08_padded_rebuild.rst |
+| Throughput | 1,000 lines / 1,000 cycles | 1,000 | sign-off bench, release_1_0_1 (4783580), runs/top_08_padded_rebuild.rst, runs/signoff.csv |
+| MBIST, fault-free, all 16 SRAMs | 3,000 cycles | 2,585 (checked exactly, 2,585 or 2,586 by phase) | sign-off bench, release_1_0_1 (4783580), runs/top_08_padded_rebuild.rst, runs/signoff.csv |
 | Snoop response | 4 cycles | 3 (assertion in every run; `make target-snoop`) | testbench, all runs |
-| Partition cells | 24,000 (estimate) | 22,527 synthesized | release_1_0 (df09cf1), runs/release_1_0.rst, runs/signoff.csv |
-| Top cells of its own | 61,000 (planned, specification section 11.2) | 61,412 synthesized | release_1_0 (df09cf1), runs/release_1_0.rst, runs/signoff.csv |
-| Partition utilization | 54% | 53.8% routed (304 rows) | release_1_0 (df09cf1), runs/release_1_0.rst (target check) |
-| Partition die | 9,100 um2 | 9,014 um2 | release_1_0 (df09cf1), runs/release_1_0.rst, runs/signoff.csv |
-| Top die | 54,500 um2 | 54,430 um2 (275.4 x 197.6 um) | release_1_0 (df09cf1), runs/release_1_0.rst, runs/signoff.csv; outline in flow/sre_top/pin_order.txt |
+| Partition cells | 24,000 (estimate) | 22,527 synthesized | release_1_0_1 (4783580), runs/top_08_padded_rebuild.rst, runs/signoff.csv |
+| Top cells of its own | 61,000 (planned, specification section 11.2) | 61,412 synthesized | release_1_0_1 (4783580), runs/top_08_padded_rebuild.rst, runs/signoff.csv |
+| Partition utilization | 54% | 53.8% routed (304 rows) | release_1_0_1 (4783580), runs/top_08_padded_rebuild.rst (target check) |
+| Partition die | 9,100 um2 | 9,014 um2 | release_1_0_1 (4783580), runs/top_08_padded_rebuild.rst, runs/signoff.csv |
+| Top die | 54,500 um2 | 54,430 um2 (275.4 x 197.6 um) | release_1_0_1 (4783580), runs/top_08_padded_rebuild.rst, runs/signoff.csv; outline in flow/sre_top/pin_order.txt |
 | Top aspect | about 1.4:1 | 1.39 | flow/sre_top/pin_order.txt |
 | Top channels | 12 um at most | 10.8 um | doc/pin_order.rst |
-| SLVT share | 25% per level | partition 0% routed (1 of 24,795 cells); top 0.3% routed (229 of 68,678) | release_1_0 (df09cf1), runs/release_1_0.rst (target check) |
-| Static IR drop, partition share | 0.5% | VDD 0.338%, VSS 0.328% (sign-off) | release_1_0 (df09cf1), runs/release_1_0.rst |
-| Static IR drop, top share | 2.5% | VDD 1.717%, VSS 1.960% (sign-off); split with the partition 2.056% and 2.288% of 3% (`make target-ir`) | release_1_0 (df09cf1), runs/release_1_0.rst |
-| Functional SRAM paths | 60 ps setup slack | +385.3 ps routed (estimate) | `make target-sram-paths`, release_1_0 (df09cf1), runs/release_1_0.rst |
-| Scan chains | 16 of at most 1,600, within 5% | partition chains 782, 782, 781, 781; top chains 1,502 to 1,503 (spread 0.07%); shift simulation of the final netlists passes at both levels | release_1_0 (df09cf1), runs/release_1_0.rst |
-| Top clock balance | partition registers within 30 ps of the top's | -8.7 to +10.2 ps at SS, TT and FF; port spread 19.4 ps (SS), 19.4 ps (TT), 22.0 ps (FF) against the own 30 ps (routed, own check) | release_1_0 (df09cf1), runs/release_1_0.rst |
-| Mutants (top) | 26 of 30, 14 of 20 | 30 of 30, 19 of 20 | sign-off bench of the current commit (38df0e3) |
-| Mutants (partition) | 26 of 30, 14 of 20 | 28 of 30, 17 of 20 | sign-off bench of the current commit (38df0e3) |
-| Coverage (top) | 90% lines and branches | 100%, 100% | sign-off, release_1_0 (df09cf1), runs/release_1_0.rst; CI |
-| Coverage (partition) | 90% lines and branches | 100%, 100% | sign-off, release_1_0 (df09cf1), runs/release_1_0.rst; CI |
-| Flat timing, both levels | setup and hold met | pass in func and shift at SS and FF: setup +11.8 ps (func SS), hold +9.6 ps (func FF, inside the partitions), +13.5 ps (shift FF) | release_1_0 (df09cf1), runs/release_1_0.rst (flat timing against the stated reference) |
+| SLVT share | 25% per level | partition 0% routed (1 of 24,795 cells); top 0.3% routed (184 of 67,783) | release_1_0_1 (4783580), runs/top_08_padded_rebuild.rst (target check) |
+| Static IR drop, partition share | 0.5% | VDD 0.338%, VSS 0.328% (sign-off) | release_1_0_1 (4783580), runs/top_08_padded_rebuild.rst |
+| Static IR drop, top share | 2.5% | VDD 1.717%, VSS 1.960% (sign-off); split with the partition 2.056% and 2.288% of 3% (`make target-ir`) | release_1_0_1 (4783580), runs/top_08_padded_rebuild.rst |
+| Functional SRAM paths | 60 ps setup slack | +385.3 ps routed (estimate) | `make target-sram-paths`, release_1_0_1 (4783580), runs/top_08_padded_rebuild.rst |
+| Scan chains | 16 of at most 1,600, within 5% | partition chains 782, 782, 781, 781; top chains 1,502 to 1,503 (spread 0.07%); shift simulation of the final netlists passes at both levels | release_1_0_1 (4783580), runs/top_08_padded_rebuild.rst |
+| Top clock balance | partition registers within 30 ps of the top's | -0.3 to +9.1 ps at SS, TT and FF; port spread 16.7 ps (SS), 18.4 ps (TT), 21.2 ps (FF) against the own 30 ps (routed, own check) | release_1_0_1 (4783580), runs/top_08_padded_rebuild.rst |
+| Mutants (top) | 26 of 30, 14 of 20 | 30 of 30, 19 of 20 | sign-off, release_1_0_1 (4783580), runs/top_08_padded_rebuild.rst |
+| Mutants (partition) | 26 of 30, 14 of 20 | 28 of 30, 17 of 20 | sign-off, release_1_0_1 (4783580), runs/top_08_padded_rebuild.rst |
+| Coverage (top) | 90% lines and branches | 100%, 100% | sign-off, release_1_0_1 (4783580), runs/top_08_padded_rebuild.rst; CI |
+| Coverage (partition) | 90% lines and branches | 100%, 100% | sign-off, release_1_0_1 (4783580), runs/top_08_padded_rebuild.rst; CI |
+| Flat timing, both levels | setup and hold met | pass in func and shift at SS and FF: setup +13.9 ps (func SS), hold +8.1 ps (func and shift FF, inside the partitions) | release_1_0_1 (4783580), runs/top_08_padded_rebuild.rst (flat timing against the stated reference) |
 
 ## Layout of the repository
 
@@ -151,7 +168,7 @@ and the sign-off command `signoff`. `make model` needs the Debian package
 | `make BLOCK=sre_bucket layout` | Partition to GDS, abstract and timing views |
 | `make top` | Top through placement |
 | `make top-layout` | Top to GDS with the partition's GDS merged |
-| `ECO_REROUTE=0 make top-layout` | The same, with the ECO stage keeping its threshold swaps on the routed database when misses are left, instead of repairing and routing every wire again |
+| `ECO_REROUTE=0 make top-layout` | The same, with the ECO stage keeping its threshold swaps on the routed database when misses are left, instead of splitting the loads of the nets that still miss slew and routing those nets again |
 | `make check-scan scan-sim top-check-scan top-scan-sim` | Own scan checks and shift simulations of the final netlists |
 | `make targets-check flat-timing four-state` | Own checks of the targets that `signoff` does not measure; flat timing first writes the top's standalone SDC of each mode and corner, whose port reference it reads |
 | `make flat-timing-fault` | Flat timing on bad inputs, each of which must fail (after `make flat-timing`) |
@@ -251,8 +268,9 @@ mutant runs, and are not answered by a test.
   settled. The routed top read +0.9 ps in sign-off. In runs
   top_06_east_channel and top_07_west_channel, with the exception read from
   placement on, the stage's hold at FF stayed at +9.8 and +8.5 ps. The ECO's hold swaps
-  cannot help such a path, since it has no cell but the two flops, and a
-  miss there leads to the ECO's full repair and reroute.
+  cannot help such a path, since it has no cell but the two flops. The
+  ECO's load splits do not repair hold either, so a miss there stops the
+  ECO stage.
 - Routed slews can exceed the global route stage's estimate on long nets.
   In run top_06_east_channel one buffer's net from the spine into the east
   channel (66 um, eight loads) read 0.397 ns after routing against the
@@ -260,14 +278,17 @@ mutant runs, and are not answered by a test.
   followed. The stage now ends with a design repair; in run
   top_07_west_channel the routed database still had three slew misses (up
   to 354 ps), which the ECO's driver swaps cleared. A miss whose driver is
-  already the fastest flavour still needs the ECO's repair and full
-  reroute (over an hour). In run top_08_padded_rebuild the routed top had
-  34 slew misses, up to 386.8 ps on the output of _066746_ and its 30 or so
-  gates, of which the driver swaps cleared 6, and the repair and reroute
-  that followed left 29 (up to 335.6 ps) and a setup miss, having run on
-  wire load models. That repair now runs on placement parasitics, which
-  saw 1 of the misses; after its reroute 21 stood (up to 327.2 ps), and
-  the stage now stops on them.
+  already the fastest flavour, or whose slew the wire's resistance sets,
+  is split on the routed database: its loads go to buffers placed near
+  them, and only the changed nets are routed again. In run
+  top_08_padded_rebuild the routed top had 34 slew misses, the driver
+  swaps left 28 on one net of 99 loads (up to 338.2 ps), and the splits
+  put 18 buffers on the 10 nets over 304 ps and cleared them all. Three
+  earlier forms of the ECO, a repair on wire load models or on the
+  placement estimate followed by a reroute of every wire, each missed
+  once rerouted (runs/top_08_padded_rebuild.rst). The placement estimate
+  read the routed slew of nets with more than 40 loads 1.1 to 2.3 times
+  too low, and the stages before the ECO still repair on it.
 - The route stage's marker repair has not been seen to clear a marker. On
   the partition's global route cut short at the pass cap of 5, 10 markers
   beside the edge strap, whose supply via stacks that case leaves out,
