@@ -134,7 +134,7 @@ ROUTE_THREADS ?= $(THREADS)
 export ROUTE_THREADS
 
 $(STAMPS)/route.sha: $(BUILD)/5_1_global_route.odb FORCE
-	$(call stamp,$< flow/$(BLOCK)/route.tcl flow/common/route_repair.tcl $(COMMON))
+	$(call stamp,$< flow/$(BLOCK)/route.tcl flow/common/route_repair.tcl $(wildcard flow/$(BLOCK)/port_band.tcl) $(COMMON))
 
 $(BUILD)/5_route.odb: $(STAMPS)/route.sha
 	time $(OPENROAD) flow/$(BLOCK)/route.tcl > $(LOGS)/5_route.log
