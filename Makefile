@@ -133,11 +133,32 @@ $(BUILD)/5_1_global_route.odb: $(STAMPS)/global_route.sha
 ROUTE_THREADS ?= $(THREADS)
 export ROUTE_THREADS
 
+# Route repair
+# Markers left by detailed routing are routed again in up to three rounds,
+# each in an OpenROAD process of its own, on database $(1) with the router's
+# report $(2), with environment $(3) and log $(4). A round that finds the
+# report clean does nothing. When markers stay after the last round, the
+# round fails and the rule deletes the database.
+REPAIR_SOURCES := flow/common/route_repair.tcl flow/common/route_repair_round.tcl
+
+define repair_route
+	@rm -f $(4)
+	@status=0; \
+	for round in 1 2 3; do \
+	  $(3) REPAIR_DB=$(1) REPAIR_REPORT=$(2) REPAIR_ROUND=$$round REPAIR_LAST=3 \
+	    openroad -no_init -exit -threads $(ROUTE_THREADS) flow/common/route_repair_round.tcl >> $(4) 2>&1 || \
+	    { status=1; break; }; \
+	done; \
+	grep -E '^(Route repair: |Error)' $(4) || tail -n 5 $(4); \
+	exit $$status
+endef
+
 $(STAMPS)/route.sha: $(BUILD)/5_1_global_route.odb FORCE
-	$(call stamp,$< flow/$(BLOCK)/route.tcl flow/common/route_repair.tcl $(wildcard flow/$(BLOCK)/port_band.tcl) $(COMMON))
+	$(call stamp,$< flow/$(BLOCK)/route.tcl $(REPAIR_SOURCES) $(wildcard flow/$(BLOCK)/port_band.tcl) $(COMMON))
 
 $(BUILD)/5_route.odb: $(STAMPS)/route.sha
 	time $(OPENROAD) flow/$(BLOCK)/route.tcl > $(LOGS)/5_route.log
+	$(call repair_route,$@,$(BUILD)/reports/5_route_drc.rpt,,$(LOGS)/5_route_repair.log)
 
 $(STAMPS)/eco.sha: $(BUILD)/5_route.odb FORCE
 	$(call stamp,$< flow/$(BLOCK)/eco.tcl flow/common/route_repair.tcl $(COMMON) $(SDC))

@@ -124,10 +124,11 @@ $(TOP_BUILD)/5_1_global_route.odb: $(TOP_STAMPS)/global_route.sha
 	time $(TOP_ENV) $(OPENROAD) flow/sre_top/global_route.tcl > $(TOP_LOGS)/5_1_global_route.log
 
 $(TOP_STAMPS)/route.sha: $(TOP_BUILD)/5_1_global_route.odb FORCE
-	$(call stamp,$< flow/sre_top/route.tcl flow/common/route_repair.tcl $(TOP_COMMON))
+	$(call stamp,$< flow/sre_top/route.tcl $(REPAIR_SOURCES) $(TOP_COMMON))
 
 $(TOP_BUILD)/5_route.odb: $(TOP_STAMPS)/route.sha
 	time $(TOP_ENV) $(OPENROAD) flow/sre_top/route.tcl > $(TOP_LOGS)/5_route.log
+	$(call repair_route,$@,$(TOP_BUILD)/reports/5_route_drc.rpt,$(TOP_ENV),$(TOP_LOGS)/5_route_repair.log)
 
 $(TOP_STAMPS)/eco.sha: $(TOP_BUILD)/5_route.odb FORCE
 	$(call stamp,$< flow/sre_top/eco.tcl flow/common/route_repair.tcl $(TOP_COMMON) $(TOP_SDC))

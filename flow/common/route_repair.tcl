@@ -153,43 +153,53 @@ proc spread_window_cells {windows} {
 # first routes the nets in and around each marker again. Routed again with
 # the same cells, a marker between abutting pins comes back where it was,
 # so the later rounds also legalise the windows' cells with room on either
-# side, in a window that grows each round. The stage stops with an error
-# when any marker is left, so that no later stage keeps a database with
-# markers. The report at the given path is left holding the last round's
-# markers.
-proc repair_route_markers {report {rounds 3} {margin 1.0}} {
+# side, in a window that grows each round. Each round runs in an OpenROAD
+# process of its own (route_repair_round.tcl): a second detailed_route in
+# the process that routed first started from the first call's markers,
+# ran its later passes in no time and wrote the same markers again, byte
+# for byte. The report at the given path is left holding the round's
+# markers, and the number left is returned.
+proc repair_route_round {report round {margin 1.0}} {
     set markers [read_route_markers $report]
-    puts "Route repair: [llength $markers] markers after detailed routing"
+    puts "Route repair: [llength $markers] markers before round $round"
     if {![llength $markers]} {
         return 0
     }
     print_route_markers $markers
     set stem [file rootname $report]
-    file copy -force $report ${stem}_before_repair.rpt
-
-    for {set round 1} {$round <= $rounds} {incr round} {
-        set window  [expr {$margin * max(1, $round - 1)}]
-        set windows [route_repair_windows $markers $window]
-        set nets    [route_repair_nets $markers $windows]
-        if {$round > 1} {
-            spread_window_cells $windows
-        }
-        foreach net $nets {
-            if {[$net getWire] ne "NULL"} {
-                odb::dbWire_destroy [$net getWire]
-            }
-        }
-        puts [format "Route repair: round %d, %d nets routed again within %.1f um of %d markers" \
-                  $round [llength $nets] $window [llength $markers]]
-        set round_report ${stem}_repair_$round.rpt
-        detailed_route -output_drc $round_report -droute_end_iter 20 -verbose 1
-        set markers [read_route_markers $round_report]
-        puts "Route repair: round $round left [llength $markers] markers"
-        file copy -force $round_report $report
-        if {![llength $markers]} {
-            return $round
-        }
-        print_route_markers $markers
+    if {$round == 1} {
+        file copy -force $report ${stem}_before_repair.rpt
     }
-    error "route repair: [llength $markers] markers left after $rounds rounds"
+
+    set window  [expr {$margin * max(1, $round - 1)}]
+    set windows [route_repair_windows $markers $window]
+    set nets    [route_repair_nets $markers $windows]
+    if {$round > 1} {
+        spread_window_cells $windows
+    }
+    foreach net $nets {
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+    }
+    puts [format "Route repair: round %d, %d nets routed again within %.1f um of %d markers" \
+              $round [llength $nets] $window [llength $markers]]
+    set round_report ${stem}_repair_$round.rpt
+    detailed_route -output_drc $round_report -droute_end_iter 20 -verbose 1
+    set markers [read_route_markers $round_report]
+    puts "Route repair: round $round left [llength $markers] markers"
+    file copy -force $round_report $report
+    print_route_markers $markers
+    return [llength $markers]
+}
+
+# A stage that goes on after its own detailed route cannot repair in the
+# same process, so it stops on any marker and keeps no database.
+proc stop_on_route_markers {report} {
+    set markers [read_route_markers $report]
+    puts "Route repair: [llength $markers] markers after detailed routing"
+    if {[llength $markers]} {
+        print_route_markers $markers
+        error "route repair: [llength $markers] markers after routing, not repaired in this stage"
+    }
 }

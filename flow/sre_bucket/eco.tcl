@@ -114,6 +114,6 @@ foreach net [$block getNets] {
 
 set_thread_count $::env(ROUTE_THREADS)
 detailed_route -output_drc $report_dir/5_2_eco_drc.rpt -droute_end_iter 20 -verbose 1
-repair_route_markers $report_dir/5_2_eco_drc.rpt
+stop_on_route_markers $report_dir/5_2_eco_drc.rpt
 
 save_stage 5_2_eco

@@ -608,7 +608,7 @@ foreach net [$block getNets] {
 
 set_thread_count $::env(ROUTE_THREADS)
 detailed_route -output_drc $report_dir/5_2_eco_drc.rpt -droute_end_iter 20 -verbose 1
-repair_route_markers $report_dir/5_2_eco_drc.rpt
+stop_on_route_markers $report_dir/5_2_eco_drc.rpt
 
 # The new routes are extracted and timed, and a database with a miss left
 # stops the build here rather than at sign-off.
