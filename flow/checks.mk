@@ -322,19 +322,33 @@ four-state-fault: $(FOUR_STATE)/cell_aliases.v
 # Route repair
 # ----------------------------------------------------------------------
 
-# The partition's global route, routed with the pass cap at five, leaves
-# markers that the repair must clear. The same with a VSS shape on a
-# register's output pin must make the repair fail.
+# The partition's global route, with the edge via stacks of its route
+# stage, routed in passes 0 to 7 only, leaves markers that the repair must
+# clear. The same database with a VSS shape on a register's output pin must
+# make the repair fail after its last round.
 REPAIR_CASES    := $(CHECKS_BUILD)/route_repair
+REPAIR_CAPPED   := $(REPAIR_CASES)/capped/capped.odb
 REPAIR_ENV      := BLOCK=sre_bucket BUILD_DIR=build/sre_bucket ROUTE_THREADS=$(ROUTE_THREADS)
 REPAIR_OPENROAD := openroad -no_init -exit -threads $(ROUTE_THREADS)
 
-.PHONY: route-repair-case route-repair-fault
+.PHONY: route-repair-case route-repair-fault route-repair-rounds
 
-route-repair-case: build/sre_bucket/5_1_global_route.odb
-	$(call show_verdict,$(REPAIR_ENV) CASE=capped CASE_DB=$< CASE_DIR=$(REPAIR_CASES)/capped CASE_PASSES=5 \
-	    $(REPAIR_OPENROAD) flow/checks/route_repair_case.tcl,$(CHECKS_LOGS)/route_repair_case.log,^(Case|Route repair:))
+$(REPAIR_CAPPED): build/sre_bucket/5_1_global_route.odb flow/checks/route_repair_case.tcl flow/sre_bucket/port_band.tcl
+	$(call show_verdict,$(REPAIR_ENV) CASE=capped CASE_DB=$< CASE_DIR=$(@D) CASE_PASSES=7 \
+	    $(REPAIR_OPENROAD) flow/checks/route_repair_case.tcl,$(CHECKS_LOGS)/route_repair_capped.log,^Case)
 
-route-repair-fault: build/sre_bucket/5_1_global_route.odb
-	$(call expect_failure,$(REPAIR_ENV) CASE=blocked CASE_DB=$< CASE_DIR=$(REPAIR_CASES)/blocked CASE_PASSES=5 \
-	    $(REPAIR_OPENROAD) flow/checks/route_repair_case.tcl,$(CHECKS_LOGS)/route_repair_fault.log,route repair: [0-9]+ markers left)
+route-repair-case: $(REPAIR_CAPPED)
+	@cp $(REPAIR_CAPPED) $(REPAIR_CASES)/capped/repaired.odb
+	@cp $(REPAIR_CASES)/capped/capped_drc.rpt $(REPAIR_CASES)/capped/drc.rpt
+	@$(MAKE) --no-print-directory route-repair-rounds CASE_DIR=$(REPAIR_CASES)/capped
+
+route-repair-fault: $(REPAIR_CAPPED)
+	$(call show_verdict,$(REPAIR_ENV) CASE=blocked CASE_DB=$(REPAIR_CAPPED) CASE_DIR=$(REPAIR_CASES)/blocked \
+	    CASE_REPORT=$(REPAIR_CASES)/capped/capped_drc.rpt $(REPAIR_OPENROAD) flow/checks/route_repair_case.tcl,\
+	    $(CHECKS_LOGS)/route_repair_blocked.log,^Case)
+	$(call expect_failure,$(MAKE) --no-print-directory route-repair-rounds CASE_DIR=$(REPAIR_CASES)/blocked,\
+	    $(CHECKS_LOGS)/route_repair_fault.log,route repair: [0-9]+ markers left after 3 rounds)
+
+# The stage's rounds on a case's database and report
+route-repair-rounds:
+	$(call repair_route,$(CASE_DIR)/repaired.odb,$(CASE_DIR)/drc.rpt,$(REPAIR_ENV),$(CASE_DIR)/repair.log)
