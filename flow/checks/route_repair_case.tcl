@@ -32,10 +32,12 @@ if {$case eq "capped"} {
           $end_passes ([expr {[clock seconds] - $start}] s)"
 } elseif {$case eq "blocked"} {
     # Supply short on a signal pin
-    # A VSS shape on M1 over the output pin of one register of the capped
-    # route is a marker that no route of a signal net can remove. The
-    # register is held FIRM so that the local legalisation cannot move it
-    # out from under the shape.
+    # A VSS shape on M2 over the output pin of one register of the capped
+    # route shorts every via down to that pin, a marker that no route can
+    # remove. The register is held FIRM so that the local legalisation
+    # cannot move it out from under the shape. The same shape on M1, over
+    # the pin itself, gave no marker at all: the router reported nothing
+    # between the pin and the supply shape.
     set target ""
     foreach inst [$block getInsts] {
         if {[string match "SDFH*" [[$inst getMaster] getName]]} {
@@ -49,10 +51,10 @@ if {$case eq "capped"} {
     $target setPlacementStatus FIRM
     set box [[$target findITerm QN] getBBox]
     set swire [lindex [[$block findNet VSS] getSWires] 0]
-    odb::dbSBox_create $swire [[ord::get_db_tech] findLayer M1] [$box xMin] [$box yMin] [$box xMax] [$box yMax] STRIPE
+    odb::dbSBox_create $swire [[ord::get_db_tech] findLayer M2] [$box xMin] [$box yMin] [$box xMax] [$box yMax] STRIPE
     write_db $case_dir/repaired.odb
     file copy -force $::env(CASE_REPORT) $case_dir/drc.rpt
-    puts [format "Case blocked: VSS on M1 over %s/QN at (%.3f, %.3f)" [$target getName] \
+    puts [format "Case blocked: VSS on M2 over %s/QN at (%.3f, %.3f)" [$target getName] \
               [expr {[$box xMin] / double($unit)}] [expr {[$box yMin] / double($unit)}]]
 } else {
     error "unknown case $case"
