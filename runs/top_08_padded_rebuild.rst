@@ -83,30 +83,109 @@ minutes, with 502,796 um of wire and 749,067 vias. The route repair read
 Route repair cases
 ------------------
 
-make route-repair-case routes the partition's global route database with
-the pass cap at 5 and hands what stands to the repair. That database
-lacks the supply via stacks that the partition's route stage adds under
-its edge strap, and every marker that stood lay beside that strap:
+The first form of make route-repair-case routed the partition's global
+route in passes 0 to 5 without the supply via stacks that the route stage
+adds under the edge strap. Its 10 markers stood through round 1 (142 nets
+routed again) and round 2 (53 of 69 window cells moved), and round 3 was
+stopped for memory. The reports of rounds 1 and 2 were byte for byte the
+report of the capped route. make route-repair-fault was stopped in round 1.
 
-=====  ==========================================  =======
-Round  Action                                      Markers
-=====  ==========================================  =======
-\-     detailed route, 6 passes                    10
-1      142 nets routed again, 1 um windows         10
-2      53 of 69 window cells moved, 142 nets       10
-3      135 of 190 cells moved, 327 nets, 2 um      not finished
-=====  ==========================================  =======
+The case now routes the same database with the stage's stacks (88 VDD and
+88 VSS stacks of 4 shapes) in passes 0 to 7 on 4 threads. The router's
+counts followed the stage's own route of that database on 10 threads
+exactly::
 
-Round 3 was stopped for memory when the top's ECO reroute began. The case
-shows the step acting on a database with markers, and shows that neither
-a reroute nor the local legalisation clears a marker whose cause is a
-missing supply via. It does not show a clearing, which is listed as open.
-make route-repair-fault adds a VSS shape on M1 over a register's output
-pin before the same capped route. It stood at 95 markers after the
-route, and was stopped in round 1 (382 nets) to free the cores for the
-top's detailed route, so its expected failure after round 3 was not seen
-in this run. An earlier run of the case, with reroute-only rounds, left
-the same 95 markers after round 1.
+    5647. 1243. 630. 113. 58. 33. 32. 32.
+
+The 32 markers left (6 shorts, 2 spacing, 22 end-of-line and 2 cut
+spacing, on M2 to M4 and V3) lie between x = 97.05 and 98.56 um and
+y = 62.14 and 64.97 um, at the strap pair 3.6 um inside the east edge,
+which keeps no via stack in the port band. The stage's route cleared them
+in its stubborn tile pass 8 (1 min 43 s on 10 threads), so they are
+markers that the router's passes 6 and 7 left and its next pass removes.
+
+Cause
+~~~~~
+
+Handed to the repair as it was, with every round in the process that had
+routed, round 1 routed 240 nets again and wrote the same 32 markers again,
+byte for byte. Its router began from the first call's 32 markers
+("Completing 10% with 32 violations" before any work), went 826, 227,
+195, 80, 35, 34, 34 and 32 in iterations 0 to 7, and its iterations 8 to
+20 took no time::
+
+    [INFO DRT-0199]   Number of violations = 32.
+    [INFO DRT-0267] cpu time = 00:00:00, elapsed time = 00:00:00, ...
+
+Round 2 then moved 96 of 129 window cells and was stopped. Within one
+process the router carried the first call's markers into the second and
+did not act on them. The same round 1, run in a fresh process on the
+capped database, cleared all 32.
+
+Fix
+~~~
+
+Each round now runs in an OpenROAD process of its own
+(flow/common/route_repair_round.tcl), which reads the stage's database
+and report, routes the nets in the markers' windows again (rounds 2 and 3
+also legalise the window cells with a free site on either side), and
+writes both back. The route stage's make rule runs up to three rounds at
+both levels, and the database is deleted when a marker stays after the
+third. The ECO stages, which go on after their full reroute in the same
+process, stop on any marker instead of running rounds that could not act.
+
+Results
+~~~~~~~
+
+make route-repair-case and make route-repair-fault ran on 4 threads. The
+following table gives the markers before and after each round.
+
+=======  =============================================  =======  ======  =======
+Case     Step                                           Markers  Nets    Time
+=======  =============================================  =======  ======  =======
+capped   detailed route, passes 0 to 7                  32       \-      1,735 s
+capped   round 1, 1 um windows                          0        240     974 s
+capped   rounds 2 and 3                                 0        \-      none
+blocked  round 1, 1 um windows                          2        240     1,034 s
+blocked  round 2, 11 of 13 window cells moved           1        31      859 s
+blocked  round 3, 2 um windows, 35 of 60 cells moved    1        111     864 s
+=======  =============================================  =======  ======  =======
+
+Round 1 of the capped case went 856, 257, 225, 84, 1, 1 and 0 markers,
+the last in its stubborn tile pass 6, with a peak resident size of
+8,704,748 kB.
+
+The fault case put a VSS shape on M2 over the QN pin of
+bist_addr_q[0]$_DFF_P_ at (101.938, 41.067) um, held FIRM, on the capped
+database. Round 1 cleared the 32 markers of the capped route and left two
+at the shape, a short and an end-of-line keep-out on M2 between _00064_
+(the QN net) and VSS. Rounds 2 and 3 left the short, and the target
+failed as it must (2,763 s for the whole target)::
+
+    Route repair: round 3 left 1 markers
+      Short                M2   (101.965, 41.148) - (101.988, 41.166)  net:_00064_ net:VSS
+    Error: route_repair_round.tcl, 32 route repair: 1 markers left after 3 rounds
+    route_repair_fault.log: fails on the bad input, as it must
+
+The fault's first form, the same shape on M1 over the pin itself, gave no
+marker. Round 1 ended with 0 markers in 1,058 s, and the target reported
+that the repair passed on a bad input. The router reports nothing between
+a pin and a supply shape that covers it, so such a short is left to the
+sign-off's DRC and LVS.
+
+Not checked
+~~~~~~~~~~~
+
+No marker that stands after the router's 20 passes, such as the top's two
+in the repeat of release 1.0, was given to the repair, so the case does not
+show it clearing what the router cannot. The repaired database was read
+only by the router's own report, not by the sign-off's DRC. The route
+stages' make rules were not run end to end in this session. Their rounds
+are the ones that the case targets run. The capped database of both
+targets was written once, by the case script before its rounds were moved
+out of it and before the fault's shape moved to M2, with the same capped
+route commands, and its date was then brought forward so that make kept
+it.
 
 ECO and final
 -------------

@@ -63,11 +63,13 @@ partition, but the top's detailed route left two markers after its 20
 passes, beside two abutting port buffers under the south pins, and the
 ECO stage passed them on to the GDS. Since commit ca8d27f the top pads
 its port buffers by one site in every legalisation, so a rebuild gives a
-new top layout. The route stage routes any marker left after detailed
-routing again in its window, and fails when one stays, and neither ECO
-stage keeps a database with markers. Release 1.0 itself is rebuilt from
-commit df09cf1 (`git checkout df09cf1 && make signoff`), with the
-two-marker hazard that its flow carries.
+new top layout. Markers left after the route stage's detailed route are
+routed again in their windows, in up to three rounds that each run in an
+OpenROAD process of its own, and the stage's database is deleted when one
+stays. Neither ECO stage keeps a database with markers. Release 1.0
+itself is rebuilt from commit df09cf1
+(`git checkout df09cf1 && make signoff`), with the two-marker hazard
+that its flow carries.
 
 Run top_08_padded_rebuild (runs/top_08_padded_rebuild.rst) built both
 levels from an empty tree with the new flow:
@@ -156,7 +158,7 @@ and the sign-off command `signoff`. `make model` needs the Debian package
 | `make targets-check flat-timing four-state` | Own checks of the targets that `signoff` does not measure; flat timing first writes the top's standalone SDC of each mode and corner, whose port reference it reads |
 | `make flat-timing-fault` | Flat timing on bad inputs, each of which must fail (after `make flat-timing`) |
 | `make partition-budgets` | What the top gives each partition pin in flat timing against the partition's own port budgets, setup at SS and hold at FF (after `make flat-timing`); `make partition-budgets-fault` runs it on bad inputs |
-| `make route-repair-case route-repair-fault` | The route stage's marker repair on the partition's global route cut short at the pass cap of 5, which it is meant to clear (in run top_08_padded_rebuild it did not, a listed miss), and on the same with a VSS shape on a register pin, which must make it fail |
+| `make route-repair-case route-repair-fault` | The route stage's marker repair on the partition's global route with the stage's edge via stacks, routed in passes 0 to 7 only, whose 32 markers it must clear, and on the same routed database with a VSS shape on M2 over a register's output pin, which must make it fail after its third round (runs/top_08_padded_rebuild.rst) |
 | `make handoff` | Both levels signed off, then `make handoff-views` |
 | `make handoff-views` | GDS, LEF, Liberty by corner, netlists, SPEF, standalone SDC and a manifest of both levels in build/handoff, from the builds as they are |
 | `make handoff-sdc-fault` | The standalone SDC check on a copy of one packed SDC with one exception removed, which must fail (after `make handoff-views`) |
@@ -268,12 +270,14 @@ mutant runs, and are not answered by a test.
   wire load models. That repair now runs on placement parasitics, which
   saw 1 of the misses; after its reroute 21 stood (up to 327.2 ps), and
   the stage now stops on them.
-- The route stage's marker repair has not been seen to clear a marker. On
-  the partition's global route cut short at the pass cap of 5, 10 markers
-  beside the edge strap, whose supply via stacks that case leaves out,
-  stood through a reroute of their windows and a local legalisation that
-  moved 53 cells (runs/top_08_padded_rebuild.rst). A marker that stands
-  stops the build, so none reaches an ECO stage or the GDS.
+- The route repair has been seen to clear only markers that the router's
+  own later passes also clear. On the partition's global route with the
+  stage's edge via stacks, stopped after pass 7, its first round cleared
+  the 32 markers that the stage's own route clears in pass 8
+  (`make route-repair-case`). No marker that stands after all 20 passes,
+  such as the two of the top's repeat of release 1.0, has been given to it.
+  The ECO stages stop on any marker after their full reroute without a
+  repair round, since the rounds need a process of their own.
 - Whether the top's detailed route repeats exactly at its pinned thread
   count has not been measured. The release 1.0 build and a repeat of its
   sources on another machine read 27,016 and 26,774 markers after the
