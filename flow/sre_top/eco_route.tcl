@@ -194,7 +194,7 @@ puts "ECO route: [dict size $changed_nets] nets routed again"
 
 set_thread_count $::env(ROUTE_THREADS)
 detailed_route -output_drc $report_dir/5_2_eco_drc.rpt -droute_end_iter 20 -verbose 1
-repair_route_markers $report_dir/5_2_eco_drc.rpt
+stop_on_route_markers $report_dir/5_2_eco_drc.rpt
 # Written before extraction, which drops the router's patches
 save_stage 5_2_eco_routed
 
