@@ -6,7 +6,7 @@ SIGNOFF       := signoff run
 SIGNOFF_CORES := 8
 SIGNOFF_OUT   := build/so
 
-.PHONY: ci ci-function ci-flow ci-early signoff signoff-bucket signoff-top handoff
+.PHONY: ci ci-function ci-flow ci-early signoff signoff-bucket signoff-top signoff-eco handoff
 
 # ----------------------------------------------------------------------
 # Continuous integration
@@ -44,8 +44,9 @@ BUCKET_PINNED := THREADS=$(BUCKET_THREADS) ROUTE_THREADS=$(BUCKET_ROUTE_THREADS)
 TOP_PINNED    := THREADS=$(TOP_THREADS) ROUTE_THREADS=$(TOP_ROUTE_THREADS)
 
 # Every step runs, and the target fails at the end if any step failed.
+# The base release's top is built and signed off first, then its ECO.
 signoff:
-	$(MAKE) -k signoff-bucket signoff-top
+	$(MAKE) -k signoff-bucket signoff-top signoff-eco
 
 signoff-bucket:
 	$(MAKE) BLOCK=sre_bucket layout $(BUCKET_PINNED)
@@ -64,6 +65,25 @@ signoff-top:
 	$(MAKE) -k top-check-scan top-scan-sim top-scan-sim-fault top-check-clock || status=1; \
 	$(SIGNOFF) signoff/sre_top.toml --record -j $(SIGNOFF_CORES) --out build/signoff/sre_top || status=1; \
 	$(MAKE) -k targets-check flat-timing partition-budgets four-state || status=1; \
+	exit $$status
+
+# The ECO is built on the base top of build/sre_top, and its own checks
+# read its database, netlist and sign-off run. Its scan and clock reports
+# go to its own build folder.
+ECO_CHECKED = TOP_SCAN_DB=$(ECO_BUILD)/6_final.odb TOP_CLOCK_DB=$(ECO_BUILD)/6_final.odb \
+              TOP_SCAN_NETLIST=$(ECO_BUILD)/6_final.v TOP_LOGS=$(ECO_LOGS) TOP_SCAN_SIM=$(ECO_BUILD)/scan_sim \
+              TOP_SCAN_REPORT=$(ECO_BUILD)/reports/scan_chains.txt TOP_ENV='$(ECO_ENV)'
+ECO_FINAL   = TOP_FINAL_NETLIST=$(ECO_BUILD)/6_final.v TOP_FINAL_SPEF=$(ECO_BUILD)/6_final_CORNER.spef \
+              TOP_FINAL_DB=$(ECO_BUILD)/6_final.odb IR_TOP_RUN=build/signoff/sre_top-eco CHECKS_BUILD=build/checks_eco
+
+signoff-eco:
+	$(MAKE) BLOCK=sre_bucket layout check-scan $(BUCKET_PINNED)
+	$(MAKE) eco-layout $(TOP_PINNED)
+	@status=0; \
+	$(MAKE) -k eco-src-fault eco-sim eco-sim-status-faults || status=1; \
+	$(MAKE) -k top-check-scan top-scan-sim top-scan-sim-fault top-check-clock $(ECO_CHECKED) || status=1; \
+	$(SIGNOFF) signoff/sre_top-eco.toml --record -j $(SIGNOFF_CORES) --out build/signoff/sre_top-eco || status=1; \
+	$(MAKE) -k targets-check flat-timing partition-budgets four-state $(ECO_FINAL) || status=1; \
 	exit $$status
 
 # ----------------------------------------------------------------------
