@@ -333,3 +333,19 @@ did not produce the figure.
      - \-
      - 0
      - \-
+   * - top_09_eco_standin
+     - ECO patch and global route, placement parasitics, new cells swapped
+     - +3.3
+     - 0
+     - +9.3 (FF)
+     - \-
+     - \-
+     - \-
+   * - top_10_eco_1_1
+     - release 1.1 ECO patch and global route on the base top, placement parasitics
+     - +18.4
+     - 0
+     - +9.3 (FF)
+     - \-
+     - \-
+     - \-

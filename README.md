@@ -88,6 +88,58 @@ times its rerouted database, stopping on any miss (commits 2c16b0b and
 f79fe05). The top is therefore not yet rebuilt to sign-off on the current
 flow, and release 1.0 remains the signed-off build.
 
+## Release 1.1, functional ECO
+
+Release 1.1 takes the fix of the status crossings in `sre_cdc` into the
+routed top of the base release (release 1.0.1, the sources of this tree)
+as a functional ECO. The base's RTL, testbench, flow and
+signoff/sre_top.toml stay as they are, so `make top-layout` still rebuilds
+the base top in build/sre_top, and `make signoff-top` rebuilds and signs
+off the base alone. The changes of release 1.1 are the patches in eco/1.1,
+which `make eco-src` applies to a copy of rtl/, tb/, tests/ and doc/ in
+build/eco/src, together with a design file that names the copy. A patch
+that does not apply exactly stops the build.
+
+The patches are listed below.
+
+| Patch | Contents |
+|---|---|
+| eco/1.1/rtl.patch | `sre_cdc`: STATUS.busy ends on the done event alone, the busy level is taken one flop after the done toggles, and the core reset's mask rises at its synchronizer's output; the status relation and crossing assertions inside `sre_regs` and `sre_cdc` |
+| eco/1.1/bench.patch | The bound checkers of tb/ removed, since the RTL now holds them, and the fault patches of tests/cases/status_faults moved to the new RTL |
+| eco/1.1/doc.patch | Specification section 6.1 (each crossing pair of `sre_cdc` and how its relation is kept) and the review cases X1 and X2 |
+
+The ECO stages (flow/sre_top_eco.mk) synthesize the patched RTL as the
+top's synthesis does, compare its registers with the base's synthesized
+netlist, and copy the cones of the registers whose next state changed, and
+of the new registers, into the base's build/sre_top/6_final.odb. Cells
+that nothing reads afterwards are removed. The new cells are placed with
+every base cell locked, new flops join the nearest clock leaf and scan
+chain of their clock, and only the nets whose pins changed are routed
+again. The top's own ECO stage then repairs timing on the routed database,
+and the final stage writes the views in build/sre_top_eco. The partition
+is the base's, unchanged. signoff/sre_top-eco.toml signs off the result
+with the locked limits, the patched sources and a `[frozen]` table on the
+base database.
+
+On the base top of this tree, the patch stage gave the following
+(runs/top_10_eco_1_1.rst).
+
+| Figure | Value |
+|---|---|
+| Registers with new cones | 42 changed, 4 new flops (`u_cdc.busy_trailing`) |
+| Cells added, removed, resized, moved | 151, 126, 0, 0 (sign-off's frozen check: 5 of 5) |
+| Nets rerouted (global route) | 310 by the stage, 285 by the frozen check |
+| Equivalence with the new netlist | 6 of 6, 11,538 registers |
+| New cones, placement parasitics | setup +37.0 ps at SS, hold +46.0 ps at FF |
+| Whole top, placement parasitics | setup +18.4 ps at SS, hold +9.3 ps at FF, as the base |
+
+The detailed route of the changed nets, the timing repair, the final
+views and the sign-off of release 1.1 have not been run, so release 1.1 is
+not made and the top of record is the base's. `make eco-route
+ROUTE_THREADS=14` runs the route alone: it makes the patch again in its own
+session, routes the changed nets and writes build/sre_top_eco/5_route.odb.
+The top's own ECO route took about 28 GB at 14 threads.
+
 ## Targets and results
 
 Each figure names the run that made it. Figures that rest on the register
@@ -144,7 +196,7 @@ and the sign-off command `signoff`. `make model` needs the Debian package
 
 | Command | Does |
 |---|---|
-| `make sim` | Builds the testbench with Verilator and runs its ten runs, with the status relation checks of tb/sre_status_checks.sv |
+| `make sim` | Runs `make eco-sim` on the release 1.1 sources, then builds the testbench with Verilator and runs its ten runs on the base's RTL, with the status relation checks of tb/sre_status_checks.sv |
 | `make sim-late-sync` | The ten runs with seeds 1 to 8 in a build whose synchronizers may take a changed input one edge late (tb/models/sre_sync.sv, `+late_sync=SEED`); fails on the release 1.0 RTL (runs/cdc_late_sync.rst) |
 | `make sim-status-faults` | Each status relation check on a copy of the RTL that breaks it (tests/cases/status_faults), which must report that relation |
 | `make` | Partition through synthesis, scan swap, floorplan, power grid and placement |
@@ -160,9 +212,17 @@ and the sign-off command `signoff`. `make model` needs the Debian package
 | `make handoff` | Both levels signed off, then `make handoff-views` |
 | `make handoff-views` | GDS, LEF, Liberty by corner, netlists, SPEF, standalone SDC and a manifest of both levels in build/handoff, from the builds as they are |
 | `make handoff-sdc-fault` | The standalone SDC check on a copy of one packed SDC with one exception removed, which must fail (after `make handoff-views`) |
+| `make eco-src` | Copies rtl/, tb/, tests/ and doc/ to build/eco/src and applies the patches of eco/1.1, failing on any that does not apply exactly; `make eco-src-fault` applies them to a copy with one line of `sre_cdc` changed, which must fail |
+| `make eco-sim` | The ten runs on the patched sources with the RTL synchronizer, then with seeds 1 to 8 on the late synchronizer model (`eco-sim-rtl`, `eco-sim-late-sync`) |
+| `make eco-sim-status-faults` | Each fault patch of the patched sources, which must be reported by its assertion's name |
+| `make eco-patch` | The functional ECO on build/sre_top/6_final.odb through placement, incremental global route and timing report (`ECO_BASE=<folder>` reads the base's 1_synth.v and 6_final.odb from another folder) |
+| `make eco-route` | The same patch with the detailed route of the changed nets |
+| `make eco-layout` | The ECO to GDS in build/sre_top_eco, with the top's timing repair and final stage |
+| `make eco-frozen` | Writes the frozen check's exceptions (signoff/sre_top-eco.frozen.toml) from the patch stage's removed cells |
+| `make signoff-eco` | The ECO built on the base top, its own checks and `signoff run signoff/sre_top-eco.toml --record` |
 | `make model` | Runs the Murphi models (outside CI) |
 | `make ci` | The continuous-integration checks (the test command) |
-| `make signoff` | Both levels to GDS, the sign-off with `--record` at each, and every own check: scan checks and shift simulations, clock checks, target checks, flat timing, partition port budgets and four-state simulation (about eight hours, outside CI). Each level's layout runs at the thread counts of its recorded run (partition 4, detailed route 10; top 6, detailed route 14). At those counts, on one machine, the partition's route and the top's stages up to global route repeated byte for byte from the same inputs (run top_08_padded_rebuild); whether the top's detailed route repeats was not measured |
+| `make signoff` | Both levels of the base to GDS, then the release 1.1 ECO on the base top, the sign-off with `--record` at each, and every own check: scan checks and shift simulations, clock checks, target checks, flat timing, partition port budgets and four-state simulation (about eight hours, outside CI). Each level's layout runs at the thread counts of its recorded run (partition 4, detailed route 10; top 6, detailed route 14). At those counts, on one machine, the partition's route and the top's stages up to global route repeated byte for byte from the same inputs (run top_08_padded_rebuild); whether the top's detailed route repeats was not measured |
 
 The test command is `make ci`, which `.ci/run` calls. It runs `signoff` with
 the checks lock, design, bench, coverage and mutants at both levels, takes the
@@ -207,7 +267,9 @@ mutant runs, and are not answered by a test.
   runs do not load them: listed among the bench files, the bind fails the
   sign-off's design check (bench/inside). The same properties written
   inside `sre_cdc` passed design and bench in a scratch copy and failed the
-  bench on a planted fault (runs/cdc_late_sync.rst).
+  bench on a planted fault (runs/cdc_late_sync.rst). In the release 1.1
+  sources they are written inside `sre_regs` and `sre_cdc`, and the
+  sign-off's bench of signoff/sre_top-eco.toml runs them.
 - Each stream's busy level and done toggle cross through separate
   synchronizers. In silicon, busy can fall one fabric cycle before the done
   event is set, where the interface states the same cycle. The RTL
@@ -215,7 +277,9 @@ mutant runs, and are not answered by a test.
   model, 73 of 80 runs of `make sim-late-sync` fail on it, first at core
   cycle 139 (drain), and a core reset whose own synchronizer is late lets
   the cleared levels through as a busy fall without EVENT.aborted or as a
-  done event (runs/cdc_late_sync.rst).
+  done event (runs/cdc_late_sync.rst). The release 1.1 sources pass all 80
+  runs (`make eco-sim`), but no routed layout of them exists yet, so every
+  built top still carries the old crossing.
 - The status relation checks and the late synchronizer model act in
   `make sim`, `make sim-late-sync` and `make sim-status-faults` only. The
   checks are bound into the design, which the sign-off's design check
