@@ -342,7 +342,8 @@ Target checks                     pass (SLVT 0.3%, register-file paths
                                   +385.3 ps as an estimate, IR split 2.056%
                                   and 2.288% of 3%, utilization, snoop)
 Flat timing, func and shift       pass at SS and FF: setup +13.9 ps (func SS),
-                                  hold +8.1 ps (FF, inside the partitions)
+                                  hold +8.1 ps (FF, u_drain.result_in[3][20]
+                                  from u_bucket3/drn_result[20])
 Partition port budgets            pass; drain results, BIST results and scan
                                   out over their 0 ps hold budget at FF by
                                   63.3, 43.1 and 61.5 ps, with flat slack of

@@ -67,7 +67,7 @@ The top's figures against release 1.0, from the two sign-offs with
 | Cell area | 9,566.1 um2 | 9,501.9 um2 | -64.2 um2 |
 | Power | 256.8 mW | 256.5 mW | -0.3 mW |
 | Static IR drop, VDD and VSS | 1.717%, 1.960% | 1.717%, 1.960% | none |
-| Flat hold, func FF (inside the partitions) | +9.6 ps | +8.1 ps | -1.5 ps |
+| Flat hold, func FF | +9.6 ps (inside the partitions) | +8.1 ps (u_drain.result_in[3][20], from a partition output) | -1.5 ps |
 
 make handoff-views packed both levels from this build. Its manifest,
 runs/release_1_0_1_manifest.txt, shows by hash that the partition's
@@ -190,7 +190,7 @@ tree. Its partition figures repeat release 1.0's.
 | Mutants (partition) | 26 of 30, 14 of 20 | 28 of 30, 17 of 20 | sign-off, release_1_0_1 (4783580), runs/top_08_padded_rebuild.rst |
 | Coverage (top) | 90% lines and branches | 100%, 100% | sign-off, release_1_0_1 (4783580), runs/top_08_padded_rebuild.rst; CI |
 | Coverage (partition) | 90% lines and branches | 100%, 100% | sign-off, release_1_0_1 (4783580), runs/top_08_padded_rebuild.rst; CI |
-| Flat timing, both levels | setup and hold met | pass in func and shift at SS and FF: setup +13.9 ps (func SS), hold +8.1 ps (func and shift FF, inside the partitions) | release_1_0_1 (4783580), runs/top_08_padded_rebuild.rst (flat timing against the stated reference) |
+| Flat timing, both levels | setup and hold met | pass in func and shift at SS and FF: setup +13.9 ps (func SS), hold +8.1 ps (func and shift FF, at u_drain.result_in[3][20] from u_bucket3/drn_result[20]) | release_1_0_1 (4783580), runs/top_08_padded_rebuild.rst (flat timing against the stated reference) |
 
 ## Layout of the repository
 
@@ -362,6 +362,13 @@ mutant runs, and are not answered by a test.
   such as the two of the top's repeat of release 1.0, has been given to it.
   The ECO stages stop on any marker after their reroute without a repair
   round, since the rounds need a process of their own.
+- Hold at the drain's result registers reads less in flat timing than in
+  the sign-off, which times the partitions through their Liberty views. In
+  release 1.0.1 flat timing read +8.1 ps at FF at
+  u_drain.result_in[3][20], from u_bucket3/drn_result[20], where the
+  sign-off's worst hold is +14.0 ps over the whole top. Both pass. The
+  margin that the partition's views leave for such paths is therefore
+  about 6 ps smaller than the sign-off shows.
 - Whether the top's detailed route repeats exactly at its pinned thread
   count has not been measured. The release 1.0 build and a repeat of its
   sources on another machine read 27,016 and 26,774 markers after the
