@@ -12,18 +12,24 @@ placed beside the slice pipeline with its south edge facing that
 pipeline. Its ports and registers are specified in the interface
 specification, and its design in the specification.
 
-**Both levels are signed off.** Release 1.0 is one build of both levels
-from an empty build tree at commit df09cf1, and its make signoff run
-(release_1_0) gives SIGNOFF PASS at both levels, with 28 checks passed for
-the partition and 29 for the top. Both levels also pass the sign-off with
-the release bars. The same run passes the own checks of both levels, the
-scan shift simulation, the target checks, the partition budgets, the
-four-state simulation and flat timing of both levels in func and shift at
-SS and FF. The partition of release_1_0 is the build of
-bucket_08_clean_rebuild, with the same final DEF, netlist, abstract and
-timing models byte for byte, so its figures are also those of
-bucket_07_outline and bucket_08_clean_rebuild. Every figure below names
-the run that made it. Figures that rest on the register file's
+**Both levels are signed off.** The current release is 1.0.1. Run
+top_08_padded_rebuild built both levels again from an empty build tree,
+and its make signoff run (release_1_0_1) gives SIGNOFF PASS for the top
+with 29 checks passed, and with 30 under the release bars. The partition's
+sign-off of the same build gives SIGNOFF PASS with 28 checks and the
+figures of release 1.0. The same run passes the top's own checks (scan,
+scan shift simulation, clock check at SS, TT and FF), the target checks,
+the partition budgets, the four-state simulation of both levels and flat
+timing in func and shift at SS and FF.
+
+The partition of release_1_0_1 has the netlist, abstract and timing models
+of release 1.0 byte for byte. The partition of release 1.0 (run
+release_1_0, commit df09cf1) is the build of bucket_08_clean_rebuild, so
+the partition's figures are also those of bucket_07_outline and
+bucket_08_clean_rebuild. Its sign-off under the release bars was run on
+release_1_0 and not repeated. Every figure below names the run that made
+it. A partition figure that release 1.0.1 did not measure again keeps
+release_1_0 or the partition run. Figures that rest on the register file's
 typical-only timing view are estimates (section 11).
 
 1.1 Hand-off views
@@ -31,9 +37,9 @@ typical-only timing view are estimates (section 11).
 
 The views are built by make handoff, which first rebuilds and signs off
 both levels, or by make handoff-views, which packs the existing builds
-only. Both write the folder build/handoff, listed below. For release 1.0
-it was packed by make handoff-views from the final databases of both
-levels of release_1_0 (commit df09cf1).
+only. Both write the folder build/handoff, listed below. For release
+1.0.1 it was packed by make handoff-views from the final databases of both
+levels of release_1_0_1.
 
 .. list-table::
    :header-rows: 1
@@ -82,6 +88,70 @@ is written by write_abstract_lef, and make handoff-views checks that its
 signal pins lie on the edges and layers of the frozen pin order, in that
 order along each edge.
 
+1.2 Changes from release 1.0
+----------------------------
+
+Release 1.0.1 changes the top's layout only. Synthesis gives the same
+61,412 cells, and the outline, the pin order and the partition are those of
+release 1.0. The top's port buffers now keep one free site on either side,
+as the partition's port cells already did, and the top was placed, routed
+and repaired again. Its ECO now buffers the nets that still miss slew on
+the routed database and routes only those nets again.
+
+The hand-off manifests of the two releases compare by sha256 as listed
+below.
+
+================================================================  =======  ==========
+Files                                                             Hash     SoC action
+================================================================  =======  ==========
+Top abstract, with its pins in the same order                     same     keep
+Top GDS, netlist and the SPEF of both corners                     changed  take again
+Top timing models of the three corners                            changed  take again
+Top standalone SDCs of both modes and corners                     changed  take again
+Top port slack                                                    changed  read again
+Partition netlist, abstract, timing models, SDCs and port slack   same     keep
+Partition GDS and SPEF                                            changed  take again
+================================================================  =======  ==========
+
+The partition's GDS and SPEF were written again from the same partition
+build. Both files carry their write time, and the rest of their content
+was not compared with release 1.0's files, so they are taken again with
+the top's views. The top's GDS contains the partition's own GDS.
+
+The reference registers and clock arrivals of the standalone SDCs moved
+(section 6.1). At SS the mean clk_core arrival is 37.0 ps earlier than in
+release 1.0, and every port delay in the top's SDCs moves with it. A slice
+clock tree that was balanced against release 1.0's arrivals must be
+checked again against those of section 6.1. The figures that moved are
+listed below.
+
+==============================  ===================  ===================  ===================
+Figure                          release_1_0          release_1_0_1        Change
+==============================  ===================  ===================  ===================
+Sign-off setup WNS, SS          +11.8 ps             +13.9 ps             +2.1 ps
+Sign-off hold WNS, FF           +13.5 ps             +14.0 ps             +0.5 ps
+Mean clk_core arrival, SS       539.8 ps             502.8 ps             -37.0 ps
+Mean clk_core arrival, FF       315.4 ps             285.6 ps             -29.8 ps
+Mean clk_fabric arrival, SS     521.1 ps             526.6 ps             +5.5 ps
+Mean clk_fabric arrival, FF     292.3 ps             296.0 ps             +3.7 ps
+Port skew clk_core, SS, TT, FF  13.6, 19.0, 22.0 ps  12.3, 18.4, 21.2 ps  -1.3, -0.6, -0.8 ps
+Least port setup slack, SS      +11.8 ps             +14.2 ps             +2.4 ps
+Request port setup slack, SS    +78.1 ps             +14.8 ps             -63.3 ps
+Least port hold slack, FF       +13.9 ps             +19.2 ps             +5.3 ps
+Flat hold WNS, func, FF         +9.6 ps              +8.1 ps              -1.5 ps
+Drain results hold margin, FF   -47.4 ps             -63.3 ps             -15.9 ps
+Top wire length                 505,341 um           502,902 um           -2,439 um
+Placed standard cells (top)     68,678               67,783               -895
+Cell area (top)                 9,566.1 um2          9,501.9 um2          -64.2 um2
+Power (workload, TT)            256.8 mW             256.5 mW             -0.3 mW
+Wire capacitance, SS and FF     92.0 pF              91.5 pF              -0.5 pF
+==============================  ===================  ===================  ===================
+
+The top's static IR drop (VDD 1.72%, VSS 1.96%) and the split check
+(VDD 2.056%, VSS 2.288%), the supply feed points, the scan chains and the
+partition's own sign-off figures are unchanged. The sections below give
+each figure with its port or endpoint.
+
 2. Outline and Orientation
 ==========================
 
@@ -95,7 +165,7 @@ Die                             275.4 x 197.64 um    pin order of the frozen out
 Core                            272.808 x 195.48 um  pin order of the frozen outline
 Aspect ratio                    1.393                pin order of the frozen outline
 Partition die                   104.328 x 86.4 um    bucket_07_outline
-Placed standard cells (top)     68,678               release_1_0
+Placed standard cells (top)     67,783               release_1_0_1
 ==============================  ===================  ==========================================
 
 The abstract has one orientation, R0, with the wide interfaces on the south
@@ -159,18 +229,18 @@ from y = 99.900 um to 109.644 um (the pin order of the frozen outline).
 
 The block uses the layers listed below. The wire lengths are those of the
 block's own routing, partitions aside, in the sign-off run of
-release_1_0 (505,341 um in all).
+release_1_0_1 (502,902 um in all).
 
 =======  ===============================================  ==============
 Layer    Use                                              Wire (um)
 =======  ===============================================  ==============
 M1       Supply rails                                     0
-M2       Supply rails, signals                            98,279
-M3       Signals                                          157,971
-M4       Signals, clock, east pins                        129,208
-M5       Signals, clock, south pins, supply straps        53,105
-M6       Signals, clock, east pins, supply straps         39,317
-M7       Signals, clock, supply straps                    27,462
+M2       Supply rails, signals                            98,037
+M3       Signals                                          156,783
+M4       Signals, clock, east pins                        128,447
+M5       Signals, clock, south pins, supply straps        53,466
+M6       Signals, clock, east pins, supply straps         38,795
+M7       Signals, clock, supply straps                    27,375
 M8       Supply straps                                    0
 M9       Supply straps, which are the supply pins         0
 =======  ===============================================  ==============
@@ -210,9 +280,9 @@ stacked vias there. That gives 117 points for VDD and 117 for VSS, in 13
 columns 21.6 um apart by 9 rows 21.6 um apart. The first point of VDD is at
 (9.296, 12.080 um) and that of VSS at (6.696, 9.480 um). The power grid
 stage of the block writes every point to its report 3_pdn_sources.toml.
-The points above are taken from that report in release_1_0. The
-partitions are fed by the block's M6 straps, which drop onto the
-partitions' M5 supply pins wherever they cross.
+The points above are taken from that report in release_1_0_1, and they are
+those of release_1_0. The partitions are fed by the block's M6 straps,
+which drop onto the partitions' M5 supply pins wherever they cross.
 
 5.2 IR drop
 -----------
@@ -226,12 +296,13 @@ Level      Share  At 0.63 V               Measured
 =========  =====  ======================  ==================================
 Partition  0.5%   3.2 mV                  VDD 0.338%, VSS 0.328%
                                           (bucket_07_outline and
-                                          bucket_08_clean_rebuild, sign-off)
-Top        2.5%   15.8 mV                 VDD 1.72%, VSS 1.96%, both over
+                                          bucket_08_clean_rebuild, sign-off,
+                                          the same in release_1_0_1)
+Top        2.5%   15.8 mV                 VDD 1.717%, VSS 1.960%, both over
                                           u_bucket1 near (53.6, 153.4 um)
-                                          (release_1_0, sign-off)
+                                          (release_1_0_1, sign-off)
 Total      3%     18.9 mV                 VDD 2.056%, VSS 2.288% (split
-                                          check, release_1_0)
+                                          check, release_1_0_1)
 =========  =====  ======================  ==================================
 
 Each level keeps within its share, and each rail within the 3% limit. The
@@ -274,27 +345,32 @@ does the opposite. The mean arrivals are listed below, with the arrival at
 the register that each standalone SDC measures from, the one nearest the
 mean at that corner.
 
-==========  ======  ============  ============================================  ==============  ===========
+==========  ======  ============  ============================================  ==============  =============
 Clock       Corner  Mean arrival  Reference register                            Early, late     Run
-==========  ======  ============  ============================================  ==============  ===========
-clk_core    SS      539.8 ps      u_drain.assembly[1][128]                      503.9, 575.7    release_1_0
-clk_core    FF      315.4 ps      u_tracker.snoop_line[27]                      293.8, 336.9    release_1_0
-clk_fabric  SS      521.1 ps      u_cdc.u_mbist_acknowledge_sync.sync_stage[0]  486.1, 555.7    release_1_0
-clk_fabric  FF      292.3 ps      u_cdc.u_start_acknowledge_sync.sync_stage[5]  273.4, 311.0    release_1_0
-==========  ======  ============  ============================================  ==============  ===========
+==========  ======  ============  ============================================  ==============  =============
+clk_core    SS      502.8 ps      u_agen.active[2][148]                         467.3, 538.4    release_1_0_1
+clk_core    FF      285.6 ps      u_return.slot_data[1][177]                    266.8, 304.4    release_1_0_1
+clk_fabric  SS      526.6 ps      u_cdc.u_done_sync.sync_stage[5]               491.7, 561.6    release_1_0_1
+clk_fabric  FF      296.0 ps      u_regs.descriptor[97]                         277.1, 314.9    release_1_0_1
+==========  ======  ============  ============================================  ==============  =============
 
 The figures were measured in func mode by the write step of the standalone
 SDC (the step that make handoff-views runs) on the final database of
-release_1_0, with the flow's extracted parasitics and one corner loaded at
-a time. The standalone SDCs that make handoff-views packed from that
+release_1_0_1, with the flow's extracted parasitics and one corner loaded
+at a time. The standalone SDCs that make handoff-views packed from that
 database name the same registers and arrivals in both modes, and they are
-identical to the ones that flat timing of release_1_0 read.
+identical to the ones that flat timing of release_1_0_1 read. In release
+1.0 the references were u_drain.assembly[1][128] and
+u_tracker.snoop_line[27] for clk_core, and
+u_cdc.u_mbist_acknowledge_sync.sync_stage[0] and
+u_cdc.u_start_acknowledge_sync.sync_stage[5] for clk_fabric, at SS and FF
+in turn.
 A standalone SDC adds the reference register's late arrival to every
 maximum input delay and its early arrival to every minimum input delay,
 and takes them from the output delays in the same way. For example,
 ret_data[99] has a maximum input delay of 355 ps and a minimum of 0 ps
-against the mean arrival, so the standalone SDC of release_1_0 at SS holds
-930.7 ps (355 ps and 575.7 ps) and 503.9 ps.
+against the mean arrival, so the standalone SDC of release_1_0_1 at SS
+holds 893.4 ps (355 ps and 538.4 ps) and 467.3 ps.
 
 Flat timing of both levels (make flat-timing) reads these standalone SDCs,
 so its port paths count from the same reference registers and arrivals.
@@ -304,11 +380,11 @@ with an early arrival of 283.5 ps at FF, 12 ps before that run's reference
 register (295.5 ps), and func hold at FF then read -0.5 ps at
 ret_data[183] in place of +11.5 ps.
 
-At SS the block's clk_core registers of run release_1_0 lie between 525.0
-and 552.7 ps behind the pin, and its port registers of both clocks at most
-19.4 ps from their clock's mean (22.0 ps at FF), after the clock branches
-of the channels east and west of the spine and the ECO's trims of the
-routed branches (own clock check).
+At SS the block's clk_core registers of run release_1_0_1 lie between
+490.4 and 515.1 ps behind the pin, and its port registers of both clocks
+at most 16.7 ps from their clock's mean (18.4 ps at TT, 21.2 ps at FF),
+after the clock branches of the channels east and west of the spine and
+the ECO's 9 trims of the routed branches (own clock check).
 
 7. Resets
 =========
@@ -365,7 +441,7 @@ The delays outside the block are given below by interface, with the worst
 slack that the block's final database leaves inside its budget. The
 slack is measured from the flow's extracted parasitics with the block's own
 constraints, port by port, by make handoff-views on the database of
-release_1_0 (func mode). The minimum delay outside is 0 for every
+release_1_0_1 (func mode). The minimum delay outside is 0 for every
 port.
 
 .. list-table::
@@ -384,69 +460,71 @@ port.
      - req\_*
      - 47
      - 355 ps
-     - +78.1 ps
-     - +46.7 ps
-     - +18.9 ps
+     - +14.8 ps
+     - +92.4 ps
+     - +34.7 ps
      - req_ready
    * - Return
      - ret\_*
      - 519
      - 355 ps
-     - +11.8 ps
-     - +41.7 ps
-     - +13.9 ps
-     - ret_data[244] (SS), ret_data[183] (FF)
+     - +90.0 ps
+     - +42.1 ps
+     - +19.2 ps
+     - ret_data[141]
    * - Snoop
      - snp\_*
      - 43
      - 400 ps
-     - +47.4 ps
-     - +90.5 ps
-     - +27.0 ps
+     - +104.4 ps
+     - +95.2 ps
+     - +33.0 ps
      - snp_addr[11]
    * - Result
      - res\_*
      - 554
      - 355 ps
-     - +214.5 ps
-     - +59.8 ps
-     - +20.1 ps
+     - +195.9 ps
+     - +109.3 ps
+     - +45.8 ps
      - res_ready
    * - Register port
      - ahb\_*
      - 95
      - 625 ps
-     - +15.8 ps
-     - +65.1 ps
-     - +29.5 ps
-     - ahb_hwdata[0]
+     - +14.2 ps
+     - +62.0 ps
+     - +27.0 ps
+     - ahb_hwdata[28]
    * - Scan
      - scan\_*
      - 33
      - 545 ps
-     - +18.1 ps
-     - +44.1 ps
-     - +16.7 ps
-     - scan_in[0]
+     - +24.1 ps
+     - +53.1 ps
+     - +28.1 ps
+     - scan_in[13] (SS), scan_in[9] (FF)
    * - Resets
      - rst\_*
      - 2
      - 909 ps to every register
-     - +766.5 ps
+     - +765.7 ps
      - none
      - none
      - \-
 
-The return data, the register port and the scan outputs keep the least
-setup margin (ret_data[391], ahb_hrdata[3] and scan_out[7]). The return
-port keeps the least hold margin, +13.9 ps at ret_data[183] at FF. The
-hold miss of ret_data[99] in run top_03_route (-1.8 ps at SS) is gone, and
-no port stands in the sign-off pending list. test_mode reaches no timed
-path. In shift every port has 3,000 ps outside, 60% of the 5 ns period,
-and the scan ports keep 545 ps in func, 60% of the clk_core period,
-although they carry no functional data.
-In shift the ports keep the hold slack of func and at least +1,390.8 ps of
-setup (ahb_hrdata[3] at SS).
+The register port, the request port and the scan outputs keep the least
+setup margin (ahb_hrdata[12], req_ready and scan_out[3]). The request
+port's setup margin fell from +78.1 ps in release 1.0 to +14.8 ps, at the
+path from req_ready to u_tracker.request_line[2]. The return port keeps
+the least hold margin, +19.2 ps at ret_data[141] at FF. The hold miss of
+ret_data[99] in run top_03_route (-1.8 ps at SS) is gone. test_mode
+reaches no timed path.
+
+In shift every port has 3,000 ps outside, 60% of the 5 ns period, and the
+scan ports keep 545 ps in func, 60% of the clk_core period, although they
+carry no functional data. In shift the ports keep the hold slack of func
+and at least +1,389.2 ps of setup (ahb_hrdata[12] at SS).
 
 
 8.1 Flat timing
@@ -454,18 +532,29 @@ setup (ahb_hrdata[3] at SS).
 
 Flat timing reads both levels' final netlists and SPEF together, each
 partition copy with its own instance path, and the block's standalone SDC
-of each mode and corner (section 6.1). Its results on run release_1_0
+of each mode and corner (section 6.1). Its results on run release_1_0_1
 are listed below.
 
 =====  ======  ===========  ===========  =====================================
 Mode   Corner  Setup WNS    Hold WNS     Worst hold endpoint
 =====  ======  ===========  ===========  =====================================
-func   SS      +11.8 ps     +40.2 ps     block's own registers
-func   FF      +169.4 ps    +9.6 ps      g_lane[1].u_lane.l2_value[7]/SI in
-                                         every partition copy
-shift  SS      +1,390.8 ps  +40.2 ps     block's own registers
-shift  FF      +1,654.1 ps  +13.5 ps     u_return.slot_data[2][355]/SI
+func   SS      +13.9 ps     +42.1 ps     u_return.port_data[141]/D, from
+                                         ret_data[141]
+func   FF      +148.6 ps    +8.1 ps      u_drain.result_in[3][20]/D, from
+                                         u_bucket3
+shift  SS      +1,389.2 ps  +42.1 ps     u_return.port_data[141]/D, from
+                                         ret_data[141]
+shift  FF      +1,648.6 ps  +8.1 ps      u_drain.result_in[3][20]/D, from
+                                         u_bucket3
 =====  ======  ===========  ===========  =====================================
+
+The worst hold path at FF starts at the partition's drn_result[20]
+register in u_bucket3 and leaves it through its output buffer. The
+sign-off, which times the partitions by their timing models, reads at
+least +14.0 ps on that path. Within the partitions
+g_lane[1].u_lane.l2_value[7]/SI keeps +9.6 ps at FF in every copy, as in
+release_1_0. The setup WNS at SS is on the block's own path to
+u_agen.address[0][36], and at FF on scan_out[0].
 
 8.2 Partition port budgets
 --------------------------
@@ -478,25 +567,31 @@ the copy's own mean arrival as reference (late at SS, early at FF). A
 negative hold margin means that the block's side of the path takes more
 hold than the budget assumes. The flat path through every such pin still
 meets hold, and that is the requirement (make partition-budgets, run
-release_1_0).
+release_1_0_1).
 
 ==============  ======  =======  ==============  ===========  ================
-Interface       Dir     Pins     Outside at SS   Outside at   Least flat slack
+Interface       Dir     Pins     Outside at SS   Outside at   Flat slack
                                  (margin)        FF (margin)  (SS, FF)
 ==============  ======  =======  ==============  ===========  ================
-Elements        input   4 x 146  321.6 (+223.4)  +43.4        +318.6, +44.7
-Drain commands  input   4 x 15   282.5 (+262.5)  +58.6        +381.3, +75.1
-BIST            input   4 x 13   281.7 (+263.3)  +50.9        +367.3, +62.1
-Drain results   output  4 x 66   263.5 (+281.5)  -47.4        +436.1, +35.4
-BIST results    output  4 x 4    70.2 (+474.8)   -43.5        +644.7, +24.9
-Scan out        output  4 x 4    64.7 (+480.3)   -58.3        +599.2, +31.2
+Elements        input   4 x 146  311.5 (+233.5)  +42.6        +327.0, +45.8
+Drain commands  input   4 x 15   264.7 (+280.3)  +57.3        +397.7, +74.0
+BIST            input   4 x 13   283.3 (+261.7)  +50.3        +367.7, +61.4
+Drain results   output  4 x 66   250.9 (+294.1)  -63.3        +456.4, +19.5
+BIST results    output  4 x 4    80.2 (+464.8)   -43.1        +633.8, +25.3
+Scan out        output  4 x 4    74.3 (+470.7)   -61.5        +589.6, +28.1
 ==============  ======  =======  ==============  ===========  ================
 
-Figures are in ps. The partition's reset input reaches its synchronizer
-217.2 ps after the block's rst_core_n pin, against its 909 ps bound. The
-scan inputs come from the clk_fabric lockup latches and are bounded as a
-crossing (at least +574.2 ps). scan_en is constant in func mode, and
-test_mode and drn_format[2:0] reach no cell in the partition.
+Figures are in ps. For an input the flat slack is the least over the
+interface's pins. For an output it is the slack at the pin with the least
+margin (u_bucket3/drn_result_valid at SS and u_bucket3/drn_result[22] at
+FF for the drain results), and other pins of the interface can have less.
+The least flat hold slack at a drain result pin is +8.1 ps, at
+u_bucket3/drn_result[20] (section 8.1). The partition's reset input
+reaches its synchronizer 206.5 ps after the block's rst_core_n pin, against
+its 909 ps bound. The scan inputs come from the clk_fabric lockup latches
+and are bounded as a crossing (at least +558.3 ps). scan_en is constant in
+func mode, and test_mode and drn_format[2:0] reach no cell in the
+partition.
 
 9. Scan
 =======
@@ -518,10 +613,10 @@ Chains        clk_fabric flops     clk_core flops            Total
 The chains hold 1,502 or 1,503 flops each (limit 1,600, balanced within
 0.07%), each of the 11,530 scan flops outside the partitions is in a
 chain, and every chain changes clock domain once, through its lockup latch
-(scan check of release_1_0). The lockup latch of chain 4 is a
-DLLx2 and the others are DLLx1. The scan shift simulation of the final
-netlists shifts a pattern through every chain and compares it at every
-scan output, and it passes (release_1_0).
+(scan check of release_1_0_1, as in release_1_0). The lockup latch of
+chain 4 is a DLLx2 and the others are DLLx1. The scan shift simulation of
+the final netlists shifts a pattern through every chain and compares it at
+every scan output, and it passes (release_1_0_1).
 
 The test pins are used as listed below.
 
@@ -544,10 +639,13 @@ reason they except hold on the paths between the two clocks that end at a
 scan flop's D pin, the crossings' data pins among them. Paths within one
 clock, the scan inputs and the lockup latches' D pins stay timed, so each
 chain's own crossing is still checked. The standalone shift SDCs carry the
-exception as lists of pins. With it, shift hold is +40.2 ps at SS and
-+13.5 ps at FF in the sign-off and in flat timing of release_1_0, where
-both endpoints are scan inputs of the block's own flops. Capture cycles
-are not a timed mode.
+exception as lists of pins. With it, shift hold in the sign-off of
+release_1_0_1 is +42.1 ps at SS, at u_return.port_data[141]/D from
+ret_data[141], and +14.0 ps at FF, at the scan input of
+u_return.slot_data[0][355]. Flat timing reads the same +42.1 ps at SS and
++8.1 ps at FF, at the D pin of u_drain.result_in[3][20], a path within
+clk_core from partition u_bucket3 that stays timed in shift. Capture
+cycles are not a timed mode.
 
 10. MBIST
 =========
@@ -630,24 +728,26 @@ MBIST operation in full.
 11. Open Points and Estimates
 =============================
 
-Both levels are signed off in release_1_0, with the sign-off pending list
-empty, and the points below are open.
+Both levels pass the sign-off in release_1_0_1, and the points below are
+open.
 
 - The register file has a typical-only timing view, which every corner
   reads, with its own arcs derated by 10% early and late. Every
   figure on a register-file path, and the partition's timing views, which
   include those paths, are estimates. The functional register-file paths
   keep +385.3 ps of setup slack at SS on that view (bucket_07_outline,
-  and the target check of release_1_0), against the 60 ps that the
-  specification asks.
+  and the target checks of release_1_0 and release_1_0_1), against the
+  60 ps that the specification asks.
 - The timing models were written from the final database by
   write_timing_model and have not been compared with the flat netlist in
-  the SoC's context.
+  the SoC's context. On the hold path of section 8.1 from u_bucket3 at
+  FF, the sign-off, which reads the partition's timing model, gives at
+  least 5.9 ps more slack than flat timing (release_1_0_1).
 - The SPEF of both corners comes from one extraction with the kit's single
-  set of rules, so the sign-off reads the same wire capacitance (92.0 pF
-  in release_1_0) at SS and FF.
-- The return port keeps the least hold margin, +13.9 ps at ret_data[183]
-  at FF in release_1_0 (section 8), counted from the reference register of
-  section 6.1. A slice register whose clock arrives more than 13.9 ps
+  set of rules, so the sign-off reads the same wire capacitance (91.5 pF
+  in release_1_0_1) at SS and FF.
+- The return port keeps the least hold margin, +19.2 ps at ret_data[141]
+  at FF in release_1_0_1 (section 8), counted from the reference register
+  of section 6.1. A slice register whose clock arrives more than 19.2 ps
   before that reference at FF, with no delay outside the block, fails hold
   there.
