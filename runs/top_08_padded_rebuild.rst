@@ -40,7 +40,7 @@ separated from their content. The route stage ran a second time, when the
 repair script had changed, at 10 threads and under a different machine
 load, and wrote the same routed database byte for byte (98f8c83bfb1df8ea).
 
-Each of the top's stages up to global route was run a second time from
+Each of the top's stages up to detailed route was run a second time from
 the first build's own input database, in a folder of its own, at the
 same thread count, beside the first build:
 
@@ -51,12 +51,15 @@ placement        22 min     13c36785b61fcb5b    same
 scan stitch      1 min      112c008541653a6b    same
 clock tree       52 min     1e52040756ee84a2    same
 global route     15 min     a02fe5f925db6daa    same
+detailed route   53 min     b0439d9020696248    same
 ===============  =========  ==================  ===========
 
-The second detailed route from the same global route database was
-started and stopped within minutes, when the ECO stage's full reroute
-needed the cores and memory (27 to 31 GB a route), so this run does not show
-whether the top's detailed route repeats exactly. Release 1.0 and the
+A first repeat of the detailed route was stopped within minutes, when
+the ECO stage's full reroute needed the cores and memory (27 to 31 GB a
+route). It was run again to its end after the release's sign-off, at 14
+threads, beside the local CI run (38 minutes). Its marker counts after
+each pass were those of the build (26,784, 5,037, 3,852, 224, 40, 13, 6,
+6 and 0), and it wrote the same database byte for byte. Release 1.0 and the
 clean-checkout repeat that left the two markers were built on another
 machine, whose databases were not available here. Their layouts could
 therefore not be compared stage by stage with this run's.

@@ -48,7 +48,7 @@ loads of nets that the threshold swaps cannot bring under the slew limit
 | Step | Result |
 |---|---|
 | Partition | netlist, abstract and Liberty views byte for byte release 1.0's; route stage repeated byte for byte; SIGNOFF PASS with `--record`, 28 checks, 17 figures as in release 1.0 |
-| Top placement, stitch, clock tree, global route | each stage repeated byte for byte from the same input database |
+| Top placement, stitch, clock tree, global route, detailed route | each stage repeated byte for byte from the same input database |
 | Top detailed route | 0 markers after 9 passes (26,784 after the first) |
 | Top ECO | 50 threshold swaps, then 18 buffers on the 10 nets over 304 ps of slew, 28 nets routed again; setup +13.7 ps, hold +14.0 ps, no electrical miss |
 | Top sign-off, `--record` | SIGNOFF PASS, 29 checks |
@@ -78,8 +78,9 @@ changed. The integration notes (doc/integration.rst) give the figures
 that the SoC takes from this build.
 
 Release 1.0.1 is rebuilt with `git checkout 4783580 && make signoff`.
-Whether the top's detailed route repeats exactly is not yet measured
-(runs/top_08_padded_rebuild.rst). Release 1.0 itself is rebuilt from
+Every stage of the top up to detailed routing, and the partition's route
+stage, was run a second time from the same input database and wrote the
+same database byte for byte (runs/top_08_padded_rebuild.rst). Release 1.0 itself is rebuilt from
 commit df09cf1, with the two-marker hazard that its flow carries.
 
 ## Release 1.0
@@ -240,7 +241,7 @@ and the sign-off command `signoff`. `make model` needs the Debian package
 | `make signoff-eco` | The ECO built on the base top, its own checks and `signoff run signoff/sre_top-eco.toml --record` |
 | `make model` | Runs the Murphi models (outside CI) |
 | `make ci` | The continuous-integration checks (the test command) |
-| `make signoff` | Both levels of the base to GDS, then the release 1.1 ECO on the base top, the sign-off with `--record` at each, and every own check: scan checks and shift simulations, clock checks, target checks, flat timing, partition port budgets and four-state simulation (about eight hours, outside CI). Each level's layout runs at the thread counts of its recorded run (partition 4, detailed route 10; top 6, detailed route 14). At those counts, on one machine, the partition's route and the top's stages up to global route repeated byte for byte from the same inputs (run top_08_padded_rebuild); whether the top's detailed route repeats was not measured |
+| `make signoff` | Both levels of the base to GDS, then the release 1.1 ECO on the base top, the sign-off with `--record` at each, and every own check: scan checks and shift simulations, clock checks, target checks, flat timing, partition port budgets and four-state simulation (about eight hours, outside CI). Each level's layout runs at the thread counts of its recorded run (partition 4, detailed route 10; top 6, detailed route 14). At those counts, on one machine, the partition's route and the top's stages up to and including detailed routing repeated byte for byte from the same inputs (run top_08_padded_rebuild); the ECO and final stages were not repeated |
 
 The test command is `make ci`, which `.ci/run` calls. It runs `signoff` with
 the checks lock, design, bench, coverage and mutants at both levels, takes the
@@ -369,11 +370,12 @@ mutant runs, and are not answered by a test.
   sign-off's worst hold is +14.0 ps over the whole top. Both pass. The
   margin that the partition's views leave for such paths is therefore
   about 6 ps smaller than the sign-off shows.
-- Whether the top's detailed route repeats exactly at its pinned thread
-  count has not been measured. The release 1.0 build and a repeat of its
-  sources on another machine read 27,016 and 26,774 markers after the
-  first pass, and the repeat left two markers at the end where the
-  release had none; their earlier stages were not compared.
+- Repeat builds were measured stage by stage on one machine only. The
+  release 1.0 build and a repeat of its sources on another machine read
+  27,016 and 26,774 markers after the top's first detailed route pass, and
+  the repeat left two markers where the release had none; their earlier
+  stages were not compared. The top's ECO and final stages have not been
+  run twice from the same input.
 - The ECO's clock trims can only make a routed branch earlier, by
   threshold swaps of its delay buffers, tap and first tree buffer, and they
   stop within 5 ps of the clk_core mean. A branch that routes early cannot
