@@ -157,12 +157,32 @@ one threshold flavour faster::
 
     ECO: round 1, 14 new cells one flavour faster, setup 18.4 ps, hold 9.3 ps
 
+Detailed route
+--------------
+
+make eco-route ran on the base of release 1.0.1 at 14 threads (make -o
+on the base's final database and synthesized netlist, whose stamps the
+merged route repair rules had touched). The stage made the patch again
+in its own session and routed the changed nets beside the base's wires.
+The first pass swept the whole die and left 2,428 markers, and the
+seventh left none (2,428, 320, 225, 25, 6, 6, 0), in 18 minutes with a
+peak of 29.9 GB. The router reported 510,767 um of wire, against 502,902
+um in the base, which was not traced to its nets.
+
+The stage then stopped before writing its database::
+
+    Error: eco_function.tcl, 772 invalid command name "repair_route_markers"
+
+The route repair's in-process step had been replaced by rounds in their
+own processes on the same day, and this script still called the old
+procedure. It now calls stop_on_route_markers, as the other ECO stages
+do. The route was not run again, so no routed database of release 1.1
+exists yet.
+
 Not run
 -------
 
-The detailed route of the changed nets (make eco-route), the timing
-repair on the routed database, the final views, the GDS and picture of
-the ECO's area, the clock check and shift simulation of the ECO and the
-sign-off of release 1.1 were not run, since the base's sign-off ran
-beside this run and needed the memory. Extracted timing of the ECO is
-therefore not known.
+The timing repair on the routed database, the final views, the GDS and
+picture of the ECO's area, the clock check and shift simulation of the
+ECO and the sign-off of release 1.1 were not run. Extracted timing of the
+ECO is therefore not known.

@@ -769,5 +769,5 @@ if {!$detailed} {
 # repair stage that follows extracts and times it.
 set_thread_count $::env(ROUTE_THREADS)
 detailed_route -output_drc $report_dir/5_route_drc.rpt -droute_end_iter 20 -verbose 1
-repair_route_markers $report_dir/5_route_drc.rpt
+stop_on_route_markers $report_dir/5_route_drc.rpt
 save_stage 5_route
