@@ -176,8 +176,9 @@ The stage then stopped before writing its database::
 The route repair's in-process step had been replaced by rounds in their
 own processes on the same day, and this script still called the old
 procedure. It now calls stop_on_route_markers, as the other ECO stages
-do. The route was not run again, so no routed database of release 1.1
-exists yet.
+do. Run again with that change, the route gave the same marker counts
+pass by pass and the same wire length, read 0 markers and wrote
+build/sre_top_eco/5_route.odb (rc 0).
 
 Not run
 -------

@@ -154,9 +154,9 @@ On the base top of this tree, the patch stage gave the following
 | Whole top, placement parasitics | setup +18.4 ps at SS, hold +9.3 ps at FF, as the base |
 
 The detailed route of the changed nets reached 0 markers after seven
-passes (18 minutes at 14 threads, 29.9 GB), but the stage stopped on a
-call to a renamed procedure before it wrote its database, so it must run
-again (runs/top_10_eco_1_1.rst). The timing repair, the final views and
+passes (18 minutes at 14 threads, 29.9 GB). Its first run stopped on a
+call to a renamed procedure before it wrote its database; run again, it
+repeated the route and wrote it (runs/top_10_eco_1_1.rst). The timing repair, the final views and
 the sign-off of release 1.1 have not been run, so release 1.1 is not made
 and the top of record is the base's. `make eco-route
 ROUTE_THREADS=14` runs the route alone: it makes the patch again in its own
