@@ -178,6 +178,55 @@ signoff 1.6d, each in its own output folder:
     fail rtl/tool_switches: 1 places where one tool reads other code than another, assertions aside:
     rtl/sre_sync.sv:31 `ifdef SYNTHESIS
 
+After the sign-off's help was corrected, the forms were tried again with
+signoff 1.6d on signoff/sre_top-eco.toml, after make eco-src, each with
+``--only lock,design,bench -j 4`` and its own output folder. Two runs were
+added to the copy's bench, drain with +late_sync=1 and core_reset with
++late_sync=2, since both fail on release 1.0's sre_cdc. The help's
+function page now keeps ``[sim] models`` for delay lines, oscillators and
+own cells, and counts an ``[[extra_bench]]`` for coverage and mutants
+only. The table below gives what each form did on the patched copy.
+
+========================  ===============================  ===============  ==============
+Form                      Model in the bench build         late_sync lines  Result
+========================  ===============================  ===============  ==============
+``[sim] models``          not in models.sv or the command  none             bench 16 of 16
+Model in the bench files  after rtl/sre_sync.sv            none             bench 16 of 16
+``[[extra_bench]]``       not built by the bench check     none             bench 14 of 14
+``[[macro]]`` sre_sync    not in models.sv                 none             design fails
+========================  ===============================  ===============  ==============
+
+The model was placed first among design.json's bench files, and the
+build still compiled it after the RTL. The coverage build of the
+``[[extra_bench]]`` (ten runs with +late_sync=1, coverage 3 of 3) also
+compiled rtl/sre_sync.sv first, and its runs printed no late_sync line. The
+macro form ran on the copy with release 1.0's sre_cdc described below.
+
+The bench's Verilator command carries -Wno-MODDUP and lists the RTL ahead
+of every bench file, and the missing late_sync lines show that the RTL's
+sre_sync is the module that was kept. The design check refused the macro
+form::
+
+    fail macros: 1 macros of the RTL are missing from "macros": sre_sync
+
+A copy of the patched sources with release 1.0's sre_cdc shows what the
+sign-off's bench misses. With the first three forms at once its bench
+passed 16 of 16, the two late runs included, while make eco-sim-late-sync
+on the same copy failed 73 of 80 runs, among them those two::
+
+    [447000] %Error: sre_regs.sv:486: Assertion failed in sre_top_tb.dut.u_regs.g_relation[0].busy_falls_with_done_late:
+    relation busy_falls_with_done, stream 0: STATUS.busy[0] fell 1 fabric cycle(s) before EVENT.done[0] was set
+    [321000] %Error: sre_regs.sv:496: Assertion failed in sre_top_tb.dut.u_regs.g_relation[0].core_reset_aborts_late:
+    relation core_reset_aborts, stream 0: STATUS.busy[0] fell 1 fabric cycle(s) before STATUS.core_reset rose, with
+    neither EVENT.done[0] nor EVENT.aborted[0] set
+
+On signoff/sre_top.toml with the base's RTL the same two runs passed
+16 of 16 with ``[sim] models`` and with the model among the bench files,
+where make sim-late-sync failed 73 of 80 (drain seed 1 at core cycle 489,
+core_reset seed 2 at core cycle 350). The base's relation checks are bound
+from tb/, so its sign-off bench would not see the fault even with the
+model in place.
+
 The late-resolution runs therefore stand in make sim alone, and
 signoff/pending lists the model's absence from the sign-off's bench under
 bench_late_sync with a tool: reason.

@@ -306,8 +306,10 @@ mutant runs, and are not answered by a test.
   `make sim`, `make sim-late-sync` and `make sim-status-faults` only. The
   checks are bound into the design, which the sign-off's design check
   rejects, and the sign-off's bench compiled rtl/sre_sync.sv in place of
-  the model both from `[sim] models` and from an `[[extra_bench]]`
-  (runs/cdc_late_sync.rst).
+  the model from `[sim] models`, from the bench's own file list and from an
+  `[[extra_bench]]`. The sign-off's help keeps `[sim] models` for delay
+  lines, oscillators and own cells, and counts an extra bench for coverage
+  and mutants only (runs/cdc_late_sync.rst).
 - The exact MBIST time (2,585 or 2,586 cycles) that the testbench checks
   assumes that each synchronizer takes its input at the first edge. It
   also rests on the specified clock periods (0.909 and 1.25 ns), at which
