@@ -31,7 +31,7 @@ eco-patch:  $(ECO_BUILD)/5_1_eco_patch.odb
 eco-route:  $(ECO_BUILD)/5_route.odb
 eco-repair: $(ECO_BUILD)/5_2_eco.odb
 eco-final:  $(ECO_BUILD)/6_final.odb
-eco-layout: $(ECO_BUILD)/6_final.gds $(ECO_BUILD)/6_final.png
+eco-layout: $(ECO_BUILD)/6_final.gds $(ECO_BUILD)/6_final.png $(ECO_BUILD)/6_eco_area.png
 
 # ----------------------------------------------------------------------
 # Patched sources
@@ -213,6 +213,10 @@ $(ECO_BUILD)/6_final.gds: $(ECO_STAMPS)/gds.sha
 
 $(ECO_BUILD)/6_final.png: $(ECO_BUILD)/6_final.gds flow/common/gds_image.py
 	$(PYTHON_EXE) flow/common/gds_image.py $< $@
+
+# The routed wires around the cells that the base does not have
+$(ECO_BUILD)/6_eco_area.png: $(ECO_BUILD)/6_final.gds $(ECO_BASE)/6_final.def $(ECO_BUILD)/6_final.def flow/sre_top/eco_image.py
+	$(PYTHON_EXE) flow/sre_top/eco_image.py $(ECO_BUILD)/6_final.gds $(ECO_BASE)/6_final.def $(ECO_BUILD)/6_final.def $@
 
 # ----------------------------------------------------------------------
 # Frozen exceptions

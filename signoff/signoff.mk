@@ -81,10 +81,25 @@ signoff-eco:
 	$(MAKE) eco-layout $(TOP_PINNED)
 	@status=0; \
 	$(MAKE) -k eco-src-fault eco-sim eco-sim-status-faults || status=1; \
-	$(MAKE) -k top-check-scan top-scan-sim top-scan-sim-fault top-check-clock $(ECO_CHECKED) || status=1; \
+	$(MAKE) -k eco-checks-layout || status=1; \
 	$(SIGNOFF) signoff/sre_top-eco.toml --record -j $(SIGNOFF_CORES) --out build/signoff/sre_top-eco || status=1; \
-	$(MAKE) -k targets-check flat-timing partition-budgets four-state $(ECO_FINAL) || status=1; \
+	$(MAKE) -k eco-checks-signed || status=1; \
 	exit $$status
+
+# The ECO's own checks, each group runnable alone: those of its layout,
+# and those that read its sign-off run as well. They take the ECO's final
+# files as built, since TOP_ENV names the ECO's build here and a base
+# stage remade under it would write there.
+.PHONY: eco-checks-layout eco-checks-signed
+
+ECO_CHECK_FLAGS ?=
+ECO_AS_BUILT     = $(foreach file,6_final.odb 6_final.def 6_final.v 6_final_slow.spef 6_final_fast.spef,-o $(ECO_BUILD)/$(file))
+
+eco-checks-layout:
+	$(MAKE) -k $(ECO_AS_BUILT) $(ECO_CHECK_FLAGS) top-check-scan top-scan-sim top-scan-sim-fault top-check-clock $(ECO_CHECKED)
+
+eco-checks-signed:
+	$(MAKE) -k $(ECO_AS_BUILT) $(ECO_CHECK_FLAGS) targets-check flat-timing partition-budgets four-state $(ECO_FINAL)
 
 # ----------------------------------------------------------------------
 # Hand-off views
