@@ -152,6 +152,80 @@ The top's static IR drop (VDD 1.72%, VSS 1.96%) and the split check
 partition's own sign-off figures are unchanged. The sections below give
 each figure with its port or endpoint.
 
+1.3 Changes in release 1.1
+--------------------------
+
+Release 1.1 is a functional ECO of the top of release 1.0.1 that changes the
+status crossings of sre_cdc alone. In release 1.0.1 a stream's busy level and
+done toggle cross through separate synchronizers, so STATUS.busy[s] can fall
+one clk_fabric cycle before EVENT.done[s] is set, against the interface
+specification, section 8.2. The ports, the register map and the reset values
+are unchanged, and the register behaviour changes as listed below.
+
+=======================  ======================================================
+Bits                     Change in release 1.1
+=======================  ======================================================
+STATUS.busy[s], fall     In the cycle in which EVENT.done[s] is set or
+                         STATUS.core_reset rises, for any resolution of the
+                         synchronizers
+STATUS.busy[s], reload   After a fabric reset, from the core's busy level one
+                         clk_fabric cycle later, still within 4 cycles of E3
+                         (section 12.2). If the core then cancels the start,
+                         busy ends when that level falls.
+STATUS.core_reset        Rises one clk_fabric cycle earlier after rst_core_n
+                         falls, with EVENT.aborted and EVENT.mbist_refused,
+                         and falls as before
+Core reset, events       Only those of section 12.1, also when the reset's own
+                         synchronizer resolves late
+=======================  ======================================================
+
+The done and MBIST toggles cross as before, so EVENT.done, EVENT.mbist_done,
+MBIST_RESULT and the MBIST run time (section 10) keep their cycles. With the
+late synchronizer model, 73 of 80 testbench runs fail on the RTL of release
+1.0.1 and 80 of 80 pass on release 1.1 (run top_10_eco_1_1).
+
+The hand-off manifests of the two releases compare by sha256 as listed below.
+
+==============================================================  ========  =====================
+Files                                                           Hash      SoC action
+==============================================================  ========  =====================
+Top GDS, netlist and the SPEF of both corners                   changed   take again
+Top timing models and standalone SDCs                           changed   take again
+Top abstract                                                    @@HASH@@  take again if changed
+Top port slack                                                  @@HASH@@  read again if changed
+Partition GDS, netlist, abstract, timing models, SPEF and SDCs  same      keep
+Partition port slack                                            @@HASH@@  read again if changed
+==============================================================  ========  =====================
+
+The sign-off figures of the two releases are listed below.
+
+==============================  ===================  ==========================
+Figure                          release_1_0_1        release_1_1
+==============================  ===================  ==========================
+Sign-off setup WNS, SS          +13.9 ps             @@setup_ss@@ ps
+Sign-off hold WNS, FF           +14.0 ps             @@hold_ff@@ ps
+Least port setup slack, SS      +14.2 ps             @@port_setup_ss@@ ps
+Least port hold slack, FF       +19.2 ps             @@port_hold_ff@@ ps
+Port skew clk_core, SS, TT, FF  12.3, 18.4, 21.2 ps  @@port_skew@@ ps
+Static IR drop, VDD and VSS     1.717%, 1.960%       @@ir_vdd@@%, @@ir_vss@@%
+Power (workload, TT)            256.5 mW             @@power@@ mW
+Top wire length                 502,902 um           @@wire_length@@ um
+Placed standard cells (top)     67,783               @@cells@@
+Cell area (top)                 9,501.9 um2          @@area@@ um2
+==============================  ===================  ==========================
+
+The frozen check of release 1.1 passes @@frozen_items@@ items against the routed
+top of release 1.0.1. The 1,296 signal pins, their order on each edge, the
+outline and the place of every kept cell are unchanged. The ECO added
+@@cells_added@@ cells, removed @@cells_removed@@, resized @@cells_resized@@ and
+moved @@cells_moved@@, and routed @@nets_rerouted@@ nets again. The clocks, the
+port budgets and the block's own constraints are unchanged, and the standalone
+SDCs are written again from the ECO database (section 6.1). The 16 scan chains
+keep their ports and lockup latches. The new flops u_cdc.busy_trailing[3:0]
+join them, giving @@chain_lengths@@ flops a chain and @@scan_flops@@ scan flops
+outside the partitions, so test patterns must be generated again. Sections 2
+to 11 give the figures of release_1_0_1.
+
 2. Outline and Orientation
 ==========================
 
