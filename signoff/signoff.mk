@@ -109,10 +109,12 @@ eco-checks-signed:
 # each level, from the final builds, with a manifest. handoff rebuilds and
 # signs off both levels first. handoff-views packs what is built, and
 # fails when an input is missing or the builds do not belong together.
+# The top is release 1.1's ECO build; HANDOFF_TOP=build/sre_top packs the
+# base release's top instead.
 HANDOFF         ?= build/handoff
 HANDOFF_WORK    ?= $(HANDOFF).work
 HANDOFF_BUCKET  ?= build/sre_bucket
-HANDOFF_TOP     ?= build/sre_top
+HANDOFF_TOP     ?= $(ECO_BUILD)
 HANDOFF_LIBS    := slow typical fast
 HANDOFF_CORNERS := slow fast
 HANDOFF_MODES   := func shift
@@ -143,12 +145,13 @@ HANDOFF_MADE := \
     sre_bucket/sre_bucket_port_slack.txt=$(HANDOFF_BUCKET_FINAL) \
     sre_top/sre_top_port_slack.txt=$(HANDOFF_TOP_FINAL)
 
-# The stamps name the builds as build/LEVEL. The top's clock stage names
-# the partition views it was built with, and the DEFs stand for the GDS.
+# The stamps name the builds as build/LEVEL. The top's clock stage, which
+# is the base's for the ECO as well, names the partition views it was
+# built with, and the DEFs stand for the GDS.
 HANDOFF_MANIFEST = $(PYTHON_EXE) flow/handoff/manifest.py --handoff $(HANDOFF) \
     --level sre_bucket=$(HANDOFF_BUCKET) --level sre_top=$(HANDOFF_TOP) \
     --also $(HANDOFF_BUCKET)/6_final.def --also $(HANDOFF_TOP)/6_final.def \
-    --check $(HANDOFF_TOP)/stamps/clock.sha \
+    --check $(TOP_BUILD)/stamps/clock.sha \
     --generators signoff/signoff.mk $(wildcard flow/handoff/*.tcl flow/handoff/*.py flow/handoff/*.sdc) \
         $(LIBRARY) flow/sre_bucket/setup.tcl flow/sre_top/setup.tcl \
         constraints/sre_bucket.func.sdc constraints/sre_bucket.shift.sdc $(TOP_SDC) \
@@ -200,7 +203,7 @@ endef
 
 .PHONY: handoff-views handoff-sdc-fault
 
-handoff: signoff-top
+handoff: signoff
 	$(MAKE) handoff-views
 
 handoff-views:
