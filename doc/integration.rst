@@ -12,8 +12,14 @@ placed beside the slice pipeline with its south edge facing that
 pipeline. Its ports and registers are specified in the interface
 specification, and its design in the specification.
 
-**Both levels are signed off.** The current release is 1.0.1. Run
-top_08_padded_rebuild built both levels again from an empty build tree,
+**Both levels are signed off.** The current release is 1.1, the top of
+release 1.0.1 with the functional ECO of section 1.3 (run top_10_eco_1_1),
+which gives SIGNOFF PASS for the top with 30 checks passed, and with 31
+under the release bars, and passes every own check of the top listed
+below. Its hand-off was packed by make handoff-views from that build and
+the partition of release 1.0.1. The figures of sections 2 to 11 are
+release 1.0.1's, and section 1.3 gives those that release 1.1 changes.
+Run top_08_padded_rebuild built both levels again from an empty build tree,
 and its make signoff run (release_1_0_1) gives SIGNOFF PASS for the top
 with 29 checks passed, and with 30 under the release bars. The partition's
 sign-off of the same build gives SIGNOFF PASS with 28 checks and the
@@ -38,8 +44,9 @@ typical-only timing view are estimates (section 11).
 The views are built by make handoff, which first rebuilds and signs off
 both levels, or by make handoff-views, which packs the existing builds
 only. Both write the folder build/handoff, listed below. For release
-1.0.1 it was packed by make handoff-views from the final databases of both
-levels of release_1_0_1.
+1.1 it was packed by make handoff-views from the final database of the
+ECO (run top_10_eco_1_1) and the partition of release_1_0_1, and for
+release 1.0.1 from the final databases of both levels of release_1_0_1.
 
 .. list-table::
    :header-rows: 1
@@ -184,17 +191,18 @@ MBIST_RESULT and the MBIST run time (section 10) keep their cycles. With the
 late synchronizer model, 73 of 80 testbench runs fail on the RTL of release
 1.0.1 and 80 of 80 pass on release 1.1 (run top_10_eco_1_1).
 
-The hand-off manifests of the two releases compare by sha256 as listed below.
+The hand-off manifests of the two releases (runs/release_1_0_1_manifest.txt
+and runs/release_1_1_manifest.txt) compare by sha256 as listed below.
 
 ==============================================================  ========  =====================
 Files                                                           Hash      SoC action
 ==============================================================  ========  =====================
 Top GDS, netlist and the SPEF of both corners                   changed   take again
 Top timing models and standalone SDCs                           changed   take again
-Top abstract                                                    @@HASH@@  take again if changed
-Top port slack                                                  @@HASH@@  read again if changed
+Top abstract (LEF)                                              same      keep
+Top port slack                                                  changed   read again
 Partition GDS, netlist, abstract, timing models, SPEF and SDCs  same      keep
-Partition port slack                                            @@HASH@@  read again if changed
+Partition port slack                                            same      keep
 ==============================================================  ========  =====================
 
 The sign-off figures of the two releases are listed below.
@@ -202,29 +210,28 @@ The sign-off figures of the two releases are listed below.
 ==============================  ===================  ==========================
 Figure                          release_1_0_1        release_1_1
 ==============================  ===================  ==========================
-Sign-off setup WNS, SS          +13.9 ps             @@setup_ss@@ ps
-Sign-off hold WNS, FF           +14.0 ps             @@hold_ff@@ ps
-Least port setup slack, SS      +14.2 ps             @@port_setup_ss@@ ps
-Least port hold slack, FF       +19.2 ps             @@port_hold_ff@@ ps
-Port skew clk_core, SS, TT, FF  12.3, 18.4, 21.2 ps  @@port_skew@@ ps
-Static IR drop, VDD and VSS     1.717%, 1.960%       @@ir_vdd@@%, @@ir_vss@@%
-Power (workload, TT)            256.5 mW             @@power@@ mW
-Top wire length                 502,902 um           @@wire_length@@ um
-Placed standard cells (top)     67,783               @@cells@@
-Cell area (top)                 9,501.9 um2          @@area@@ um2
+Sign-off setup WNS, SS          +13.9 ps             +12.2 ps
+Sign-off hold WNS, FF           +14.0 ps             +14.0 ps
+Least port setup slack, SS      +14.2 ps             +12.2 ps
+Least port hold slack, FF       +19.2 ps             +20.3 ps
+Port skew clk_core, SS, TT, FF  12.3, 18.4, 21.2 ps  12.2, 18.1, 21.4 ps
+Static IR drop, VDD and VSS     1.717%, 1.960%       1.717%, 1.960%
+Power (workload, TT)            256.5 mW             256.6 mW
+Top wire length                 502,902 um           509,486 um
+Placed standard cells (top)     67,783               67,820
+Cell area (top)                 9,501.9 um2          9,506.2 um2
 ==============================  ===================  ==========================
 
-The frozen check of release 1.1 passes @@frozen_items@@ items against the routed
-top of release 1.0.1. The 1,296 signal pins, their order on each edge, the
-outline and the place of every kept cell are unchanged. The ECO added
-@@cells_added@@ cells, removed @@cells_removed@@, resized @@cells_resized@@ and
-moved @@cells_moved@@, and routed @@nets_rerouted@@ nets again. The clocks, the
-port budgets and the block's own constraints are unchanged, and the standalone
-SDCs are written again from the ECO database (section 6.1). The 16 scan chains
-keep their ports and lockup latches. The new flops u_cdc.busy_trailing[3:0]
-join them, giving @@chain_lengths@@ flops a chain and @@scan_flops@@ scan flops
-outside the partitions, so test patterns must be generated again. Sections 2
-to 11 give the figures of release_1_0_1.
+The frozen check of release 1.1 passes 5 of 5 items against the routed top
+of release 1.0.1. The 1,296 signal pins, their order on each edge, the
+outline and the place of every kept cell are unchanged. The ECO added 163
+cells, removed 126, resized 51 and moved 0, and routed 680 nets again. The
+clocks, the port budgets and the block's own constraints are unchanged, and
+the standalone SDCs are written again from the ECO database (section 6.1).
+The 16 scan chains keep their ports and lockup latches. The new flops
+u_cdc.busy_trailing[3:0] join them, giving 1,502 to 1,505 flops a chain and
+11,534 scan flops outside the partitions, so test patterns must be generated
+again. Sections 2 to 11 give the figures of release_1_0_1.
 
 2. Outline and Orientation
 ==========================

@@ -373,3 +373,27 @@ did not produce the figure.
      - \-
      - \-
      - \-
+   * - top_10_eco_1_1
+     - release 1.1 ECO routed, extracted, before repair
+     - -176.1
+     - -2,818.5
+     - +14.0 (FF)
+     - \-
+     - 0
+     - \-
+   * - top_10_eco_1_1
+     - release 1.1 ECO, 108 threshold swaps, then 12 load splits rerouted
+     - +12.1
+     - 0
+     - +14.0 (FF)
+     - \-
+     - 0
+     - \-
+   * - top_10_eco_1_1 (release 1.1)
+     - sign-off, --record and --release
+     - +12.2
+     - 0
+     - +14.0 (FF)
+     - \-
+     - 0
+     - 9,506.2

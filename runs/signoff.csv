@@ -33,3 +33,20 @@ sre_top,setup_slack_ns,0.013928
 sre_top,synth_cells,61412
 sre_top,timed_endpoints,48854
 sre_top,wire_length_um,502902
+sre_top-eco,bench_lines_per_kcycle,1000
+sre_top-eco,bench_mbist_cycles,2585
+sre_top-eco,bench_steady_end_ns,2249
+sre_top-eco,bench_steady_start_ns,431
+sre_top-eco,cell_area_um2,9506.22
+sre_top-eco,core_area_um2,53328.5
+sre_top-eco,die_area_um2,54430.1
+sre_top-eco,excepted_endpoints,2632
+sre_top-eco,exceptions,11
+sre_top-eco,hold_slack_ns,0.014012
+sre_top-eco,max_delays_ns,5.909
+sre_top-eco,period_ns,0.909
+sre_top-eco,power_mw,256.555
+sre_top-eco,setup_slack_ns,0.01225
+sre_top-eco,synth_cells,61722
+sre_top-eco,timed_endpoints,48870
+sre_top-eco,wire_length_um,509486

@@ -8,29 +8,32 @@ writes the merged buckets back as 512-bit lines. It is built in ASAP7 for
 1.1 GHz at the slow corner, in two levels: the bucket partition `sre_bucket`,
 hardened once and placed four times, and the top `sre_top`.
 
-![Routed top sre_top, release 1.0.1](runs/sre_top_route.png)
+![Routed top sre_top, release 1.1](runs/sre_top_route.png)
 
-The picture shows the routed top of the release 1.0.1 build with the partitions'
-GDS merged (M2 blue, M3 green, M4 red, M5 yellow): the four partitions in
+The picture shows the routed top of release 1.1 with the partitions' GDS
+merged (M2 blue, M3 green, M4 red, M5 yellow): the four partitions in
 mirrored pairs either side of the spine, their register files (white) at
 the south ends of the lane columns, the south strip of port registers under
-them and the channel between the pairs. The routed partition is in
-`runs/sre_bucket_route.png`, the placed partition in
+them and the channel between the pairs. The cells that the release 1.1
+ECO added are shown over their wires in `runs/sre_top_eco_area.png`. The
+routed partition is in `runs/sre_bucket_route.png`, the placed partition in
 `runs/sre_bucket_place.png` and the placed top of run top_05_closing in
 `runs/sre_top_place.png`.
 
-**Both levels are signed off, and release 1.0.1 is made.** It is the
-build of commit 4783580 by run top_08_padded_rebuild, from an empty build
-tree (runs/top_08_padded_rebuild.rst). The partition gave SIGNOFF PASS
-(28 checks) and the top SIGNOFF PASS (29 checks), both with `--record`,
-and every own check passed: scan checks and shift simulations of both
-final netlists, the top's clock check at SS, TT and FF, the target
-checks, flat timing of both levels in func and shift at SS and FF, the
-partition port budgets and four-state simulation of both final netlists.
-The top reads setup +13.9 ps at SS, hold +14.0 ps at FF, port skew
-21.2 ps, no electrical miss and no router or DRC marker. `signoff run
---release` passes at both levels on the same builds. The RTL and the
-south pin order are frozen.
+**Both levels are signed off, and release 1.1 is made.** It is the
+routed top of release 1.0.1 with the fix of the status crossings in
+`sre_cdc` taken in as a functional ECO, built by run top_10_eco_1_1
+(runs/top_10_eco_1_1.rst). `signoff run signoff/sre_top-eco.toml`
+gave SIGNOFF PASS with `--record` (30 checks, `frozen`, `equiv` and
+`rtl` among them) and with `--release` (31 checks), and every own check
+passed on the ECO's database: scan check and shift simulation, clock
+check at SS, TT and FF, target checks, flat timing in func and shift at
+SS and FF, partition port budgets and four-state simulation. The top
+reads setup +12.2 ps at SS, hold +14.0 ps at FF, port skew 21.4 ps, no
+electrical miss and no router or DRC marker. The partition is release
+1.0.1's, byte for byte, and its sign-off stands as recorded. The RTL of
+this tree and the south pin order are frozen; release 1.1's RTL is this
+tree's with the patches of eco/1.1.
 
 ## Release 1.0.1
 
@@ -141,60 +144,98 @@ is the base's, unchanged. signoff/sre_top-eco.toml signs off the result
 with the locked limits, the patched sources and a `[frozen]` table on the
 base database.
 
-On the base top of this tree, the patch stage gave the following
-(runs/top_10_eco_1_1.rst).
+The ECO's figures against its base, from run top_10_eco_1_1 on the top
+of release 1.0.1 (the start's GDS, netlist and SPEF have the hashes of
+that release's manifest):
 
 | Figure | Value |
 |---|---|
 | Registers with new cones | 42 changed, 4 new flops (`u_cdc.busy_trailing`) |
-| Cells added, removed, resized, moved | 151, 126, 0, 0 (sign-off's frozen check: 5 of 5) |
-| Nets rerouted (global route) | 310 by the stage, 285 by the frozen check |
-| Equivalence with the new netlist | 6 of 6, 11,538 registers |
-| New cones, placement parasitics | setup +37.0 ps at SS, hold +46.0 ps at FF |
-| Whole top, placement parasitics | setup +18.4 ps at SS, hold +9.3 ps at FF, as the base |
+| Patch, on placement parasitics | 151 cells added, 126 removed; setup +18.4 ps at SS, hold +9.3 ps at FF, as the base |
+| Detailed route of the changed nets | 0 markers after seven passes, 18 minutes at 14 threads, 29.9 GB |
+| Timing repair on the routed database | setup -176.1 ps before, on 48 paths through new cells that the legaliser put 20 to 44 um from their loads; 108 threshold swaps, then 12 buffers on the 12 nets over 304 ps of slew, 24 nets routed again; setup +12.1 ps, hold +14.0 ps, no electrical miss |
+| Frozen check of the final database | 5 of 5 (placement, pins, pin order, outline, exceptions); 163 cells added, 126 removed, 51 resized, 0 moved, 680 nets rerouted |
+| Equivalence | 6 of 6 against the new netlist, 6 of 6 against the new RTL (`rtl`) |
 
-The detailed route of the changed nets reached 0 markers after seven
-passes (18 minutes at 14 threads, 29.9 GB). Its first run stopped on a
-call to a renamed procedure before it wrote its database; run again, it
-repeated the route and wrote it (runs/top_10_eco_1_1.rst). The timing repair, the final views and
-the sign-off of release 1.1 have not been run, so release 1.1 is not made
-and the top of record is the base's. `make eco-route
-ROUTE_THREADS=14` runs the route alone: it makes the patch again in its own
-session, routes the changed nets and writes build/sre_top_eco/5_route.odb.
-The top's own ECO route took about 28 GB at 14 threads.
+The sign-off figures of the two releases, from their runs with `--record`
+(runs/signoff.csv holds both):
+
+| Figure | Release 1.0.1 | Release 1.1 | Change |
+|---|---|---|---|
+| Setup, SS | +13.9 ps | +12.2 ps | -1.7 ps |
+| Hold, FF | +14.0 ps | +14.0 ps | none |
+| Port skew, clk_core, FF | 21.2 ps | 21.4 ps | +0.2 ps |
+| Wire length | 502,902 um | 509,486 um | +6,584 um |
+| Cell area | 9,501.9 um2 | 9,506.2 um2 | +4.3 um2 |
+| Power | 256.5 mW | 256.6 mW | +0.1 mW |
+| Static IR drop, VDD and VSS | 1.717%, 1.960% | 1.717%, 1.960% | none |
+| Flat hold, func FF | +8.1 ps | +7.6 ps (same endpoint) | -0.5 ps |
+| Mutants, top | 30 of 30, 19 of 20 | 30 of 30, 19 of 20 | none |
+| Coverage, top | 100% of 1,040 lines, 365 branches | 100% of 1,061 lines, 365 branches | 21 lines |
+
+make handoff-views packed both levels from the release 1.1 build: the
+partition of release 1.0.1 and the ECO's top (rc 0, every standalone SDC
+check with 0.000 ps of difference, the top LEF's pin order check passed).
+Its manifest, runs/release_1_1_manifest.txt, against release 1.0.1's:
+
+| Files | Hash | SoC action |
+|---|---|---|
+| Top GDS, netlist, SPEF (SS, FF), Liberty (SS, TT, FF), standalone SDCs (func, shift at SS and FF), port slack | changed | take again |
+| Top LEF (pins, pin order, outline) | same | keep |
+| Every partition file: GDS, netlist, SPEF, LEF, Liberty, standalone SDCs, port slack | same | keep |
+
+The integration notes (doc/integration.rst, section 1.3) give the SoC
+team what changed in function, which views to take again and what did
+not change.
+
+`make signoff` builds both releases from a clean checkout: the partition
+and the base top to GDS, each signed off, then the ECO on that base top and
+its sign-off and own checks. The base release alone is rebuilt with `make
+signoff-bucket signoff-top` in this tree, or with `git checkout 4783580 &&
+make signoff`, the commit of release 1.0.1. `make eco-layout` builds the
+ECO from a base top that is already built (`ECO_BASE=<folder>` reads one
+from elsewhere), and `make eco-checks-layout eco-checks-signed` run its
+own checks, the second after its sign-off.
+
+The late synchronizer model cannot enter the sign-off's bench (the
+pending row bench_late_sync, 'tool:'), so `make eco-sim` stands in for it
+within `make sim`: 80 of 80 late runs pass on release 1.1's sources and
+73 of 80 fail on release 1.0's (runs/cdc_late_sync.rst).
 
 ## Targets and results
 
 Each figure names the run that made it. Figures that rest on the register
-file's typical-only timing view are estimates. Release 1.0.1 is run
-top_08_padded_rebuild, the build of commit 4783580 from an empty build
-tree. Its partition figures repeat release 1.0's.
+file's typical-only timing view are estimates. Release 1.1 (release_1_1)
+is run top_10_eco_1_1, the ECO on the top of release 1.0.1; its partition
+is release 1.0.1's, which is run top_08_padded_rebuild, the build of
+commit 4783580 from an empty build tree, whose partition figures repeat
+release 1.0's.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Core clock, partition, SS | 0.909 ns, slack >= 0 | sign-off: setup +41.2 ps, hold +9.6 ps, no marker, SIGNOFF PASS | release_1_0_1 (4783580), runs/top_08_padded_rebuild.rst |
-| Core clock, top, SS | 0.909 ns, slack >= 0 | sign-off: setup +13.9 ps (SS), hold +14.0 ps (FF), func and shift at SS, TT and FF; port skew 21.2 ps; no router marker; SIGNOFF PASS | release_1_0_1 (4783580), runs/top_08_padded_rebuild.rst |
-| Throughput | 1,000 lines / 1,000 cycles | 1,000 | sign-off bench, release_1_0_1 (4783580), runs/top_08_padded_rebuild.rst, runs/signoff.csv |
-| MBIST, fault-free, all 16 SRAMs | 3,000 cycles | 2,585 (checked exactly, 2,585 or 2,586 by phase) | sign-off bench, release_1_0_1 (4783580), runs/top_08_padded_rebuild.rst, runs/signoff.csv |
+| Core clock, top, SS | 0.909 ns, slack >= 0 | sign-off: setup +12.2 ps (SS), hold +14.0 ps (FF), func and shift at SS, TT and FF; port skew 21.4 ps; no router marker; SIGNOFF PASS | release_1_1, runs/top_10_eco_1_1.rst |
+| Throughput | 1,000 lines / 1,000 cycles | 1,000 | sign-off bench, release_1_1, runs/top_10_eco_1_1.rst, runs/signoff.csv |
+| MBIST, fault-free, all 16 SRAMs | 3,000 cycles | 2,585 (checked exactly, 2,585 or 2,586 by phase) | sign-off bench, release_1_1, runs/top_10_eco_1_1.rst, runs/signoff.csv |
 | Snoop response | 4 cycles | 3 (assertion in every run; `make target-snoop`) | testbench, all runs |
 | Partition cells | 24,000 (estimate) | 22,527 synthesized | release_1_0_1 (4783580), runs/top_08_padded_rebuild.rst, runs/signoff.csv |
-| Top cells of its own | 61,000 (planned, specification section 11.2) | 61,412 synthesized | release_1_0_1 (4783580), runs/top_08_padded_rebuild.rst, runs/signoff.csv |
+| Top cells of its own | 61,000 (planned, specification section 11.2) | 61,722 synthesized (61,412 in release 1.0.1) | release_1_1, runs/top_10_eco_1_1.rst, runs/signoff.csv |
 | Partition utilization | 54% | 53.8% routed (304 rows) | release_1_0_1 (4783580), runs/top_08_padded_rebuild.rst (target check) |
 | Partition die | 9,100 um2 | 9,014 um2 | release_1_0_1 (4783580), runs/top_08_padded_rebuild.rst, runs/signoff.csv |
-| Top die | 54,500 um2 | 54,430 um2 (275.4 x 197.6 um) | release_1_0_1 (4783580), runs/top_08_padded_rebuild.rst, runs/signoff.csv; outline in flow/sre_top/pin_order.txt |
+| Top die | 54,500 um2 | 54,430 um2 (275.4 x 197.6 um) | release_1_1, runs/top_10_eco_1_1.rst, runs/signoff.csv; outline in flow/sre_top/pin_order.txt |
 | Top aspect | about 1.4:1 | 1.39 | flow/sre_top/pin_order.txt |
 | Top channels | 12 um at most | 10.8 um | doc/pin_order.rst |
-| SLVT share | 25% per level | partition 0% routed (1 of 24,795 cells); top 0.3% routed (184 of 67,783) | release_1_0_1 (4783580), runs/top_08_padded_rebuild.rst (target check) |
+| SLVT share | 25% per level | partition 0% routed (1 of 24,795 cells), release_1_0_1; top 0.3% routed (230 of 67,820), release_1_1, runs/top_10_eco_1_1.rst | target check |
 | Static IR drop, partition share | 0.5% | VDD 0.338%, VSS 0.328% (sign-off) | release_1_0_1 (4783580), runs/top_08_padded_rebuild.rst |
-| Static IR drop, top share | 2.5% | VDD 1.717%, VSS 1.960% (sign-off); split with the partition 2.056% and 2.288% of 3% (`make target-ir`) | release_1_0_1 (4783580), runs/top_08_padded_rebuild.rst |
+| Static IR drop, top share | 2.5% | VDD 1.717%, VSS 1.960% (sign-off); split with the partition 2.056% and 2.288% of 3% (`make target-ir`) | release_1_1, runs/top_10_eco_1_1.rst |
 | Functional SRAM paths | 60 ps setup slack | +385.3 ps routed (estimate) | `make target-sram-paths`, release_1_0_1 (4783580), runs/top_08_padded_rebuild.rst |
-| Scan chains | 16 of at most 1,600, within 5% | partition chains 782, 782, 781, 781; top chains 1,502 to 1,503 (spread 0.07%); shift simulation of the final netlists passes at both levels | release_1_0_1 (4783580), runs/top_08_padded_rebuild.rst |
-| Top clock balance | partition registers within 30 ps of the top's | -0.3 to +9.1 ps at SS, TT and FF; port spread 16.7 ps (SS), 18.4 ps (TT), 21.2 ps (FF) against the own 30 ps (routed, own check) | release_1_0_1 (4783580), runs/top_08_padded_rebuild.rst |
-| Mutants (top) | 26 of 30, 14 of 20 | 30 of 30, 19 of 20 | sign-off, release_1_0_1 (4783580), runs/top_08_padded_rebuild.rst |
+| Scan chains | 16 of at most 1,600, within 5% | partition chains 782, 782, 781, 781 (release_1_0_1); top chains 1,502 to 1,505 (spread 0.20%, release_1_1, runs/top_10_eco_1_1.rst); shift simulation of the final netlists passes at both levels | release_1_0_1 and release_1_1 |
+| Top clock balance | partition registers within 30 ps of the top's | -0.2 to +8.9 ps at SS, TT and FF; port spread 17.2 ps (SS), 18.1 ps (TT), 21.4 ps (FF) against the own 30 ps (routed, own check) | release_1_1, runs/top_10_eco_1_1.rst |
+| Mutants (top) | 26 of 30, 14 of 20 | 30 of 30, 19 of 20 | sign-off, release_1_1, runs/top_10_eco_1_1.rst |
 | Mutants (partition) | 26 of 30, 14 of 20 | 28 of 30, 17 of 20 | sign-off, release_1_0_1 (4783580), runs/top_08_padded_rebuild.rst |
-| Coverage (top) | 90% lines and branches | 100%, 100% | sign-off, release_1_0_1 (4783580), runs/top_08_padded_rebuild.rst; CI |
+| Coverage (top) | 90% lines and branches | 100%, 100% | sign-off, release_1_1, runs/top_10_eco_1_1.rst; CI |
 | Coverage (partition) | 90% lines and branches | 100%, 100% | sign-off, release_1_0_1 (4783580), runs/top_08_padded_rebuild.rst; CI |
-| Flat timing, both levels | setup and hold met | pass in func and shift at SS and FF: setup +13.9 ps (func SS), hold +8.1 ps (func and shift FF, at u_drain.result_in[3][20] from u_bucket3/drn_result[20]) | release_1_0_1 (4783580), runs/top_08_padded_rebuild.rst (flat timing against the stated reference) |
+| Flat timing, both levels | setup and hold met | pass in func and shift at SS and FF: setup +12.2 ps (func SS), hold +7.6 ps (func and shift FF, at u_drain.result_in[3][20] from u_bucket3/drn_result[20]) | release_1_1, runs/top_10_eco_1_1.rst (flat timing against the stated reference) |
 
 ## Layout of the repository
 
@@ -231,20 +272,22 @@ and the sign-off command `signoff`. `make model` needs the Debian package
 | `make flat-timing-fault` | Flat timing on bad inputs, each of which must fail (after `make flat-timing`) |
 | `make partition-budgets` | What the top gives each partition pin in flat timing against the partition's own port budgets, setup at SS and hold at FF (after `make flat-timing`); `make partition-budgets-fault` runs it on bad inputs |
 | `make route-repair-case route-repair-fault` | The route stage's marker repair on the partition's global route with the stage's edge via stacks, routed in passes 0 to 7 only, whose 32 markers it must clear, and on the same routed database with a VSS shape on M2 over a register's output pin, which must make it fail after its third round (runs/top_08_padded_rebuild.rst) |
-| `make handoff` | Both levels signed off, then `make handoff-views` |
-| `make handoff-views` | GDS, LEF, Liberty by corner, netlists, SPEF, standalone SDC and a manifest of both levels in build/handoff, from the builds as they are |
+| `make handoff` | `make signoff`, then `make handoff-views` |
+| `make handoff-views` | GDS, LEF, Liberty by corner, netlists, SPEF, standalone SDC and a manifest of both levels in build/handoff, from the builds as they are: the partition and release 1.1's top (`HANDOFF_TOP=build/sre_top` packs the base release's top) |
 | `make handoff-sdc-fault` | The standalone SDC check on a copy of one packed SDC with one exception removed, which must fail (after `make handoff-views`) |
 | `make eco-src` | Copies rtl/, tb/, tests/ and doc/ to build/eco/src and applies the patches of eco/1.1, failing on any that does not apply exactly; `make eco-src-fault` applies them to a copy with one line of `sre_cdc` changed, which must fail |
 | `make eco-sim` | The ten runs on the patched sources with the RTL synchronizer, then with seeds 1 to 8 on the late synchronizer model (`eco-sim-rtl`, `eco-sim-late-sync`) |
 | `make eco-sim-status-faults` | Each fault patch of the patched sources, which must be reported by its assertion's name |
 | `make eco-patch` | The functional ECO on build/sre_top/6_final.odb through placement, incremental global route and timing report (`ECO_BASE=<folder>` reads the base's 1_synth.v and 6_final.odb from another folder) |
 | `make eco-route` | The same patch with the detailed route of the changed nets |
-| `make eco-layout` | The ECO to GDS in build/sre_top_eco, with the top's timing repair and final stage |
+| `make eco-repair eco-final` | The top's timing repair on the ECO's routed database (threshold swaps, then load splits and their reroute), and the final views |
+| `make eco-layout` | The ECO to GDS in build/sre_top_eco, with the routed picture of the ECO's area |
+| `make eco-checks-layout eco-checks-signed` | The ECO's own checks: scan check, shift simulation and clock check, then (after its sign-off) target checks, flat timing, partition port budgets and four-state simulation |
 | `make eco-frozen` | Writes the frozen check's exceptions (signoff/sre_top-eco.frozen.toml) from the patch stage's removed cells |
-| `make signoff-eco` | The ECO built on the base top, its own checks and `signoff run signoff/sre_top-eco.toml --record` |
+| `make signoff-eco` | The ECO built on the base top, its simulations, own checks and `signoff run signoff/sre_top-eco.toml --record` |
 | `make model` | Runs the Murphi models (outside CI) |
 | `make ci` | The continuous-integration checks (the test command) |
-| `make signoff` | Both levels of the base to GDS, then the release 1.1 ECO on the base top, the sign-off with `--record` at each, and every own check: scan checks and shift simulations, clock checks, target checks, flat timing, partition port budgets and four-state simulation (about eight hours, outside CI). Each level's layout runs at the thread counts of its recorded run (partition 4, detailed route 10; top 6, detailed route 14). At those counts, on one machine, the partition's route and the top's stages up to and including detailed routing repeated byte for byte from the same inputs (run top_08_padded_rebuild); the ECO and final stages were not repeated |
+| `make signoff` | Both levels of the base to GDS, then the release 1.1 ECO on the base top, the sign-off with `--record` at each, and every own check: scan checks and shift simulations, clock checks, target checks, flat timing, partition port budgets and four-state simulation (about eight hours, outside CI). Each level's layout runs at the thread counts of its recorded run (partition 4, detailed route 10; top 6, detailed route 14). At those counts, on one machine, the partition's route and the top's stages up to and including detailed routing repeated byte for byte from the same inputs (run top_08_padded_rebuild); the ECO and final stages were not repeated. Release 1.1 was built stage by stage from the base of release 1.0.1, not by one make signoff |
 
 The test command is `make ci`, which `.ci/run` calls. It runs `signoff` with
 the checks lock, design, bench, coverage and mutants at both levels, takes the
@@ -292,16 +335,15 @@ mutant runs, and are not answered by a test.
   bench on a planted fault (runs/cdc_late_sync.rst). In the release 1.1
   sources they are written inside `sre_regs` and `sre_cdc`, and the
   sign-off's bench of signoff/sre_top-eco.toml runs them.
-- Each stream's busy level and done toggle cross through separate
-  synchronizers. In silicon, busy can fall one fabric cycle before the done
-  event is set, where the interface states the same cycle. The RTL
-  synchronizer cannot show it. With the testbench's late synchronizer
+- In release 1.0.1 and earlier (this tree's own RTL), each stream's busy
+  level and done toggle cross through separate synchronizers, and busy
+  can fall one fabric cycle before the done event is set, where the
+  interface states the same cycle. With the testbench's late synchronizer
   model, 73 of 80 runs of `make sim-late-sync` fail on it, first at core
   cycle 139 (drain), and a core reset whose own synchronizer is late lets
   the cleared levels through as a busy fall without EVENT.aborted or as a
-  done event (runs/cdc_late_sync.rst). The release 1.1 sources pass all 80
-  runs (`make eco-sim`), but no routed layout of them exists yet, so every
-  built top still carries the old crossing.
+  done event (runs/cdc_late_sync.rst). Release 1.1 closes it: its sources
+  pass all 80 runs (`make eco-sim`) and its routed top is signed off.
 - The status relation checks and the late synchronizer model act in
   `make sim`, `make sim-late-sync` and `make sim-status-faults` only. The
   checks are bound into the design, which the sign-off's design check
