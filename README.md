@@ -83,7 +83,11 @@ that the SoC takes from this build.
 Release 1.0.1 is rebuilt with `git checkout 4783580 && make signoff`.
 Every stage of the top up to detailed routing, and the partition's route
 stage, was run a second time from the same input database and wrote the
-same database byte for byte (runs/top_08_padded_rebuild.rst). Release 1.0 itself is rebuilt from
+same database byte for byte (runs/top_08_padded_rebuild.rst). A third
+build, from a clean checkout of commit 492ce11 on the same machine
+(runs/top_11_clean_checkout.rst), repeated the partition and the top up
+to its stitch, but its clock stage mirrored one hold buffer fewer, so the
+top's stages from the clock tree on do not always repeat. Release 1.0 itself is rebuilt from
 commit df09cf1, with the two-marker hazard that its flow carries.
 
 ## Release 1.0
@@ -287,7 +291,7 @@ and the sign-off command `signoff`. `make model` needs the Debian package
 | `make signoff-eco` | The ECO built on the base top, its simulations, own checks and `signoff run signoff/sre_top-eco.toml --record` |
 | `make model` | Runs the Murphi models (outside CI) |
 | `make ci` | The continuous-integration checks (the test command) |
-| `make signoff` | Both levels of the base to GDS, then the release 1.1 ECO on the base top, the sign-off with `--record` at each, and every own check: scan checks and shift simulations, clock checks, target checks, flat timing, partition port budgets and four-state simulation (about eight hours, outside CI). Each level's layout runs at the thread counts of its recorded run (partition 4, detailed route 10; top 6, detailed route 14). At those counts, on one machine, the partition's route and the top's stages up to and including detailed routing repeated byte for byte from the same inputs (run top_08_padded_rebuild); the ECO and final stages were not repeated. Release 1.1 was built stage by stage from the base of release 1.0.1, not by one make signoff |
+| `make signoff` | Both levels of the base to GDS, then the release 1.1 ECO on the base top, the sign-off with `--record` at each, and every own check: scan checks and shift simulations, clock checks, target checks, flat timing, partition port budgets and four-state simulation (about eight hours, outside CI). Each level's layout runs at the thread counts of its recorded run (partition 4, detailed route 10; top 6, detailed route 14). At those counts, on one machine, the partition repeated byte for byte in a clean checkout (GDS and SPEF apart from their write date), and so did the top up to its stitch; the top's clock stage, which repeated once from the same input (run top_08_padded_rebuild), differed in a third run by the orientation of one hold buffer (run top_11_clean_checkout); the ECO and final stages were not repeated. Release 1.1 was built stage by stage from the base of release 1.0.1, not by one make signoff |
 
 The test command is `make ci`, which `.ci/run` calls. It runs `signoff` with
 the checks lock, design, bench, coverage and mutants at both levels, takes the
@@ -421,8 +425,14 @@ mutant runs, and are not answered by a test.
   release 1.0 build and a repeat of its sources on another machine read
   27,016 and 26,774 markers after the top's first detailed route pass, and
   the repeat left two markers where the release had none; their earlier
-  stages were not compared. The top's ECO and final stages have not been
-  run twice from the same input.
+  stages were not compared. On this machine a clean-checkout build of
+  commit 492ce11 parted from release 1.0.1 at the top's clock stage: its
+  last `optimize_mirroring` left hold buffer hold12786 unmirrored, where
+  the release's mirrored it, at the same HPWL to 0.1 um, with the same
+  input database, thread count and tool (runs/top_11_clean_checkout.rst).
+  A rebuild of the top can therefore differ from the release from its
+  clock tree on, and the cause inside the tool was not found. The top's
+  ECO and final stages have not been run twice from the same input.
 - The ECO's clock trims can only make a routed branch earlier, by
   threshold swaps of its delay buffers, tap and first tree buffer, and they
   stop within 5 ps of the clk_core mean. A branch that routes early cannot
