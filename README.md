@@ -194,7 +194,10 @@ not change.
 
 `make signoff` builds both releases from a clean checkout: the partition
 and the base top to GDS, each signed off, then the ECO on that base top and
-its sign-off and own checks. The base release alone is rebuilt with `make
+its sign-off and own checks. That run has not yet been made end to end,
+and a rebuilt base top can differ from release 1.0.1's from its clock tree
+on (runs/top_11_clean_checkout.rst), in which case the ECO and its frozen
+check take that rebuild as their start. The base release alone is rebuilt with `make
 signoff-bucket signoff-top` in this tree, or with `git checkout 4783580 &&
 make signoff`, the commit of release 1.0.1. `make eco-layout` builds the
 ECO from a base top that is already built (`ECO_BASE=<folder>` reads one
@@ -433,6 +436,14 @@ mutant runs, and are not answered by a test.
   A rebuild of the top can therefore differ from the release from its
   clock tree on, and the cause inside the tool was not found. The top's
   ECO and final stages have not been run twice from the same input.
+- The functional ECO places its new cells with every base cell locked,
+  and the register unit has no free sites near its flops. In release 1.1
+  the legaliser put many of them in the east channel, 20 to 44 um from
+  their loads, and the routed ECO read setup -176.1 ps at SS on 48 paths
+  where placement parasitics had read +18.4 ps; threshold swaps and load
+  splits on the routed database brought it to +12.1 ps
+  (runs/top_10_eco_1_1.rst). A larger change there would need spare
+  sites or cells near the register unit, which the base does not hold.
 - The ECO's clock trims can only make a routed branch earlier, by
   threshold swaps of its delay buffers, tap and first tree buffer, and they
   stop within 5 ps of the clk_core mean. A branch that routes early cannot
