@@ -215,7 +215,8 @@ $(ECO_BUILD)/6_final.png: $(ECO_BUILD)/6_final.gds flow/common/gds_image.py
 	$(PYTHON_EXE) flow/common/gds_image.py $< $@
 
 # The routed wires around the cells that the base does not have
-$(ECO_BUILD)/6_eco_area.png: $(ECO_BUILD)/6_final.gds $(ECO_BASE)/6_final.def $(ECO_BUILD)/6_final.def flow/sre_top/eco_image.py
+$(ECO_BUILD)/6_eco_area.png: $(ECO_BUILD)/6_final.gds $(ECO_BASE)/6_final.def $(ECO_BUILD)/6_final.def \
+                             flow/sre_top/eco_image.py flow/common/gds_image.py
 	$(PYTHON_EXE) flow/sre_top/eco_image.py $(ECO_BUILD)/6_final.gds $(ECO_BASE)/6_final.def $(ECO_BUILD)/6_final.def $@
 
 # ----------------------------------------------------------------------

@@ -2,11 +2,14 @@
 # eco_image.py    Routed picture of the ECO's area
 # ----------------------------------------------------------------------
 
+import os
 import re
 import sys
 
 import klayout.db as db
-import klayout.lay as lay
+
+sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "common"))
+from gds_image import save_picture  # noqa: E402
 
 gds_path, base_def, eco_def, png_path = sys.argv[1:5]
 
@@ -39,13 +42,6 @@ xs = [x for x, _ in added.values()]
 ys = [y for _, y in added.values()]
 window = (min(xs) - margin, min(ys) - margin, max(xs) + margin, max(ys) + margin)
 
-layers = [
-    ("M2", 20, 0x8ab4e8),
-    ("M3", 30, 0x7fc97f),
-    ("M4", 40, 0xe8836f),
-    ("M5", 50, 0xd9b44a),
-]
-
 layout = db.Layout()
 layout.read(gds_path)
 top = layout.top_cell()
@@ -55,25 +51,5 @@ marks = layout.layer(998, 0)
 for x, y in added.values():
     top.shapes(marks).insert(db.DBox(x, y, x + 0.5, y + 0.27))
 
-view = lay.LayoutView()
-view.set_config("background-color", "#ffffff")
-view.set_config("grid-visible", "false")
-view.set_config("text-visible", "false")
-view.set_config("ghost-cells-visible", "false")
-handle = view.show_layout(layout, False)
-view.max_hier()
-view.clear_layers()
-for name, number, color in layers + [("new cells", 998, 0x101010)]:
-    node = lay.LayerPropertiesNode()
-    node.source = "%d/0@%d" % (number, handle + 1)
-    node.name = name
-    node.fill_color = color
-    node.frame_color = color
-    node.dither_pattern = 0
-    view.insert_layer(view.end_layers(), node)
-
-view.zoom_box(db.DBox(*window))
-width = 900
-height = round(width * (window[3] - window[1]) / (window[2] - window[0]))
-view.save_image(png_path, width, height)
+save_picture(layout, png_path, [("new cells", 998, 0x101010, 0)], window)
 print("eco_image: %d new cells, window (%.1f %.1f) (%.1f %.1f) um" % ((len(added),) + window))
