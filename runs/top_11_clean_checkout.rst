@@ -72,4 +72,63 @@ mirroring is not at a fixed point after one call, which the stage does
 not rely on. The top's stages from the clock tree on are therefore not
 known to repeat.
 
-The top's global route and later stages are given below as far as they ran.
+The global route that followed differed from release 1.0.1's by 2 pin
+vias and one track of M2 and M3 usage in its congestion report. Its
+timing and repairs read the same figures at every step (1,500 hold
+buffers, setup +16.9 ps and hold +31.3 ps after repair on the stage's
+estimate), and it wrote a different database (5eb5ac3b7797f214 against
+a02fe5f925db6daa).
+
+The detailed route then took a path of its own, and reached 0 markers
+after 10 passes where release 1.0.1 needed 9, in 38 minutes at 14 threads
+with a peak of 27.0 GB:
+
+==============  ===========================================================
+Build           Markers after each pass
+==============  ===========================================================
+Release 1.0.1   26,784  5,037  3,852  224  40  13  6  6  0 (pass 9)
+Clean checkout  26,650  5,216  4,018  267  32  24  11  10  10  0 (pass 10)
+==============  ===========================================================
+
+It wrote 502,843 um of wire and 749,553 vias (502,796 um and 749,067 in
+release 1.0.1). No marker stood after the last pass, so the route repair
+rounds had nothing to act on.
+
+The top's ECO stage found setup +11.3 ps after 56 threshold swaps (50
+in release 1.0.1) with 28 slew misses left, split the loads of 12 nets
+among 23 buffers and routed 35 nets again (434 markers after the first
+pass, 0 after the sixth). Its final database read setup +12.8 ps at SS
+and hold +13.8 ps at FF on the stage's own extraction, with 67,788 cells
+(SLVT 184), against +13.7 ps, +14.0 ps and 67,783 cells in release 1.0.1.
+make top-layout ended with rc 0 (GDS and picture written) at 18:49.
+
+make signoff-bucket (run beside the top's layout) and make signoff-top
+then ran their checks on this build. The partition's sign-off with
+--record gave SIGNOFF PASS, 27 checks (its lock check is not applicable
+in a clone that has no locked folder beside it), and wrote the same 17
+figures as release 1.0.1. At the top, the scan check, the shift
+simulation and its fault case and the clock check at SS, TT and FF passed
+(partitions -1.0 to +8.8 ps from the top's mean, port spread 15.9, 19.2
+and 20.6 ps), and the sign-off with --record gave::
+
+    SIGNOFF PASS sre_top: 28 passed; not applicable: lock, frozen, antenna, rebuilt, faults, record
+
+==============================  ==================  ==================
+Figure (sign-off)               Release 1.0.1       Clean checkout
+==============================  ==================  ==================
+Setup, SS                       +13.9 ps            +14.9 ps
+Hold, FF                        +14.0 ps            +13.8 ps
+Port skew clk_core, SS/TT/FF    12.3, 18.4, 21.2    13.2, 19.2, 20.6 ps
+Static IR drop, VDD, VSS        1.717%, 1.960%      1.717%, 1.960%
+Power (workload, TT)            256.53 mW           256.53 mW
+Wire length                     502,902 um          502,995 um
+Mutants, all and control        30 of 30, 19 of 20  30 of 30, 19 of 20
+==============================  ==================  ==================
+
+The target checks passed. Flat timing, the partition budgets and
+four-state simulation were still running at the end of the session, and
+the ECO of release 1.1 was not built on this base, so this is not yet the
+whole make signoff: it was run as make top-layout beside make
+signoff-bucket, then make signoff-top, after the first make signoff had
+been stopped to let the two run side by side. The build folder is kept
+for the rest of the run.

@@ -87,7 +87,10 @@ same database byte for byte (runs/top_08_padded_rebuild.rst). A third
 build, from a clean checkout of commit 492ce11 on the same machine
 (runs/top_11_clean_checkout.rst), repeated the partition and the top up
 to its stitch, but its clock stage mirrored one hold buffer fewer, so the
-top's stages from the clock tree on do not always repeat. Release 1.0 itself is rebuilt from
+top's stages from the clock tree on do not always repeat. That rebuild
+still routed to 0 markers and gave SIGNOFF PASS at the top with
+`--record` (setup +14.9 ps, hold +13.8 ps); its remaining own checks and
+the release 1.1 ECO on it had not finished when this was written. Release 1.0 itself is rebuilt from
 commit df09cf1, with the two-marker hazard that its flow carries.
 
 ## Release 1.0
