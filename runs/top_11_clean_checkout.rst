@@ -125,10 +125,12 @@ Wire length                     502,902 um          502,995 um
 Mutants, all and control        30 of 30, 19 of 20  30 of 30, 19 of 20
 ==============================  ==================  ==================
 
-The target checks passed. Flat timing, the partition budgets and
-four-state simulation were still running at the end of the session, and
-the ECO of release 1.1 was not built on this base, so this is not yet the
-whole make signoff: it was run as make top-layout beside make
-signoff-bucket, then make signoff-top, after the first make signoff had
-been stopped to let the two run side by side. The build folder is kept
-for the rest of the run.
+The target checks, flat timing in func and shift at SS and FF (hold
++9.4 ps at FF), the partition port budgets and four-state simulation of
+both levels then passed, and make signoff-top ended with rc 0 at 19:50.
+So the base release rebuilds from a clean checkout to sign-off with every
+own check passing, though not byte for byte. This is not yet the whole
+make signoff: it was run as make top-layout beside make signoff-bucket,
+then make signoff-top, after the first make signoff had been stopped to
+let the two run side by side, and the release 1.1 ECO was not built on
+this base. The build folder is kept for the rest of the run.

@@ -89,8 +89,8 @@ build, from a clean checkout of commit 492ce11 on the same machine
 to its stitch, but its clock stage mirrored one hold buffer fewer, so the
 top's stages from the clock tree on do not always repeat. That rebuild
 still routed to 0 markers and gave SIGNOFF PASS at the top with
-`--record` (setup +14.9 ps, hold +13.8 ps); its remaining own checks and
-the release 1.1 ECO on it had not finished when this was written. Release 1.0 itself is rebuilt from
+`--record` (setup +14.9 ps, hold +13.8 ps), and every own check of
+`make signoff-top` passed; the release 1.1 ECO was not built on it. Release 1.0 itself is rebuilt from
 commit df09cf1, with the two-marker hazard that its flow carries.
 
 ## Release 1.0
