@@ -411,6 +411,10 @@ constraints assume that a BUFx4 drives every input, the clock pins
 included, and that every output sees 4 fF. Every crossing between the two
 clocks passes a two-flop synchronizer or is held stable while its
 qualifier crosses, so the block needs no phase relation between them.
+The relations of the interface specification hold while three clk_fabric
+periods are no longer than five clk_core periods. Counts that convert
+clk_fabric edges into clk_core cycles, such as the MBIST run time, hold at
+the specified periods.
 
 6.1 Clock arrival at the port budgets
 -------------------------------------

@@ -17,7 +17,10 @@ the specification.
 The engine has two asynchronous clock domains. The slice ports (request,
 return, snoop and result) are timed by clk_core, and the register port by
 clk_fabric. The clock periods and modes are given in the specification,
-section 6.
+section 6. The relations of this specification hold while three clk_fabric
+periods are no longer than five clk_core periods. Counts that convert
+clk_fabric edges into clk_core cycles, such as the MBIST run time, hold at the
+specified periods.
 
 1.1 Timing conventions
 ----------------------
@@ -27,7 +30,9 @@ ends at edge n. A signal is sampled at edge n when the receiving flip-flop
 captures it at that edge, so a value that one side drives in cycle n is
 sampled by the other side at edge n. A handshake takes place at edge n when
 valid and ready are both 1 at edge n. Cycle counts are in clk_core cycles
-unless stated otherwise.
+unless stated otherwise. Latencies between the clock domains hold when each
+synchronizer takes its input at the first edge after it changes. One that
+resolves a metastable input late adds one cycle of its own clock.
 
 2. Ports
 ========
@@ -427,7 +432,10 @@ holds no accepted and unreturned request with that tag. The engine keeps up to
 32 requests in flight, one for each tag, and while the slice holds back every
 return it presents new lines until all 32 tags are in flight. After a snoop hit
 (section 6) the engine requests the line again with the same tag and address.
-Such a reissue goes ahead of new requests.
+A line dropped in cycle C, its arrival cycle or the snoop's compare cycle
+(section 6), is presented again before every new request that is first
+presented in cycle C + 3 or later. Only a request already in the request
+register, or another reissue, can go before it.
 
 The lines of the active streams are requested round-robin, one stream after
 another, and the lines of one stream in the order of section 3.1 apart from
@@ -450,11 +458,12 @@ credit.
 After a core reset the engine gives exactly 8 credits (RET_CREDITS) as
 one-cycle pulses on ret_credit, not necessarily in consecutive cycles. After
 that it gives one pulse for every accepted return whose buffer slot is no
-longer needed, which is when the line is committed, when a snoop drops it
-from the buffer, or when it is dropped on arrival. The engine drives at most
-one pulse per cycle and queues the pulses it owes. The slice may use a credit
-from the cycle after the pulse, so a pulse sampled at edge P allows a return
-sampled at edge P + 1.
+longer needed, which is when the line is committed, when its slot leaves the
+buffer after a snoop dropped it, or when it is dropped on arrival. The engine
+drives at most one pulse per cycle, queues the pulses it owes and drives one in
+every cycle in which it owes any. The slice may use a credit from the cycle
+after the pulse, so a pulse sampled at edge P allows a return sampled at edge P
++ 1.
 
 At every edge, the credits held by the slice, the pulse on ret_credit that the
 slice has not sampled yet, the returns sampled but not yet placed in the
@@ -465,14 +474,17 @@ all 8.
 5.2 Arrival and commit
 ----------------------
 
-A return sampled at edge R sits in the return port register in cycle R + 1,
-its arrival cycle. The line is written into the return buffer at edge R + 1
-and can be committed from cycle R + 2 on. A line is committed in the cycle D
-in which its first beat is dispatched to the lanes. Buffered lines are
-committed oldest first. When no older line is buffered and no init or drain
-command is waiting, D = R + 2. A committed line's credit is owed from cycle D,
-a line dropped from the buffer owes its credit from the cycle its slot is
-freed, and a line dropped on arrival owes it from cycle R + 1.
+A return sampled at edge R sits in the return port register in cycle R + 1, its
+arrival cycle. The line is written into the return buffer at edge R + 1 and can
+be committed from cycle R + 2 on. A line is committed in the cycle D in which
+its first beat is dispatched to the lanes. Buffered lines leave the buffer in
+the order of their arrival, at most one a cycle. A line that a snoop drops
+keeps its slot until the slot reaches the head, and the slot then leaves in a
+cycle of its own without a commit. When the buffer holds no older line or
+dropped slot and no init or drain command is waiting, D = R + 2. A committed
+line's credit is owed from cycle D, a line dropped from the buffer owes its
+credit from the cycle in which its slot leaves, and a line dropped on arrival
+owes it from cycle R + 1.
 
 6. Snoop port
 =============
@@ -571,8 +583,9 @@ ahb_hresp = 0. A write takes ahb_hwdata at edge A + 1 and takes effect there.
 A read drives ahb_hrdata in the data phase. Any other taken transfer gets the
 two-cycle ERROR response (ahb_hreadyout = 0 and ahb_hresp = 1 in cycle A + 1,
 then ahb_hreadyout = 1 and ahb_hresp = 1 in cycle A + 2) and changes nothing.
-IDLE and BUSY transfers get a zero-wait OKAY response. ahb_hburst, ahb_hprot
-and ahb_hmastlock are ignored.
+IDLE and BUSY transfers get a zero-wait OKAY response. Outside the two cycles
+of an ERROR response, ahb_hreadyout is 1 and ahb_hresp is 0. ahb_hburst,
+ahb_hprot and ahb_hmastlock are ignored.
 
 A read returns the register as left by every earlier transfer, so a read that
 directly follows a write to the same register returns the written value.
@@ -732,21 +745,23 @@ in which all of the following hold:
 - no busy stream's bucket range overlaps the range of s (section 11),
 - no MBIST run is in progress.
 
-On acceptance the core copies the descriptor and reserves the stream, and
-START_WAIT = 4 cycles later it acknowledges the start, unless the start has
-been cancelled in the meantime (section 12.2). When the fabric sees the
-acknowledge, STATUS.pending[s] falls and STATUS.busy[s] is 1. From then on the
-descriptor registers of s take writes again, and the running stream is not
-affected by them.
+On acceptance the core copies the descriptor and reserves the stream. It raises
+the acknowledge at the fourth clk_core edge after it accepts the start
+(START_WAIT), as the init begins, unless the start has been cancelled in the
+meantime (section 12.2). STATUS.pending[s] falls, with STATUS.busy[s] at 1, at
+the third clk_fabric edge after that. From then on the descriptor registers of
+s take writes again, and the running stream is not affected by them.
 
 The stream then initializes its buckets, which shows nothing at the ports,
 requests its lines (section 4), waits until every line has been committed and
-reduced, and writes its result lines (section 7). After the slice has
-accepted the last result line, the done crosses to the fabric, which sets
-EVENT.done[s] and clears STATUS.busy[s] in one cycle. So when software sees
-EVENT.done[s], every result line of the stream is in the slice. The time from
-the START write to the first request is not fixed. It contains the
-synchronizer delay, START_WAIT and the initialization of 2^K buckets.
+reduced, and writes its result lines (section 7). After the slice has accepted
+the last result line, the done crosses to the fabric. The core ends the stream
+at the second clk_core edge after the handshake of its last result line, and
+EVENT.done[s] is set and STATUS.busy[s] falls at the fourth clk_fabric edge
+after that. So when software sees EVENT.done[s], every result line of the
+stream is in the slice. The time from the START write to the first request is
+not fixed. It contains the synchronizer delay, START_WAIT and the
+initialization of 2^K buckets.
 
 9.1 Writes during a start
 -------------------------
@@ -754,7 +769,8 @@ synchronizer delay, START_WAIT and the initialization of 2^K buckets.
 While STATUS.pending[s] is 1, writes to the descriptor registers of s (BASE_LO
 to ELEM_MASK) are ignored with an OKAY response. While the stream is busy and
 not pending, such writes are taken and affect only the next start. A write of
-1 to START is ignored while STATUS.pending[s] or STATUS.core_reset is 1.
+1 to START is ignored while STATUS.pending[s] or STATUS.core_reset is 1
+(section 12.1).
 
 A start that the core cannot accept waits, with STATUS.pending[s] = 1, until
 the condition that holds it clears. A start of a stream that is still busy
@@ -766,14 +782,17 @@ has cleared the fabric's status (section 12.2).
 =========
 
 A write of 1 to MBIST_CTRL requests an MBIST run. It is ignored while
-STATUS.mbist_busy or STATUS.core_reset is 1. A taken write sets
+STATUS.mbist_busy or STATUS.core_reset is 1 (section 12.1). A taken write sets
 STATUS.mbist_busy and clears MBIST_RESULT. The request crosses into clk_core.
 
-If the core sees the request while any stream is busy, while a start request
-is high in the core and not yet acknowledged, or while a run is in progress,
-it refuses it. EVENT.mbist_refused is then set, STATUS.mbist_busy falls, no
-test runs and MBIST_RESULT stays 0. A run in progress can only meet a new
-request after a fabric reset, and it completes as usual.
+If the core sees the request while any stream is busy, while a start request is
+high in the core and not yet acknowledged, or while a run is in progress, it
+refuses it. No test runs then, and MBIST_RESULT stays 0. The core sees the
+request in the cycle that ends at the fourth clk_core edge after the write
+takes effect (the third for a request that meets a run in progress), and a
+refusal flips at that edge. EVENT.mbist_refused is set and STATUS.mbist_busy
+falls at the fourth clk_fabric edge after it. A run in progress can only meet a
+new request after a fabric reset, and it completes as usual.
 
 Otherwise the core runs the March test of the specification, section 10.2, on
 all 16 SRAMs in parallel. Starts that arrive during the run wait until it ends
@@ -801,9 +820,7 @@ The end then crosses to the fabric, and EVENT.mbist_done is 1 from the fourth
 clk_fabric edge after it, which comes 4 or 5 clk_core edges later depending on
 the phase of the two clocks. EVENT.mbist_done is therefore first 1 at a
 clk_fabric edge 2,585 or 2,586 clk_core cycles after the write takes effect,
-counted as in section 13. These counts hold when each synchronizer takes its
-input at the first edge after it changes, and one that resolves a metastable
-input late adds one cycle of its own clock.
+counted as in section 13.
 
 The SRAM contents are not defined after a run. This is not visible, because
 every stream initializes its buckets before it uses them.
@@ -837,7 +854,10 @@ below. The snoop cases are in section 6, and the resets in section 12.
    * - Two starts with overlapping ranges that could both be accepted in one
        cycle
      - One is accepted and the other waits until that stream is done. Which
-       one goes first is free.
+       one goes first is free. A restart that waits for its own stream is
+       eligible one cycle before an overlapping start that waits for the same
+       stream, so it goes first, and the overlapping start can wait for as
+       long as software keeps restarting that stream.
    * - A stream's drain reads and its own last element beats
      - A bucket is drained only after every element beat of the stream has
        been written.
@@ -903,8 +923,9 @@ forgets its outstanding requests and sends no snoops and no returns. A result
 area of a stopped stream may hold some of its result lines.
 
 The register port stays live. The fabric sees the core reset through its own
-synchronizer, and STATUS.core_reset is 1 from then until 8 clk_fabric cycles
-after that synchronizer sees rst_core_n high. In the cycle in which
+synchronizer. Let F be the first clk_fabric edge that samples rst_core_n low,
+and E1 the first that samples it high. STATUS.core_reset then rises at edge
+F + 2 (F + 3 in release 1.0.1) and falls at edge E1 + 10. In the cycle in which
 STATUS.core_reset rises, the fabric does the following:
 
 - withdraws every pending start request,
@@ -914,24 +935,29 @@ STATUS.core_reset rises, the fabric does the following:
   clears STATUS.mbist_busy.
 
 The descriptor registers, IRQ_ENABLE, MBIST_RESULT and the other EVENT bits
-keep their contents. START and MBIST_CTRL writes are ignored while
-STATUS.core_reset is 1. After the core reset the core accepts a start only
-when it has seen that start's request low, so a start that was acknowledged
-just before the reset never runs again. A start written after
-STATUS.core_reset has fallen is handled as usual.
+keep their contents. A START or MBIST_CTRL write is ignored when
+STATUS.core_reset is 1 after the edge at which it takes effect, so one at the
+edge where the bit rises is ignored and one at the edge where it falls is
+taken. After the core reset the core accepts a start only when it has seen that
+start's request low, so a start that was acknowledged just before the reset
+never runs again. A start written after STATUS.core_reset has fallen is handled
+as usual.
 
 12.2 Fabric reset alone
 -----------------------
 
 A fabric reset returns the register unit to its reset values (section 8.1),
 with STATUS.pending and STATUS.mbist_busy at 0, and cancels every pending
-start. The core sees the fabric reset through its own synchronizer. A start
-that it has accepted and not yet acknowledged is cancelled when the reset is
-seen within the START_WAIT window. The copied descriptor is then discarded and
-the stream is released. A start that the core acknowledged before it saw the
-reset runs to its end. So after a fabric reset in the middle of a start,
-either the stream does not run, or it runs with the descriptor that software
-wrote, never with a descriptor that the reset has touched.
+start. STATUS.core_reset follows rst_core_n through its synchronizer and
+stretch during a fabric reset as well, so after E3 it reads 1 only while a core
+reset or its stretch lasts. The core sees the fabric reset through its own
+synchronizer. A start that it has accepted and not yet acknowledged is
+cancelled when the reset is seen within the START_WAIT window. The copied
+descriptor is then discarded and the stream is released. A start that the core
+acknowledged before it saw the reset runs to its end. So after a fabric reset
+in the middle of a start, either the stream does not run, or it runs with the
+descriptor that software wrote, never with a descriptor that the reset has
+touched.
 
 Running streams and an MBIST run in progress continue. An MBIST request that
 the core has not acknowledged when it sees the reset is dropped, refused or

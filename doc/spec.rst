@@ -432,8 +432,10 @@ modes are func, in which MBIST also runs, and shift, the scan shift at
 Each reset pin is asserted asynchronously and released through its own
 sre_reset_sync, two flip-flops in its domain. Every other flip-flop has a
 synchronous reset or none, so that it can be a scan flop. The partitions take
-the raw rst_core_n pin and synchronize it themselves, with the same release
-edge as the top. Clock gates are enabled while their domain's reset is
+the raw rst_core_n pin and synchronize it themselves, so a synchronizer that
+resolves late releases its partition one clk_core edge after the top. Nothing
+reaches a partition port until a start or an MBIST request has been accepted,
+so the difference is never seen. Clock gates are enabled while their domain's reset is
 asserted, so that the synchronous resets behind them take effect. What each
 reset alone does, and the first live cycle of each port after it, is given in
 the interface specification, section 12.

@@ -59,7 +59,7 @@ index 1c50f82..54268ce 100644
 +     - make sim: run core_reset with seeds 1 to 8 on the same synchronizer
 +       model (run record cdc_late_sync)
 diff --git a/doc/spec.rst b/doc/spec.rst
-index c89125d..64e8d7b 100644
+index 1c22ed9..9414dd6 100644
 --- a/doc/spec.rst
 +++ b/doc/spec.rst
 @@ -88,7 +88,9 @@ same figures.
@@ -84,7 +84,7 @@ index c89125d..64e8d7b 100644
     * - sre_cdc and the core
       - start_request_sync, fabric_reset_sync, start_acknowledge_core,
         core_busy_core, done_toggle, mbist_request_sync,
-@@ -459,7 +461,7 @@ listed below.
+@@ -461,7 +463,7 @@ listed below.
       - Held stable while the request is high, copied by the core
     * - core_busy
       - core to fabric
@@ -93,7 +93,7 @@ index c89125d..64e8d7b 100644
     * - done, mbist_done, mbist_refused
       - core to fabric
       - Toggles, edge-detected in the fabric
-@@ -475,13 +477,89 @@ listed below.
+@@ -477,13 +479,89 @@ listed below.
       - Raw pin synchronized in clk_core, used to cancel starts
     * - rst_core_n
       - core to fabric
@@ -186,7 +186,7 @@ index c89125d..64e8d7b 100644
  
  6.2 Start crossing
  ------------------
-@@ -979,23 +1057,30 @@ rst_core_n is low the testbench requires the opposite. Every register file
+@@ -981,23 +1059,30 @@ rst_core_n is low the testbench requires the opposite. Every register file
  must see its clock at each clk_core edge, except the first, because clock
  gates are enabled during reset (section 6).
  
@@ -234,7 +234,7 @@ index c89125d..64e8d7b 100644
  
  .. list-table::
     :header-rows: 1
-@@ -1041,20 +1126,23 @@ After a fabric reset, busy may follow the core's levels up to E3 + 4, and
+@@ -1043,20 +1128,23 @@ After a fabric reset, busy may follow the core's levels up to E3 + 4, and
  one MBIST event of a run or request that the reset cut may arrive while
  STATUS.mbist_busy is 0. A fall of busy with no event is judged up to four
  cycles later, so that a done or a core reset that follows names the
@@ -268,7 +268,7 @@ index c89125d..64e8d7b 100644
  
  Beside the testbench, the Murphi models of section 4.1, a four-state reset
  simulation, a scan shift simulation through every chain and flat timing
-@@ -1110,6 +1198,11 @@ change it.
+@@ -1112,6 +1200,11 @@ change it.
     * - An event wins over a W1C write at the same edge, and a read after a
         write returns the written value
       - No event is lost, and software sees its own writes.
