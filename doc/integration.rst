@@ -12,9 +12,12 @@ placed beside the slice pipeline with its south edge facing that
 pipeline. Its ports and registers are specified in the interface
 specification, and its design in the specification.
 
-**Both levels are signed off.** The current release is 1.1, the top of
-release 1.0.1 with the functional ECO of section 1.3 (run top_10_eco_1_1),
-which gives SIGNOFF PASS for the top with 30 checks passed, and with 31
+**The design is not yet signed off.** It is signed off when one make
+signoff from a clean checkout, which builds both levels and the ECO, gives
+SIGNOFF PASS at every level with every own check passing, and that run has
+not been made end to end. The current release is 1.1, the top of release
+1.0.1 with the functional ECO of section 1.3 (run top_10_eco_1_1), which
+gives SIGNOFF PASS for the top with 30 checks passed, and with 31
 under the release bars, and passes every own check of the top listed
 below. Its hand-off was packed by make handoff-views from that build and
 the partition of release 1.0.1. The figures of sections 2 to 11 are

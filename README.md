@@ -20,10 +20,14 @@ routed partition is in `runs/sre_bucket_route.png`, the placed partition in
 `runs/sre_bucket_place.png` and the placed top of run top_05_closing in
 `runs/sre_top_place.png`.
 
-**Both levels are signed off, and release 1.1 is made.** It is the
+**Release 1.1 is made, but the design is not yet signed off.** It is
+signed off when one `make signoff` from a clean checkout, which builds
+both levels and the ECO, gives SIGNOFF PASS at every level with every own
+check passing. That run has not been made end to end, and it stands in
+signoff/pending (make_signoff) with how far it got. Release 1.1 is the
 routed top of release 1.0.1 with the fix of the status crossings in
-`sre_cdc` taken in as a functional ECO, built by run top_10_eco_1_1
-(runs/top_10_eco_1_1.rst). `signoff run signoff/sre_top-eco.toml`
+`sre_cdc` taken in as a functional ECO, built stage by stage by run
+top_10_eco_1_1 (runs/top_10_eco_1_1.rst). `signoff run signoff/sre_top-eco.toml`
 gave SIGNOFF PASS with `--record` (30 checks, `frozen`, `equiv` and
 `rtl` among them) and with `--release` (31 checks), and every own check
 passed on the ECO's database: scan check and shift simulation, clock
@@ -31,7 +35,7 @@ check at SS, TT and FF, target checks, flat timing in func and shift at
 SS and FF, partition port budgets and four-state simulation. The top
 reads setup +12.2 ps at SS, hold +14.0 ps at FF, port skew 21.4 ps, no
 electrical miss and no router or DRC marker. The partition is release
-1.0.1's, byte for byte, and its sign-off stands as recorded. The RTL of
+1.0.1's, byte for byte, with that release's sign-off. The RTL of
 this tree and the south pin order are frozen; release 1.1's RTL is this
 tree's with the patches of eco/1.1.
 
@@ -197,8 +201,7 @@ not change.
 
 `make signoff` builds both releases from a clean checkout: the partition
 and the base top to GDS, each signed off, then the ECO on that base top and
-its sign-off and own checks. That run has not yet been made end to end,
-and a rebuilt base top can differ from release 1.0.1's from its clock tree
+its sign-off and own checks. A rebuilt base top can differ from release 1.0.1's from its clock tree
 on (runs/top_11_clean_checkout.rst), in which case the ECO and its frozen
 check take that rebuild as their start. The base release alone is rebuilt with `make
 signoff-bucket signoff-top` in this tree, or with `git checkout 4783580 &&
@@ -297,7 +300,7 @@ and the sign-off command `signoff`. `make model` needs the Debian package
 | `make signoff-eco` | The ECO built on the base top, its simulations, own checks and `signoff run signoff/sre_top-eco.toml --record` |
 | `make model` | Runs the Murphi models (outside CI) |
 | `make ci` | The continuous-integration checks (the test command) |
-| `make signoff` | Both levels of the base to GDS, then the release 1.1 ECO on the base top, the sign-off with `--record` at each, and every own check: scan checks and shift simulations, clock checks, target checks, flat timing, partition port budgets and four-state simulation (about eight hours, outside CI). Each level's layout runs at the thread counts of its recorded run (partition 4, detailed route 10; top 6, detailed route 14). At those counts, on one machine, the partition repeated byte for byte in a clean checkout (GDS and SPEF apart from their write date), and so did the top up to its stitch; the top's clock stage, which repeated once from the same input (run top_08_padded_rebuild), differed in a third run by the orientation of one hold buffer (run top_11_clean_checkout); the ECO and final stages were not repeated. Release 1.1 was built stage by stage from the base of release 1.0.1, not by one make signoff |
+| `make signoff` | Both levels of the base to GDS, then the release 1.1 ECO on the base top, the sign-off with `--record` at each, and every own check: scan checks and shift simulations, clock checks, target checks, flat timing, partition port budgets and four-state simulation (about eight hours, outside CI). Each level's layout runs at the thread counts of its recorded run (partition 4, detailed route 10; top 6, detailed route 14). At those counts, on one machine, the partition repeated byte for byte in a clean checkout (GDS and SPEF apart from their write date), and so did the top up to its stitch; the top's clock stage, which repeated once from the same input (run top_08_padded_rebuild), differed in a third run by the orientation of one hold buffer (run top_11_clean_checkout); the ECO and final stages were not repeated |
 
 The test command is `make ci`, which `.ci/run` calls. It runs `signoff` with
 the checks lock, design, bench, coverage and mutants at both levels, takes the
@@ -353,7 +356,7 @@ mutant runs, and are not answered by a test.
   cycle 139 (drain), and a core reset whose own synchronizer is late lets
   the cleared levels through as a busy fall without EVENT.aborted or as a
   done event (runs/cdc_late_sync.rst). Release 1.1 closes it: its sources
-  pass all 80 runs (`make eco-sim`) and its routed top is signed off.
+  pass all 80 runs (`make eco-sim`), and its routed top gives SIGNOFF PASS.
 - The status relation checks and the late synchronizer model act in
   `make sim`, `make sim-late-sync` and `make sim-status-faults` only. The
   checks are bound into the design, which the sign-off's design check
