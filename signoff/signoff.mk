@@ -6,18 +6,29 @@ SIGNOFF       := signoff run
 SIGNOFF_CORES := 8
 SIGNOFF_OUT   := build/so
 
-.PHONY: ci ci-function ci-flow ci-early signoff signoff-bucket signoff-top signoff-eco handoff
+.PHONY: ci ci-function ci-eco ci-flow ci-early signoff signoff-bucket signoff-top signoff-eco handoff
 
 # ----------------------------------------------------------------------
 # Continuous integration
 # ----------------------------------------------------------------------
 
-ci: ci-function ci-flow ci-early
+# Every group runs, and the target fails at the end if any group failed.
+ci:
+	$(MAKE) -k ci-function ci-eco ci-flow ci-early
 
 # Testbench, design rules and mutants at both levels
 ci-function:
 	$(SIGNOFF) signoff/sre_bucket.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT)/ci_bucket
 	$(SIGNOFF) signoff/sre_top.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT)/ci_top
+
+# Release 1.1's patched sources, with the late synchronizer runs that stand
+# in for the sign-off's bench there (pending row bench_late_sync). The
+# patches must apply before anything else can run on the copy.
+ci-eco: eco-src
+	@status=0; \
+	$(SIGNOFF) signoff/sre_top-eco.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT)/ci_top_eco || status=1; \
+	$(MAKE) --no-print-directory eco-sim || status=1; \
+	exit $$status
 
 # Partition through global placement, held to the floorplan targets
 ci-flow:
