@@ -397,3 +397,11 @@ did not produce the figure.
      - \-
      - 0
      - 9,506.2
+   * - ci_release_1_1
+     - continuous integration, both releases
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-

@@ -296,14 +296,20 @@ and the sign-off command `signoff`. `make model` needs the Debian package
 | `make eco-frozen` | Writes the frozen check's exceptions (signoff/sre_top-eco.frozen.toml) from the patch stage's removed cells |
 | `make signoff-eco` | The ECO built on the base top, its simulations, own checks and `signoff run signoff/sre_top-eco.toml --record` |
 | `make model` | Runs the Murphi models (outside CI) |
-| `make ci` | The continuous-integration checks (the test command) |
+| `make ci` | The continuous-integration checks of both releases (the test command) |
 | `make signoff` | Both levels of the base to GDS, then the release 1.1 ECO on the base top, the sign-off with `--record` at each, and every own check: scan checks and shift simulations, clock checks, target checks, flat timing, partition port budgets and four-state simulation (about eight hours, outside CI). Each level's layout runs at the thread counts of its recorded run (partition 4, detailed route 10; top 6, detailed route 14). At those counts, on one machine, the partition repeated byte for byte in a clean checkout (GDS and SPEF apart from their write date), and so did the top up to its stitch; the top's clock stage, which repeated once from the same input (run top_08_padded_rebuild), differed in a third run by the orientation of one hold buffer (run top_11_clean_checkout); the ECO and final stages were not repeated. Release 1.1 was built stage by stage from the base of release 1.0.1, not by one make signoff |
 
-The test command is `make ci`, which `.ci/run` calls. It runs `signoff` with
-the checks lock, design, bench, coverage and mutants at both levels, takes the
-partition through global placement with the floorplan check, and runs
-`signoff run --early` on the placed partition and on the top's synthesized
-netlist.
+The test command is `make ci`, which `.ci/run` calls, and it checks both
+releases. On the base release it runs `signoff` with the checks lock, design,
+bench, coverage and mutants at both levels, takes the partition through global
+placement with the floorplan check, and runs `signoff run --early` on the
+placed partition and on the top's synthesized netlist. For release 1.1 it
+builds the patched sources with `make eco-src`, which fails when a patch does
+not apply, runs the same five checks on them with signoff/sre_top-eco.toml,
+and runs `make eco-sim`, whose late synchronizer runs stand in for the
+sign-off's bench there. A failure in one release's checks does not stop the
+other's, and any failure fails `make ci`. On a clean clone with an empty HOME
+it took 14.5 minutes (runs/ci_release_1_1.rst).
 
 ## Known weaknesses
 
