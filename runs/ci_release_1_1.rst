@@ -18,9 +18,11 @@ eco-sim. The late synchronizer runs of make eco-sim stand in for the
 sign-off's bench on release 1.1 (pending row bench_late_sync), and the ten
 runs on the RTL synchronizer come with them. The sign-off and make eco-sim
 both run when one of them fails. make ci runs its four groups under
-make -k and fails when any group failed. Two orderings are left as they
-were: ci-early needs the placed partition of ci-flow, and in ci-function a
-failing partition sign-off stops the top's.
+make -k and fails when any group failed. ci-early still waits for ci-flow,
+whose placed partition it reads. In the runs below a failing partition
+sign-off in ci-function still stopped the top's. After them ci-function
+was changed to run both sign-offs and fail at the end, which the final
+.ci/run of the landing exercised only on passing checks.
 
 Runs
 ----

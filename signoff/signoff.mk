@@ -18,8 +18,10 @@ ci:
 
 # Testbench, design rules and mutants at both levels
 ci-function:
-	$(SIGNOFF) signoff/sre_bucket.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT)/ci_bucket
-	$(SIGNOFF) signoff/sre_top.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT)/ci_top
+	@status=0; \
+	$(SIGNOFF) signoff/sre_bucket.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT)/ci_bucket || status=1; \
+	$(SIGNOFF) signoff/sre_top.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT)/ci_top || status=1; \
+	exit $$status
 
 # Release 1.1's patched sources, with the late synchronizer runs that stand
 # in for the sign-off's bench there (pending row bench_late_sync). The

@@ -212,7 +212,7 @@ own checks, the second after its sign-off.
 
 The late synchronizer model cannot enter the sign-off's bench (the
 pending row bench_late_sync, 'tool:'), so `make eco-sim` stands in for it
-within `make sim`: 80 of 80 late runs pass on release 1.1's sources and
+within `make sim` and `make ci`: 80 of 80 late runs pass on release 1.1's sources and
 73 of 80 fail on release 1.0's (runs/cdc_late_sync.rst).
 
 ## Targets and results
