@@ -405,3 +405,11 @@ did not produce the figure.
      - \-
      - \-
      - \-
+   * - top_12_make_signoff (base)
+     - make signoff from a clean checkout, partition and base top signed off
+     - +13.9
+     - 0
+     - +14.0 (FF)
+     - \-
+     - 0
+     - 9,501.9
