@@ -94,7 +94,12 @@ to its stitch, but its clock stage mirrored one hold buffer fewer, so the
 top's stages from the clock tree on do not always repeat. That rebuild
 still routed to 0 markers and gave SIGNOFF PASS at the top with
 `--record` (setup +14.9 ps, hold +13.8 ps), and every own check of
-`make signoff-top` passed; the release 1.1 ECO was not built on it. Release 1.0 itself is rebuilt from
+`make signoff-top` passed; the release 1.1 ECO was not built on it. A
+fourth build, `make signoff` of commit 0b89cc7 on a machine started
+afresh (runs/top_12_make_signoff.rst), wrote release 1.0.1's databases at
+every stage of both levels from the top's stitch on, its clock stage
+mirroring hold12786 as the release did, and release 1.1's ECO netlist and
+SPEF. Release 1.0 itself is rebuilt from
 commit df09cf1, with the two-marker hazard that its flow carries.
 
 ## Release 1.0
@@ -300,7 +305,7 @@ and the sign-off command `signoff`. `make model` needs the Debian package
 | `make signoff-eco` | The ECO built on the base top, its simulations, own checks and `signoff run signoff/sre_top-eco.toml --record` |
 | `make model` | Runs the Murphi models (outside CI) |
 | `make ci` | The continuous-integration checks of both releases (the test command) |
-| `make signoff` | Both levels of the base to GDS, then the release 1.1 ECO on the base top, the sign-off with `--record` at each, and every own check: scan checks and shift simulations, clock checks, target checks, flat timing, partition port budgets and four-state simulation (about eight hours, outside CI). Each level's layout runs at the thread counts of its recorded run (partition 4, detailed route 10; top 6, detailed route 14). At those counts, on one machine, the partition repeated byte for byte in a clean checkout (GDS and SPEF apart from their write date), and so did the top up to its stitch; the top's clock stage, which repeated once from the same input (run top_08_padded_rebuild), differed in a third run by the orientation of one hold buffer (run top_11_clean_checkout); the ECO and final stages were not repeated |
+| `make signoff` | Both levels of the base to GDS, then the release 1.1 ECO on the base top, the sign-off with `--record` at each, and every own check: scan checks and shift simulations, clock checks, target checks, flat timing, partition port budgets and four-state simulation (about six hours in run top_12_make_signoff, outside CI). Each level's layout runs at the thread counts of its recorded run (partition 4, detailed route 10; top 6, detailed route 14). At those counts, on one machine, the partition repeated byte for byte in a clean checkout (GDS and SPEF apart from their write date), and so did the top up to its stitch; the top's clock stage, which repeated once from the same input (run top_08_padded_rebuild), differed in a third run by the orientation of one hold buffer (run top_11_clean_checkout); in run top_12_make_signoff every stage of both levels from the top's stitch on, and the ECO's netlist and SPEF, repeated release 1.1 |
 
 The test command is `make ci`, which `.ci/run` calls, and it checks both
 releases. On the base release it runs `signoff` with the checks lock, design,
@@ -446,8 +451,11 @@ mutant runs, and are not answered by a test.
   the release's mirrored it, at the same HPWL to 0.1 um, with the same
   input database, thread count and tool (runs/top_11_clean_checkout.rst).
   A rebuild of the top can therefore differ from the release from its
-  clock tree on, and the cause inside the tool was not found. The top's
-  ECO and final stages have not been run twice from the same input.
+  clock tree on, and the cause inside the tool was not found. A later
+  make signoff on a machine started afresh repeated release 1.0.1 at every
+  stage from the stitch on, and release 1.1's ECO netlist and SPEF
+  (runs/top_12_make_signoff.rst), so the mirroring decided alike in three
+  of four runs.
 - The functional ECO places its new cells with every base cell locked,
   and the register unit has no free sites near its flops. In release 1.1
   the legaliser put many of them in the east channel, 20 to 44 um from
