@@ -12,10 +12,10 @@ placed beside the slice pipeline with its south edge facing that
 pipeline. Its ports and registers are specified in the interface
 specification, and its design in the specification.
 
-**The design is not yet signed off.** It is signed off when one make
-signoff from a clean checkout, which builds both levels and the ECO, gives
-SIGNOFF PASS at every level with every own check passing, and that run has
-not been made end to end. The current release is 1.1, the top of release
+**Both levels are signed off.** One make signoff from a clean checkout
+(run top_12_make_signoff) rebuilt both levels and the ECO with the
+databases of releases 1.0.1 and 1.1, and gave SIGNOFF PASS at every level
+with every own check passing. The current release is 1.1, the top of release
 1.0.1 with the functional ECO of section 1.3 (run top_10_eco_1_1), which
 gives SIGNOFF PASS for the top with 30 checks passed, and with 31
 under the release bars, and passes every own check of the top listed

@@ -406,10 +406,18 @@ did not produce the figure.
      - \-
      - \-
    * - top_12_make_signoff (base)
-     - make signoff from a clean checkout, partition and base top signed off
+     - make signoff from a clean checkout, partition and base top
      - +13.9
      - 0
      - +14.0 (FF)
      - \-
      - 0
      - 9,501.9
+   * - top_12_make_signoff (release 1.1)
+     - make signoff from a clean checkout, ECO signed off, rc 0
+     - +12.2
+     - 0
+     - +14.0 (FF)
+     - \-
+     - 0
+     - 9,506.2

@@ -92,6 +92,14 @@ equal release 1.1's once their DATE lines are set back to the release's
 (15:24:39 and 15:25:00 on 2026-12-24). The GDS was not compared, since
 its headers carry the write date.
 
-The ECO's simulations, its own checks and its sign-off had not ended
-when the session's landing time came, so this run has not yet given
-SIGNOFF PASS at every level.
+make signoff then ran the ECO's simulations (eco-src-fault, eco-sim with
+10 of 10 and 80 of 80 late runs, eco-sim-status-faults), its own checks
+and its sign-off with --record::
+
+    SIGNOFF PASS sre_top-eco: 30 passed; not applicable: antenna, rebuilt, faults, record
+
+with setup +12.2 ps at SS, hold +14.0 ps at FF and port skew 21.4 ps. The
+scan check, shift simulation and its fault case, clock check, target
+checks, flat timing, partition budgets and four-state simulation passed on
+the ECO, and make signoff ended with rc 0, so this run gives SIGNOFF PASS
+at every level with every own check passing.

@@ -20,11 +20,12 @@ routed partition is in `runs/sre_bucket_route.png`, the placed partition in
 `runs/sre_bucket_place.png` and the placed top of run top_05_closing in
 `runs/sre_top_place.png`.
 
-**Release 1.1 is made, but the design is not yet signed off.** It is
-signed off when one `make signoff` from a clean checkout, which builds
-both levels and the ECO, gives SIGNOFF PASS at every level with every own
-check passing. That run has not been made end to end, and it stands in
-signoff/pending (make_signoff) with how far it got. Release 1.1 is the
+**Both levels and release 1.1 are signed off.** One `make signoff` from
+a clean checkout (run top_12_make_signoff, commit 0b89cc7) rebuilt the
+partition, the base top and the release 1.1 ECO, and gave SIGNOFF PASS at
+every level with every own check passing. Its partition and base top have
+release 1.0.1's databases, and its ECO release 1.1's netlist and SPEF.
+Release 1.1 is the
 routed top of release 1.0.1 with the fix of the status crossings in
 `sre_cdc` taken in as a functional ECO, built stage by stage by run
 top_10_eco_1_1 (runs/top_10_eco_1_1.rst). `signoff run signoff/sre_top-eco.toml`
