@@ -505,9 +505,9 @@ check. What a reset of one domain alone does is listed below.
      - Clears the tracker, return buffer, credits, drain, MBIST controller
        and lane pipelines, stops every stream and any MBIST run. The
        accumulator SRAMs keep their contents.
-     - The register port stays live. STATUS.core_reset is 1 until 8
-       clk_fabric cycles after the fabric's synchronizer sees rst_core_n
-       high, EVENT.aborted is set for every busy or pending stream,
+     - The register port stays live. STATUS.core_reset is 1 over the
+       edges given in the interface specification, section 12.1.
+       EVENT.aborted is set for every busy or pending stream,
        EVENT.mbist_refused for a requested or running MBIST, and START and
        MBIST_CTRL writes are ignored meanwhile. A result area of a stopped
        stream may hold some of its lines.
@@ -780,8 +780,8 @@ base in the SoC's address map.
      - EVENT, 0x00C
      - 0x300 clears both MBIST events.
 
-A fault-free run takes 2,585 clk_core cycles from the edge at which the
-MBIST_CTRL write takes effect to the first clk_fabric edge at which
+A fault-free run takes 2,585 clk_core cycles from the edge given in the
+interface specification, section 10, to the first clk_fabric edge at which
 EVENT.mbist_done is 1 (limit 3,000, testbench run mbist). The March
 elements take 2,560 cycles and the crossings and the command pipeline the
 rest. The mbist_fault run finds a stuck-at fault in each of the 16 register

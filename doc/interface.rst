@@ -460,10 +460,11 @@ one-cycle pulses on ret_credit, not necessarily in consecutive cycles. After
 that it gives one pulse for every accepted return whose buffer slot is no
 longer needed, which is when the line is committed, when its slot leaves the
 buffer after a snoop dropped it, or when it is dropped on arrival. The engine
-drives at most one pulse per cycle, queues the pulses it owes and drives one in
-every cycle in which it owes any. The slice may use a credit from the cycle
-after the pulse, so a pulse sampled at edge P allows a return sampled at edge P
-+ 1.
+drives at most one pulse per cycle and queues the pulses it owes. Once the 8
+credits of a core reset have been given, ret_credit is 1 in cycle n exactly
+when a credit owed from cycle n - 2 or earlier has not been pulsed before cycle
+n. The slice may use a credit from the cycle after the pulse, so a pulse
+sampled at edge P allows a return sampled at edge P + 1.
 
 At every edge, the credits held by the slice, the pulse on ret_credit that the
 slice has not sampled yet, the returns sampled but not yet placed in the
@@ -784,6 +785,11 @@ has cleared the fabric's status (section 12.2).
 A write of 1 to MBIST_CTRL requests an MBIST run. It is ignored while
 STATUS.mbist_busy or STATUS.core_reset is 1 (section 12.1). A taken write sets
 STATUS.mbist_busy and clears MBIST_RESULT. The request crosses into clk_core.
+A write that takes effect less than four clk_fabric edges after the edge at
+which EVENT.mbist_refused was set for the previous request reaches the core as
+if it took effect at the third or fourth edge after that event, as the phase
+of the clocks gives, because the previous request's handshake ends there. The
+counts of this section then start at that edge.
 
 If the core sees the request while any stream is busy, while a start request is
 high in the core and not yet acknowledged, or while a run is in progress, it

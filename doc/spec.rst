@@ -853,9 +853,9 @@ cover a slice latency of about 28 cycles, and the slice answers in about 20.
 A credit goes round a shorter loop. A pulse sampled at edge P lets the slice
 send a return sampled at P + 1 or P + 2, as the slice answers a credit within
 one or two cycles. The line arrives one cycle later, is committed two cycles
-after the return is sampled, and its pulse is driven in the cycle after the
-commit. The round trip is therefore 4 to 5 cycles, and the 8 credits sustain
-one line per cycle with 3 to 4 to spare, which absorb commits delayed by the
+after the return is sampled, and its pulse is driven two cycles after the
+commit. The round trip is therefore 5 to 6 cycles, and the 8 credits sustain
+one line per cycle with 2 to 3 to spare, which absorb commits delayed by the
 buffer's oldest-first order. Init and drain stall commits for up to 128
 cycles, and the return port then waits for credits, so those windows lie
 outside the throughput measurement.

@@ -59,7 +59,7 @@ index 1c50f82..54268ce 100644
 +     - make sim: run core_reset with seeds 1 to 8 on the same synchronizer
 +       model (run record cdc_late_sync)
 diff --git a/doc/spec.rst b/doc/spec.rst
-index 1c22ed9..9414dd6 100644
+index b6d97df..d7762c5 100644
 --- a/doc/spec.rst
 +++ b/doc/spec.rst
 @@ -88,7 +88,9 @@ same figures.

@@ -378,7 +378,9 @@ mutant runs, and are not answered by a test.
   lines, oscillators and own cells, and counts an extra bench for coverage
   and mutants only (runs/cdc_late_sync.rst).
 - The exact MBIST time (2,585 or 2,586 cycles) that the testbench checks
-  assumes that each synchronizer takes its input at the first edge. It
+  assumes that each synchronizer takes its input at the first edge, and
+  that the write takes effect four or more clk_fabric edges after any
+  refusal (interface specification, section 10). It
   also rests on the specified clock periods (0.909 and 1.25 ns), at which
   the end's crossing to the fabric takes 4 or 5 core edges. With a slower
   core it can take 3: make sim-one TEST=mbist read 2,584 cycles and failed
