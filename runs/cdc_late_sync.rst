@@ -231,6 +231,18 @@ The late-resolution runs therefore stand in make sim alone, and
 signoff/pending lists the model's absence from the sign-off's bench under
 bench_late_sync with a tool: reason.
 
+A third try, with signoff 1.6d, repeated the ``[sim] models`` form in the
+same way: signoff/sre_top-eco.toml with ``[sim] models =
+["tb/models/sre_sync.sv"]`` added, the copy of the patched sources from
+make eco-src (commit 705d4ef) with release 1.0's sre_cdc in place, and the
+two runs drain with +late_sync=1 +seed=1 and core_reset with +late_sync=2
++seed=2 added to the copy's bench, run with ``--only lock,design,bench -j 4``
+in an output folder of its own. The bench's models.sv held no sre_sync, its
+Verilator command compiled the copy's rtl/sre_sync.sv, no run printed a
+late_sync line, and the bench passed 16 of 16 (22 s). On such a copy make
+eco-sim-late-sync failed 73 of 80 in runs/ci_release_1_1.rst; it was not
+run again for this try.
+
 Release 1.1 sources
 -------------------
 
