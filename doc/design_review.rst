@@ -63,7 +63,7 @@ The findings of the first review are listed below.
      - high
      - The drain is ordered by the count of beats retired past the write
        stage.
-     - testbench run drain
+     - testbench run drain, and in every run the first result line's bound
    * - R5
      - A core reset alone cleared the tracker while the slice kept its
        credits and outstanding reads. After release the slice held more

@@ -259,6 +259,20 @@ drain. The drain is thus ordered by count and never by an idle flag that
 lags the pipeline. Element beats and commands never share a cycle at a
 partition port, and commands go first.
 
+The wait shows at the result port. A line committed in cycle D is reported
+on drn_retired by every partition in cycle D + 7 and counted by sre_drain in
+cycle D + 9. When a stream's last line is committed in cycle D, its drain
+issues its first read in cycle D + 12 at the earliest, and its first result
+line, complete after min(2^K, 8) reads, is valid in cycle D + 29 + min(2^K, 8)
+at the earliest. A return sampled at edge R is committed in cycle R + 2 or
+later (the interface specification, section 5.2), and the last return of a
+stream that drains is always committed, since a dropped line is requested
+again. The first result line of a stream whose last return was sampled at
+edge R is therefore valid no earlier than cycle R + 31 + min(2^K, 8). A drain
+that did not wait for the count would issue its first read in cycle D + 6,
+six cycles earlier. The interface specification leaves the time of the result
+lines free, so this bound is the design's own.
+
 4. Tracker, Snoop and Return
 ============================
 
@@ -906,8 +920,11 @@ The testbench sre_top_tb is self-checking and is written from the interface
 specification, independently of the RTL. Its runs are selected by the plusarg
 +test=NAME and are listed below. Together they take under 40 seconds, and
 each has a watchdog. Every run also asserts that each snoop is answered
-within 4 cycles, and carries the clock checks of the register-file model and
-the crossing assertions described after the table.
+within 4 cycles and that the first result line of each stream with lines is
+valid no earlier than section 3 gives, and carries the clock checks of the
+register-file model and the crossing assertions described after the table.
+The bound on the first result line is the design's (section 3), since the
+interface leaves the time of the result lines free.
 
 .. list-table::
    :header-rows: 1

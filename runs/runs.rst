@@ -421,3 +421,11 @@ did not produce the figure.
      - \-
      - 0
      - 9,506.2
+   * - drain_bound
+     - RTL simulation
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-

@@ -16,11 +16,13 @@ SIGNOFF_OUT   := build/so
 ci:
 	$(MAKE) -k ci-function ci-eco ci-flow ci-early
 
-# Testbench, design rules and mutants at both levels
+# Testbench, design rules and mutants at both levels, and the drain faults
+# that the testbench's bound on the first result line must catch
 ci-function:
 	@status=0; \
 	$(SIGNOFF) signoff/sre_bucket.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT)/ci_bucket || status=1; \
 	$(SIGNOFF) signoff/sre_top.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT)/ci_top || status=1; \
+	$(MAKE) --no-print-directory sim-drain-faults || status=1; \
 	exit $$status
 
 # Release 1.1's patched sources, with the late synchronizer runs that stand

@@ -36,6 +36,15 @@ package sre_slice_pkg;
   localparam int EXPECT_HIT    = 1;
   localparam int EXPECT_EITHER = 2;
 
+  // Earliest first result line of a drain, in cycles after the edge R at
+  // which the stream's last return was sampled, less min(2^K, 8) (the
+  // specification, section 3): the last line is committed in cycle
+  // D >= R + 2, every partition reports its last beat retired in cycle
+  // D + 7, sre_drain counts it in cycle D + 9 and issues the first drain read
+  // in cycle D + 12, and the first line is complete after min(2^K, 8) reads.
+  // A drain that does not wait for the retired count reads from cycle D + 6.
+  localparam int DRAIN_FIRST_LINE = 31;
+
   // Planned snoops, relative to a line's handshake or to its return
   typedef struct {
     line_t line;
@@ -124,6 +133,7 @@ package sre_slice_pkg;
     int unsigned job_skips       [MAX_JOBS];
     int unsigned served_since    [longint];
     longint      job_first       [MAX_JOBS];
+    longint      job_last_return [MAX_JOBS];
     int          job_count = 0;
     int          jobs_active [$];
     int          jobs_stopped [$];
@@ -151,6 +161,8 @@ package sre_slice_pkg;
     bit          result_stall   = 1'b0;
     logic [39:0] stall_result_address = '0;
     logic [511:0] stall_result_data   = '0;
+    bit          result_shown      = 1'b0;
+    longint      result_shown_edge = 0;
     longint      planned_handshake = -1;
     longint      spaced_next       = 0;
     longint      planned_return [line_t];
@@ -200,6 +212,7 @@ package sre_slice_pkg;
       job_results[job]     = 0;
       job_skips[job]       = 0;
       job_first[job]       = -1;
+      job_last_return[job] = -1;
       jobs_active.push_back(job);
       return job;
     endfunction
@@ -298,6 +311,7 @@ package sre_slice_pkg;
       planned_return.delete();
       draining_lines.delete();
       draining_job = -1;
+      result_shown = 1'b0;
     endfunction
 
     function void check_outputs_idle(string phase);
@@ -574,8 +588,24 @@ package sre_slice_pkg;
     // Results
     // ----------------------------------------------------------------------
 
+    // The first line of a drain is valid no earlier than the retired-beat
+    // count allows. A stream with no lines has no return to count from.
+    function void check_drain_start(int job);
+      longint earliest;
+      int     reads;
+      if (job_last_return[job] < 0)
+        return;
+      reads    = bucket_count(job_stream_desc[job]) < 8 ? bucket_count(job_stream_desc[job]) : 8;
+      earliest = job_last_return[job] + DRAIN_FIRST_LINE + reads;
+      if (result_shown_edge < earliest)
+        fail($sformatf("%s: first result line valid at edge %0d, %0d cycles after its last return at edge %0d; a drain that waits for the stream's beats to retire shows it at edge %0d or later",
+                       describe_job(job), result_shown_edge, result_shown_edge - job_last_return[job],
+                       job_last_return[job], earliest));
+    endfunction
+
     function void first_result(int job);
       check_job_may_run(job, "result line");
+      check_drain_start(job);
       if (job_next[job] != job_lines[job])
         fail($sformatf("%s writes results after requesting %0d of its %0d lines", describe_job(job), job_next[job], job_lines[job]));
       for (int t = 0; t < TAGS; t++) begin
@@ -689,6 +719,7 @@ package sre_slice_pkg;
       // Return sampled at this edge
       if (core.ret_valid) begin
         entry_returned[core.ret_tag] = cycle;
+        job_last_return[entry_job[core.ret_tag]] = cycle;
         if (entry_state[core.ret_tag] == MARKED) begin
           set_reissue(core.ret_tag);
           dropped_on_arrival++;
@@ -712,9 +743,15 @@ package sre_slice_pkg;
         assert (core.snp_resp_valid === 1'b0)
           else fail("snoop response without a snoop 3 cycles earlier");
 
-      // Result line
-      if (core.res_valid === 1'b1 && core.res_ready)
+      // Result line, with the edge at which it was first valid
+      if (core.res_valid === 1'b1 && !result_shown) begin
+        result_shown      = 1'b1;
+        result_shown_edge = cycle;
+      end
+      if (core.res_valid === 1'b1 && core.res_ready) begin
         handle_result(core.res_addr, core.res_data);
+        result_shown = 1'b0;
+      end
     endfunction
 
     // ----------------------------------------------------------------------

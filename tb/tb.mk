@@ -42,7 +42,7 @@ printf "%-13s %-4s %6.2f s  %s\n" $(1) $$result $$(awk "BEGIN { print $$end - $$
   "$$(grep -h -e '^FIGURE' -e 'BENCH FAIL' $(TB_BUILD)/$(1).log | head -n 2 | tr '\n' ' ')"
 endef
 
-.PHONY: sim sim-one sim-late-sync sim-status-faults
+.PHONY: sim sim-one sim-late-sync sim-status-faults sim-drain-faults
 
 $(TB_KIT): tb/tb.mk
 	@mkdir -p $(TB_BUILD)
@@ -134,6 +134,40 @@ sim-status-faults: $(TB_KIT)
 	  else \
 	    $$dir/obj/$(TB_TOP) +test=$$run +status_checks_continue +period_ns=$(TB_PERIOD) > $$dir/$$run.log 2>&1; \
 	    if grep -q "relation $$fault," $$dir/$$run.log; then result=caught; else result=MISSED; fi; \
+	  fi; \
+	  printf "%-28s %-12s %s\n" $$fault $$run "$$result"; \
+	  case "$$result" in caught) caught=$$((caught + 1));; *) missed=$$((missed + 1));; esac; \
+	done; \
+	echo "$$caught caught, $$missed missed"; \
+	[ $$missed -eq 0 ]
+
+# ----------------------------------------------------------------------
+# Drain start against the retired-beat count
+# ----------------------------------------------------------------------
+
+# Each patch in tests/cases/drain_faults lets a copy of the RTL start its
+# drains early. Its run must fail with the line that the patch expects.
+TB_DRAIN_BUILD  := build/drain_faults
+TB_DRAIN_FAULTS := $(basename $(notdir $(wildcard tests/cases/drain_faults/*.patch)))
+
+sim-drain-faults: $(TB_KIT)
+	@caught=0; missed=0; \
+	[ -n "$(TB_DRAIN_FAULTS)" ] || { echo "sim-drain-faults: no fault patch found"; exit 1; }; \
+	for fault in $(TB_DRAIN_FAULTS); do \
+	  dir=$(TB_DRAIN_BUILD)/$$fault; case=tests/cases/drain_faults/$$fault.patch; \
+	  rm -rf $$dir; mkdir -p $$dir; cp -r rtl $$dir/; \
+	  run=$$(sed -n 's/^run: //p' $$case); expect=$$(sed -n 's/^expect: //p' $$case); \
+	  if [ -z "$$run" ] || [ -z "$$expect" ]; then \
+	    result="MISSED, no run or expected line in the patch"; \
+	  elif ! patch -s -p1 --fuzz=0 -d $$dir < $$case; then \
+	    result="MISSED, patch does not apply"; \
+	  elif ! verilator $(subst $(TB_BUILD)/obj,$$dir/obj,$(TB_FLAGS)) $(addprefix $$dir/,$(TB_RTL)) $(TB_KIT) \
+	         $(TB_FILES) > $$dir/verilator.log 2>&1; then \
+	    result="MISSED, build failed"; \
+	  else \
+	    $$dir/obj/$(TB_TOP) +test=$$run +period_ns=$(TB_PERIOD) > $$dir/$$run.log 2>&1; \
+	    if grep -q "^BENCH FAIL.*$$expect" $$dir/$$run.log && ! grep -q "^BENCH PASS" $$dir/$$run.log; \
+	    then result=caught; else result=MISSED; fi; \
 	  fi; \
 	  printf "%-28s %-12s %s\n" $$fault $$run "$$result"; \
 	  case "$$result" in caught) caught=$$((caught + 1));; *) missed=$$((missed + 1));; esac; \

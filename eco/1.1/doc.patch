@@ -1,5 +1,5 @@
 diff --git a/doc/design_review.rst b/doc/design_review.rst
-index 1c50f82..54268ce 100644
+index 6f45a47..d9eff68 100644
 --- a/doc/design_review.rst
 +++ b/doc/design_review.rst
 @@ -325,3 +325,55 @@ the floorplan, so they are recorded with their fixes in the same form.
@@ -59,7 +59,7 @@ index 1c50f82..54268ce 100644
 +     - make sim: run core_reset with seeds 1 to 8 on the same synchronizer
 +       model (run record cdc_late_sync)
 diff --git a/doc/spec.rst b/doc/spec.rst
-index b6d97df..d7762c5 100644
+index dfa8ea1..2dd7c6e 100644
 --- a/doc/spec.rst
 +++ b/doc/spec.rst
 @@ -88,7 +88,9 @@ same figures.
@@ -84,7 +84,7 @@ index b6d97df..d7762c5 100644
     * - sre_cdc and the core
       - start_request_sync, fabric_reset_sync, start_acknowledge_core,
         core_busy_core, done_toggle, mbist_request_sync,
-@@ -461,7 +463,7 @@ listed below.
+@@ -475,7 +477,7 @@ listed below.
       - Held stable while the request is high, copied by the core
     * - core_busy
       - core to fabric
@@ -93,7 +93,7 @@ index b6d97df..d7762c5 100644
     * - done, mbist_done, mbist_refused
       - core to fabric
       - Toggles, edge-detected in the fabric
-@@ -477,13 +479,89 @@ listed below.
+@@ -491,13 +493,89 @@ listed below.
       - Raw pin synchronized in clk_core, used to cancel starts
     * - rst_core_n
       - core to fabric
@@ -186,7 +186,7 @@ index b6d97df..d7762c5 100644
  
  6.2 Start crossing
  ------------------
-@@ -981,23 +1059,30 @@ rst_core_n is low the testbench requires the opposite. Every register file
+@@ -998,23 +1076,30 @@ rst_core_n is low the testbench requires the opposite. Every register file
  must see its clock at each clk_core edge, except the first, because clock
  gates are enabled during reset (section 6).
  
@@ -234,7 +234,7 @@ index b6d97df..d7762c5 100644
  
  .. list-table::
     :header-rows: 1
-@@ -1043,20 +1128,23 @@ After a fabric reset, busy may follow the core's levels up to E3 + 4, and
+@@ -1060,20 +1145,23 @@ After a fabric reset, busy may follow the core's levels up to E3 + 4, and
  one MBIST event of a run or request that the reset cut may arrive while
  STATUS.mbist_busy is 0. A fall of busy with no event is judged up to four
  cycles later, so that a done or a core reset that follows names the
@@ -268,7 +268,7 @@ index b6d97df..d7762c5 100644
  
  Beside the testbench, the Murphi models of section 4.1, a four-state reset
  simulation, a scan shift simulation through every chain and flat timing
-@@ -1112,6 +1200,11 @@ change it.
+@@ -1129,6 +1217,11 @@ change it.
     * - An event wins over a W1C write at the same edge, and a read after a
         write returns the written value
       - No event is lost, and software sees its own writes.

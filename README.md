@@ -40,6 +40,13 @@ electrical miss and no router or DRC marker. The partition is release
 this tree and the south pin order are frozen; release 1.1's RTL is this
 tree's with the patches of eco/1.1.
 
+The testbench's bound on the first result line of a drain (the
+specification, section 3; runs/drain_bound.rst) was added after run
+top_12_make_signoff and changed no RTL. With it, the sign-off's design,
+bench, coverage and mutant checks pass at both levels and on release 1.1
+in `make ci`. The sign-off's gate-level runs and the four-state
+simulation have not been run with it.
+
 ## Release 1.0.1
 
 Release 1.0.1 replaces release 1.0's top layout. A clean-checkout make
@@ -281,6 +288,7 @@ and the sign-off command `signoff`. `make model` needs the Debian package
 | `make sim` | Runs `make eco-sim` on the release 1.1 sources, then builds the testbench with Verilator and runs its ten runs on the base's RTL, with the status relation checks of tb/sre_status_checks.sv |
 | `make sim-late-sync` | The ten runs with seeds 1 to 8 in a build whose synchronizers may take a changed input one edge late (tb/models/sre_sync.sv, `+late_sync=SEED`); fails on the release 1.0 RTL (runs/cdc_late_sync.rst) |
 | `make sim-status-faults` | Each status relation check on a copy of the RTL that breaks it (tests/cases/status_faults), which must report that relation |
+| `make sim-drain-faults` | Each drain fault of tests/cases/drain_faults on a copy of the RTL, whose run must fail on the testbench's bound on the first result line (in `make ci`) |
 | `make` | Partition through synthesis, scan swap, floorplan, power grid and placement |
 | `make BLOCK=sre_bucket layout` | Partition to GDS, abstract and timing views |
 | `make top` | Top through placement |
@@ -310,13 +318,13 @@ and the sign-off command `signoff`. `make model` needs the Debian package
 
 The test command is `make ci`, which `.ci/run` calls, and it checks both
 releases. On the base release it runs `signoff` with the checks lock, design,
-bench, coverage and mutants at both levels, takes the partition through global
-placement with the floorplan check, and runs `signoff run --early` on the
-placed partition and on the top's synthesized netlist. For release 1.1 it
-builds the patched sources with `make eco-src`, which fails when a patch does
-not apply, runs the same five checks on them with signoff/sre_top-eco.toml,
-and runs `make eco-sim`, whose late synchronizer runs stand in for the
-sign-off's bench there. A failure in one release's checks does not stop the
+bench, coverage and mutants at both levels and `make sim-drain-faults`, takes
+the partition through global placement with the floorplan check, and runs
+`signoff run --early` on the placed partition and on the top's synthesized
+netlist. For release 1.1 it builds the patched sources with `make eco-src`,
+which fails when a patch does not apply, runs the same five checks on them
+with signoff/sre_top-eco.toml, and runs `make eco-sim`, whose late
+synchronizer runs stand in for the sign-off's bench there. A failure in one release's checks does not stop the
 other's, and any failure fails `make ci`. On a clean clone with an empty HOME
 it took 14.5 minutes (runs/ci_release_1_1.rst).
 
@@ -331,18 +339,27 @@ mutant runs, and are not answered by a test.
   `rst_core_n` falls, and the core's synchronizer shows it low by 6.82 ns,
   one core edge before the core could take it. Removing the rule passes
   every run.
-- A drain that the retired-beat count lets start early cannot be seen at
-  a port. A drain is requested only after the stream's last line is
+- The retired-beat count decides only when a drain starts, not what it
+  reads. A drain is requested only after the stream's last line is
   committed, beats and drain commands take one in-order path into each
-  lane, and a drain read gets the same forwarding as an update, so the
-  retired count only decides when the first result line appears, which the
-  interface leaves free. A count that holds a drain back for good is seen,
-  and the drain run requests drains at the wrap of the 8-bit count for that
-  reason (top mutant 3). The partition's mutant that resets `drn_retired`
-  to 1 survived at release 1.0. The sign-off bench of the current commit
-  catches it (partition 91) only in the mbist run, where the moved timing
-  leaves the fabric-reset sweep with no MBIST run (2 without the mutant),
-  and the sweep's check of its mix of outcomes fails.
+  lane, and a drain read gets the same forwarding as an update, so a drain
+  that starts early still writes the right lines. The testbench sees the
+  count at the result port only through its bound on the first result line
+  (the specification, section 3), which the interface leaves free. With
+  the count's margin never computed in `sre_drain`, the drains that nothing
+  else held back read 6 cycles early, and all ten runs of `make sim`'s
+  build failed on the bound (`make sim-drain-faults` runs one of them). In a scratch build that
+  printed the distance, nine of the ten runs on the tree's RTL had a drain
+  exactly at the bound, and workload's nearest was 5 cycles above it, so
+  an early start of 1 cycle is seen only in those nine. The bound is not
+  checked for a stream with no lines, which has no return to count from,
+  and it cannot show an early start of a drain that another stream's drain
+  or init holds back for longer. A count that holds a drain back for good
+  is seen, and the drain run requests drains at the wrap of the 8-bit count
+  for that reason (top mutant 3). The partition's mutant that resets
+  `drn_retired` to 1 (partition 91) survived at release 1.0; with the
+  bound, the sign-off's mutant check fails it in the ahb run, whose drain of
+  stream 0 showed its first line 6 cycles early.
 - Surviving mutants that no port or register can show: a lane clock gate
   that stops one edge early while its next beat reloads it before the SRAM
   is accessed (top 105, partition 102); bit 63 of the add and count
