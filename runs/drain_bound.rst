@@ -145,6 +145,13 @@ R + 31 + min(2^K, 8). It acts in every run of the sign-off's bench and of
 
 - ``make sim`` on the tree's RTL: 10 of 10 runs pass.
 - The same build with the fault: 10 of 10 runs fail on the bound.
+- ``signoff run signoff/sre_top.toml --only design,bench`` on a clean clone
+  of commit 75f0cd7 with the fault: design passes, bench 0 of 10, every run
+  failing on the bound (first line 3 to 6 cycles early).
+- ``make sim-status-faults`` (14 of 14) and ``make eco-sim-status-faults``
+  (16 of 16) still report each status relation on its faulty copy.
+- A local ``.ci/run`` on a clean clone of commit 75f0cd7 with an empty HOME
+  passed (rc 0, 16.8 minutes).
 - ``make sim-drain-faults`` applies tests/cases/drain_faults/retire_margin_lost.patch
   (the fault above) to a copy of the RTL and requires the drain run to fail
   on the bound: caught. With tb/sre_slice_pkg.sv of commit fb9c5a6 in place
