@@ -348,9 +348,9 @@ mutant runs, and are not answered by a test.
   (the specification, section 3), which the interface leaves free. With
   the count's margin never computed in `sre_drain`, the drains that nothing
   else held back read 6 cycles early, and all ten runs of `make sim`'s
-  build failed on the bound (`make sim-drain-faults` runs one of them). In a scratch build that
-  printed the distance, nine of the ten runs on the tree's RTL had a drain
-  exactly at the bound, and workload's nearest was 5 cycles above it, so
+  build failed on the bound (`make sim-drain-faults` runs one of them;
+  runs/drain_bound.rst). In a scratch build that printed the distance,
+  nine of the ten runs on the tree's RTL had a drain exactly at the bound, and workload's nearest was 5 cycles above it, so
   an early start of 1 cycle is seen only in those nine. The bound is not
   checked for a stream with no lines, which has no return to count from,
   and it cannot show an early start of a drain that another stream's drain
